@@ -1,0 +1,98 @@
+Lukuga-NBRX verification plan
+=============================
+
+The design is verified by one self-checking top-level testbench (tb/nbrx_tb.sv)
+that drives only the ports of ``nbrx`` and compares what it sees with the
+reference model (model/). The model writes the stimulus and the expected
+results of each run into tests/cases/RUN/, and the testbench reads them with
+``$readmemh``. The testbench also checks the rules of the interface
+specification on its own, such as valid/ready, the frame word structure, the
+latency bound and the reset behaviour.
+
+Runs
+----
+
+Each run is selected by a plusarg and ends with ``BENCH PASS`` or
+``BENCH FAIL``. Each has a watchdog.
+
+==================  ===================================================================
+run                 content
+==================  ===================================================================
+workload            All eight channels at 16 MS/s for the whole run, O-QPSK and coded
+                    frames on several channels, UWB time running with every channel's
+                    timing engine enabled, frames and epochs consumed. Prints
+                    ``FIGURE corr_update_mps N``, ``FIGURE corr_dropped N`` and
+                    ``FIGURE epoch_latency_cycles N``.
+lag0                Full-scale preambles in every bin and inputs that saturate the
+                    rotator. Every lag-0 value of the monitored word is compared with
+                    the model through LAG0_DATA, for several words in turn.
+frames              Frames overlapping on several channels, then frame_ready held low
+                    until frames are dropped and aborted. Checks word structure,
+                    payloads of complete frames, abort words, FRAME_DROPS and
+                    FRAME_ABORTS.
+slot_boundary       All channels hopping, decisions placed at many offsets around slot
+                    boundaries. Checks each epoch, each hop strobe and number, and the
+                    latency bound.
+coded               Coded frames overlapping on two and then on eight channels,
+                    compared with the model.
+rate                Sample arrivals on both cycle parities and in bursts. Checks the
+                    update rate and that no sample is dropped at the rated load.
+reset_nb            rst_nb_n alone at its minimum length, in mid-traffic and in each
+                    cycle of an event transfer. Checks that no epoch comes from a
+                    discarded record, that partial sums from before the reset give no
+                    decision, PSLVERR during the reset, and an access in the first
+                    cycle after it ends.
+reset_uwb           rst_uwb_n alone, as for reset_nb.
+reset_all           presetn alone, then all resets together, at minimum length, from a
+                    random start state.
+epoch_stall         epoch_ready low for more than 1 ms while decisions arrive. Epochs
+                    compared with the model, EPOCH_DROPS read back.
+scan_clk_idle       Functional mode with scan_clk held high and then held low from
+                    power-up.
+tables              Session entries rewritten on live channels and table accesses
+                    against refills. Every slot follows either the whole old or the
+                    whole new entry.
+==================  ===================================================================
+
+Case files
+----------
+
+All files are plain hexadecimal, one word a line, read with ``$readmemh``. A
+file's first line is the number of words that follow. Cycles are counted in
+clk_nb periods from NB edge 1, the first rising edge of clk_nb at which
+rst_nb_n is sampled high after the run's first reset. Cycle n is the period
+that follows edge n, so the timebase reads n - 4 in cycle n.
+
+==============  ======  ============================================================
+file            width   word
+==============  ======  ============================================================
+config.hex      44      APB write applied before the stimulus: [43:32] address,
+                        [31:0] data, in order
+dfe.hex         48      DFE strobe: [47:24] cycle, [23:19] zero, [18:16] channel,
+                        [15:8] I, [7:0] Q; in cycle order, several per cycle allowed
+lag0.hex        40      expected lag-0 value: [39:37] channel, [36:34] bin,
+                        [33:24] 4 MS/s sample index m (low 10 bits), [23:12] Q,
+                        [11:0] I; in order per word
+decisions.hex   64      expected decision: [63:40] strobe cycle of the completing
+                        DFE sample, [39:37] channel, [36:34] bin, [33:21] metric,
+                        [20:0] zero
+frames.hex      68      expected frame word: [67:65] channel, [64] zero, [63:0] the
+                        word; in a header word, bits 55:24 hold the strobe cycle of
+                        the completing DFE sample in place of the timestamp
+slots.hex       64      slot boundary: [63:61] channel, [60:55] hop number,
+                        [54:48] zero, [47:0] boundary time, in time order per channel
+uwb.hex         48      the uwb_time value at UWB edge 1 (the first rising edge of
+                        clk_uwb at which rst_uwb_n is sampled high); uwb_time then
+                        advances by one each clk_uwb cycle
+==============  ======  ============================================================
+
+A header's timestamp is checked against the window of the Lukuga-NBRX
+specification (Preamble detector): it must lie 1 to 256 cycles after the
+timebase value of the strobe cycle. An epoch is checked against slots.hex and
+its own timestamp: the decision instant is converted to UWB time with the
+known clock periods, and the epoch must be the first boundary at or after it.
+Where that instant lies within 8 clk_uwb cycles of a boundary, either
+neighbouring boundary is accepted.
+
+The model writes every case with ``make cases``, which runs
+``python3 model/gen_cases.py``.
