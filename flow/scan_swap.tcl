@@ -1,0 +1,43 @@
+source $::env(PROJECT_DIR)/flow/common.tcl
+load_stage $stages_dir/3_pdn.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# scan_replace fails on asap7, so each flop is rebuilt as its scan twin under the same name
+set scan_en_net [$block findNet scan_en]
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} continue
+  set name [$inst getName]
+
+  # occ and test mux control registers stay plain flops
+  if {[regexp {^u_occ_|^u_pclk_mux} $name]} {
+    incr kept
+    continue
+  }
+
+  set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+  set nets {}
+  foreach pin {CLK D QN} {
+    set iterm [$inst findITerm $pin]
+    dict set nets $pin [$iterm getNet]
+    $iterm disconnect
+  }
+  $inst rename ${name}_plain
+  set scan_inst [odb::dbInst_create $block $twin $name]
+  foreach pin {CLK D QN} {
+    [$scan_inst findITerm $pin] connect [dict get $nets $pin]
+  }
+  [$scan_inst findITerm SE] connect $scan_en_net
+
+  # until the chains are stitched, each flop shifts from its own output
+  [$scan_inst findITerm SI] connect [dict get $nets QN]
+  odb::dbInst_destroy $inst
+  incr swapped
+}
+puts "scan swap: $swapped flops replaced, $kept occ control flops kept"
+
+global_connect
+write_db $stages_dir/4_scan.odb

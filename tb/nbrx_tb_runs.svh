@@ -1,0 +1,877 @@
+  // resets
+  task automatic go_safe(real length);
+    while (!(safe_time($realtime) && safe_time($realtime + length)))
+      #0.037;
+  endtask
+
+  task automatic reset_pulse(bit nb, bit uwb, bit p, real length);
+    real at;
+    at = $realtime;
+    if (nb) begin
+      rst_nb_n = 1'b0;
+      nb_rst_at = at;
+    end
+    if (uwb) begin
+      rst_uwb_n = 1'b0;
+      uwb_rst_at = at;
+      for (int c = 0; c < 8; c++)
+        ch_run[c] = 1'b0;
+      tbl_on = 1'b0;
+    end
+    if (p) begin
+      presetn = 1'b0;
+      p_rst_at = at;
+    end
+    if (nb || uwb) begin
+      rw_at.push_back(at);
+      rw_rel.push_back(at + length);
+    end
+    #(length);
+    if (nb) begin
+      rst_nb_n = 1'b1;
+      nb_rel_at = $realtime;
+      rx_enable = 8'hFF;
+      for (int i = 4; i < 64; i++)
+        reg_written[i] = 1'b0;
+    end
+    if (uwb) begin
+      rst_uwb_n = 1'b1;
+      uwb_rel_at = $realtime;
+      te_start = '0;
+      for (int i = 64; i < 256; i++)
+        reg_written[i] = 1'b0;
+    end
+    if (p) begin
+      presetn = 1'b1;
+      p_rel_at = $realtime;
+    end
+  endtask
+
+  // apb access whose first access cycle is the fourth pclk edge after time t
+  task automatic timed_access(real t, logic [11:0] addr, bit expect_err, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    bit err;
+    int cycles;
+    apb_at_edge = pclk_edge_after(t) + 1;
+    apb_xfer(addr, 1'b0, '0, data, err, cycles);
+    if (expect_err && (!err || cycles != 1))
+      fail($sformatf("%s: read of 0x%03h gave pslverr %0d after %0d access cycles, expected pslverr in the first", what, addr, err, cycles));
+    if (!expect_err && err)
+      fail($sformatf("%s: read of 0x%03h gave pslverr", what, addr));
+    if (!expect_err && (data & mask) !== (value & mask))
+      fail($sformatf("%s: read of 0x%03h gave 0x%08h, expected 0x%08h", what, addr, data, value));
+  endtask
+
+  // one reset at minimum length with its port checks; variant 1 reads STATUS in place of a domain register
+  task automatic reset_checked(bit nb, bit uwb, bit p, int variant);
+    real at;
+    logic [11:0] addr;
+    logic [31:0] mask;
+    logic [31:0] value;
+    go_safe(ResetMin);
+    at = $realtime;
+    if (p) begin
+      addr = RegId;
+    end else if (variant == 1) begin
+      addr = RegStatus;
+    end else begin
+      addr = nb ? RegThresh : RegTeStatus;
+    end
+    fork
+      reset_pulse(nb, uwb, p, ResetMin);
+      if (addr == RegStatus)
+        timed_access(at, RegStatus, 1'b0, {30'h0, uwb, nb}, {30'h0, uwb, nb}, "STATUS during reset");
+      else
+        timed_access(at, addr, 1'b1, '0, '0, "access during reset");
+    join
+    if (p) begin
+      addr = RegId;
+      mask = '1;
+      value = IdValue;
+    end else if (nb) begin
+      addr = RegThresh;
+      mask = 32'h1FFF;
+      value = 32'h400;
+    end else begin
+      addr = RegStartLo;
+      mask = '1;
+      value = 32'h0;
+    end
+    timed_access(at + ResetMin, addr, 1'b0, mask, value, "first access after release");
+    apb_expect(RegStatus, 32'h3, 32'h0);
+  endtask
+
+  // power-up reset, plain or with random release phases
+  real rel_nb;
+  real rel_uwb;
+  real rel_p;
+
+  task automatic plan_release(bit random_phase);
+    real t;
+    if (random_phase) begin
+      t = ResetMin + real'($urandom_range(999)) / 1000.0;
+      while (!safe_time(t))
+        t += 0.037;
+      rel_nb = t;
+      t = rel_nb + real'($urandom_range(4999)) / 1000.0;
+      while (!safe_time(t))
+        t += 0.037;
+      rel_uwb = t;
+      t = rel_nb + real'($urandom_range(4999)) / 1000.0;
+      while (!safe_time(t))
+        t += 0.037;
+      rel_p = t;
+    end else begin
+      t = 51.0;
+      while (!safe_time(t))
+        t += 0.037;
+      rel_nb = t;
+      rel_uwb = t;
+      rel_p = t;
+    end
+    uwb1_abs = uwb_edge_after(rel_uwb);
+  endtask
+
+  task automatic power_up();
+    fork
+      begin
+        #(rel_nb);
+        rst_nb_n = 1'b1;
+        nb_rel_at = $realtime;
+      end
+      begin
+        #(rel_uwb);
+        rst_uwb_n = 1'b1;
+        uwb_rel_at = $realtime;
+      end
+      begin
+        #(rel_p);
+        presetn = 1'b1;
+        p_rel_at = $realtime;
+      end
+    join
+    $display("resets released at %0.3f (nb), %0.3f (uwb), %0.3f (apb) ns", rel_nb, rel_uwb, rel_p);
+    #20.0;
+    armed = 1'b1;
+  endtask
+
+  // common start of every run
+  task automatic start_run(bit random_phase);
+    plan_release(random_phase);
+    clocks_on = 1'b1;
+    power_up();
+    apb_smoke();
+    apb_expect(RegStatus, 32'h3, 32'h0);
+    apply_config(3, 1'b0, '0);
+    if (have_slots)
+      check_slots_file();
+    frames_index();
+  endtask
+
+  task automatic wait_cycle(longint cycle);
+    while (tb_edge < cycle + cyc_offset)
+      @(negedge clk_nb);
+  endtask
+
+  task automatic wait_frames_idle(real limit);
+    real deadline;
+    bit open;
+    deadline = $realtime + limit;
+    do begin
+      #100.0;
+      open = 1'b0;
+      for (int c = 0; c < 8; c++)
+        if (fstate[c] != 0)
+          open = 1'b1;
+    end while (open && $realtime < deadline);
+  endtask
+
+  // stimulus to its end, then drain
+  task automatic run_traffic();
+    if (dfe_count == 0)
+      return;
+    dfe_start(0);
+    wait_cycle(last_dfe_cycle() + 3000);
+    wait_frames_idle(20000.0);
+    #500.0;
+  endtask
+
+  task automatic epochs_final(bit need);
+    latency_settle(1.0e18);
+    $display("epochs: %0d taken, %0d checked against the schedule, %0d hop strobes", epochs_taken, epochs_checked, hops_seen);
+    if (lat_measured > 0)
+      $display("latency: %0d uncontended epochs, worst %0d clk_uwb cycles", lat_measured, lat_worst);
+    if (need && epochs_checked == 0)
+      fail("no epoch was checked in this run");
+  endtask
+
+  // every expected decision on a running channel is delivered once or counted as dropped
+  task automatic decisions_final();
+    int expected;
+    int delivered;
+    logic [31:0] event_drops;
+    logic [31:0] epoch_drops;
+    if (!have_dec)
+      return;
+    expected = 0;
+    delivered = 0;
+    for (int i = 1; i <= dec_count; i++) begin
+      if (!ch_ever[int'(dec_mem[i][39:37])])
+        continue;
+      expected++;
+      if (dec_hit[i] > 1)
+        fail($sformatf("decision %0d of decisions.hex delivered %0d times", i, dec_hit[i]));
+      if (dec_hit[i] > 0)
+        delivered++;
+    end
+    apb_read(RegEventDrops, event_drops);
+    apb_read(RegEpochDrops, epoch_drops);
+    $display("decisions: %0d expected on running channels, %0d delivered, EVENT_DROPS %0d, EPOCH_DROPS %0d",
+             expected, delivered, event_drops, epoch_drops);
+    if (delivered + int'(event_drops) + int'(epoch_drops) != expected)
+      fail("delivered epochs and drop counters do not add up to the expected decisions");
+  endtask
+
+  function automatic int samples_expected();
+    int total;
+    total = 0;
+    for (int c = 0; c < 8; c++)
+      if (rx_enable[c])
+        total += dfe_sent[c] / 4;
+    return total;
+  endfunction
+
+  task automatic check_updates(output logic [31:0] updates, output logic [31:0] busy, output logic [31:0] drops);
+    apb_read(RegCorrUpdates, updates);
+    apb_read(RegCorrBusy, busy);
+    apb_read(RegCorrDrops, drops);
+    if (int'(updates) != 8 * (samples_expected() - int'(drops)))
+      fail($sformatf("CORR_UPDATES %0d, expected 8 per accepted sample: %0d", updates, 8 * (samples_expected() - int'(drops))));
+    if (busy == 0)
+      fail("CORR_BUSY is 0 after traffic");
+  endtask
+
+  // runs
+  task automatic run_workload();
+    logic [31:0] updates;
+    logic [31:0] busy;
+    logic [31:0] drops;
+    frame_cmp = 1;
+    run_traffic();
+    frames_final(1'b1);
+    epochs_final(1'b1);
+    decisions_final();
+    check_updates(updates, busy, drops);
+    $display("FIGURE corr_update_mps %0d", (busy == 0) ? 0 : (longint'(updates) * 1000) / longint'(busy));
+    $display("FIGURE corr_dropped %0d", drops);
+    $display("FIGURE epoch_latency_cycles %0d", (lat_worst < 0) ? 0 : lat_worst);
+    if (lat_measured == 0)
+      fail("no uncontended epoch to measure the latency");
+  endtask
+
+  task automatic run_lag0();
+    int words [$];
+    int key;
+    int list [$];
+    int pos;
+    int count_last;
+    int count;
+    int step;
+    int checked;
+    int m_now;
+    longint span;
+    longint phase_end;
+    logic [31:0] data;
+    bit found;
+    for (int i = 1; i <= lag_count; i++) begin
+      key = int'(lag_mem[i][39:34]);
+      found = 1'b0;
+      foreach (words[w])
+        if (words[w] == key)
+          found = 1'b1;
+      if (!found && words.size() < 8)
+        words.push_back(key);
+    end
+    dfe_start(0);
+    span = (last_dfe_cycle() - first_dfe_cycle()) / words.size();
+    foreach (words[w]) begin
+      list.delete();
+      for (int i = 1; i <= lag_count; i++)
+        if (int'(lag_mem[i][39:34]) == words[w])
+          list.push_back(i);
+      wait_cycle(first_dfe_cycle() + w * span);
+      phase_end = first_dfe_cycle() + (w + 1) * span - 200;
+      apb_write(RegLag0Sel, {26'h0, 3'(words[w] % 8), 3'(words[w] / 8)});
+      count_last = 0;
+      pos = -1;
+      checked = 0;
+      while (tb_edge < phase_end + cyc_offset) begin
+        apb_read(RegLag0Data, data);
+        count = int'(data[31:24]);
+        if (count == count_last)
+          continue;
+        step = (count - count_last) & 255;
+        count_last = count;
+        if (step != 1)
+          fail($sformatf("LAG0_DATA count jumped by %0d, updates were missed", step));
+        if (pos < 0) begin
+          m_now = dfe_sent[words[w] / 8] / 4 - 1;
+          foreach (list[k])
+            if (pos < 0 && ((m_now - int'(lag_mem[list[k]][33:24])) & 1023) <= 3 && lag_mem[list[k]][23:0] == data[23:0])
+              pos = k;
+          if (pos < 0) begin
+            fail($sformatf("first lag-0 value 0x%06h of channel %0d bin %0d matches none of samples %0d to %0d",
+                           data[23:0], words[w] / 8, words[w] % 8, m_now - 3, m_now));
+            break;
+          end
+        end else begin
+          pos += step;
+          if (pos >= list.size()) begin
+            fail($sformatf("more lag-0 updates of channel %0d bin %0d than in lag0.hex", words[w] / 8, words[w] % 8));
+            break;
+          end
+          if (lag_mem[list[pos]][23:0] !== data[23:0])
+            fail($sformatf("lag-0 of channel %0d bin %0d sample %0d is 0x%06h, expected 0x%06h",
+                           words[w] / 8, words[w] % 8, lag_mem[list[pos]][33:24], data[23:0], lag_mem[list[pos]][23:0]));
+        end
+        checked++;
+      end
+      $display("lag0: channel %0d bin %0d, %0d values compared", words[w] / 8, words[w] % 8, checked);
+      if (checked < 8)
+        fail($sformatf("only %0d lag-0 values compared for channel %0d bin %0d", checked, words[w] / 8, words[w] % 8));
+    end
+    wait_cycle(last_dfe_cycle() + 1000);
+  endtask
+
+  task automatic run_frames();
+    logic [31:0] drops;
+    logic [31:0] aborts;
+    longint hold_at;
+    frame_cmp = 2;
+    dfe_start(0);
+    hold_at = first_dfe_cycle() + (last_dfe_cycle() - first_dfe_cycle()) * 2 / 5;
+    wait_cycle(hold_at);
+    fr_ready_want = 1'b0;
+    do begin
+      #2000.0;
+      apb_read(RegFrameDrops, drops);
+      apb_read(RegFrameAborts, aborts);
+    end while ((drops == 0 || aborts == 0) && tb_edge < last_dfe_cycle() - 2000);
+    $display("frame_ready held low from cycle %0d to %0d", hold_at, tb_edge);
+    fr_ready_want = 1'b1;
+    wait_cycle(last_dfe_cycle() + 3000);
+    wait_frames_idle(20000.0);
+    #500.0;
+    frames_final(1'b1);
+    apb_read(RegFrameDrops, drops);
+    apb_read(RegFrameAborts, aborts);
+    $display("FRAME_DROPS %0d, FRAME_ABORTS %0d", drops, aborts);
+    if (int'(drops) != frames_skipped)
+      fail($sformatf("FRAME_DROPS %0d, but %0d expected frames were not seen", drops, frames_skipped));
+    if (int'(aborts) != frames_aborted)
+      fail($sformatf("FRAME_ABORTS %0d, but %0d abort words were seen", aborts, frames_aborted));
+    if (drops == 0 || aborts == 0)
+      fail("backpressure produced no dropped or no aborted frame");
+    epochs_final(1'b0);
+  endtask
+
+  task automatic run_plain(bit need_epochs, bit need_frames);
+    frame_cmp = have_frames ? 1 : 0;
+    run_traffic();
+    frames_final(1'b1);
+    epochs_final(need_epochs);
+    decisions_final();
+    if (need_frames && frames_done == 0)
+      fail("no frame was received");
+  endtask
+
+  task automatic run_rate();
+    logic [31:0] updates;
+    logic [31:0] busy;
+    logic [31:0] drops;
+    longint rate;
+    frame_cmp = have_frames ? 1 : 0;
+    run_traffic();
+    frames_final(1'b1);
+    check_updates(updates, busy, drops);
+    rate = (busy == 0) ? 0 : (longint'(updates) * 1000) / longint'(busy);
+    $display("rate: %0d updates in %0d busy cycles, %0d per us, %0d dropped", updates, busy, rate, drops);
+    if (drops != 0)
+      fail($sformatf("CORR_DROPS is %0d at the rated load", drops));
+    if (rate < 500)
+      fail($sformatf("update rate %0d per us while busy, below 500", rate));
+  endtask
+
+  task automatic run_scan_idle();
+    scan_drop_at = nb_edge_time(tb1_abs + (first_dfe_cycle() + last_dfe_cycle()) / 2);
+    run_plain(have_slots, 1'b1);
+    if (scan_clk !== 1'b0)
+      fail("scan_clk was not lowered during the run");
+  endtask
+
+  // epoch_ready low for more than 1 ms
+  real stall_from;
+  real stall_to;
+
+  task automatic run_epoch_stall();
+    logic [31:0] epoch_drops;
+    logic [31:0] event_drops;
+    int held;
+    int last_chan;
+    int stall_decs [8][$];
+    int seen_gap;
+    real t_dec;
+    frame_cmp = have_frames ? 1 : 0;
+    stamp_by_decisions = 1'b1;
+    dfe_start(0);
+    wait_cycle(first_dfe_cycle());
+    stall_from = $realtime;
+    ep_ready_want = 1'b0;
+    #1020000.0;
+    ep_ready_want = 1'b1;
+    stall_to = $realtime;
+    $display("epoch_ready held low from %0.1f to %0.1f ns", stall_from, stall_to);
+    wait_cycle(last_dfe_cycle() + 3000);
+    wait_frames_idle(20000.0);
+    #500.0;
+    frames_final(1'b1);
+    epochs_final(1'b1);
+    decisions_final();
+    apb_read(RegEpochDrops, epoch_drops);
+    if (epoch_drops == 0)
+      fail("EPOCH_DROPS is 0 after the stall");
+
+    // the held epochs leave lowest channel first after the oldest one
+    held = 0;
+    last_chan = -1;
+    for (int i = 0; i < ep_take_t.size(); i++) begin
+      if (ep_take_t[i] < stall_to || ep_take_t[i] > stall_to + 12.0 * UwbPeriod || ep_dec_t[i] > stall_to)
+        continue;
+      held++;
+      if (held > 1 && ep_chan[i] <= last_chan)
+        fail($sformatf("held epoch of channel %0d left after channel %0d", ep_chan[i], last_chan));
+      last_chan = ep_chan[i];
+    end
+    $display("stall: %0d held epochs delivered when epoch_ready rose", held);
+    if (held > 9)
+      fail("more epochs held through the stall than one per channel and the output register");
+
+    // per channel, the delivered stall decisions are the earliest ones
+    for (int i = 1; i <= dec_count; i++) begin
+      t_dec = nb_edge_time(tb1_abs + longint'(dec_mem[i][63:40]) + 128);
+      if (t_dec > stall_from + 3000.0 && t_dec < stall_to - 3000.0)
+        stall_decs[int'(dec_mem[i][39:37])].push_back(i);
+    end
+    for (int c = 0; c < 8; c++) begin
+      seen_gap = 0;
+      foreach (stall_decs[c][k]) begin
+        if (dec_hit[stall_decs[c][k]] == 0)
+          seen_gap = 1;
+        else if (seen_gap)
+          fail($sformatf("channel %0d delivered a later stall decision after dropping an earlier one", c));
+      end
+    end
+  endtask
+
+  // reset_nb: the stimulus is replayed from the start after every nb reset, so the decision repeats exactly
+  task automatic nb_restart(int variant);
+    reset_checked(1'b1, 1'b0, 1'b0, variant);
+    apply_config(1, 1'b0, '0);
+    dfe_start(0);
+  endtask
+
+  task automatic run_reset_nb();
+    int c1;
+    longint s1;
+    int lat_cal;
+    real t_dec;
+    real t_reset;
+    int taken_before;
+    logic [31:0] metric1;
+    logic [31:0] data;
+    int iterations;
+    bit got;
+    frame_cmp = have_frames ? 1 : 0;
+    frames_replay = 1'b1;
+    dfe_start(0);
+
+    // first decision of the stimulus, observed through its epoch
+    while (epochs_taken == 0 && tb_edge < last_dfe_cycle() + 3000)
+      @(posedge clk_uwb);
+    if (epochs_taken == 0 || ep_stamp.size() == 0) begin
+      fail("reset_nb: the stimulus gives no epoch to aim the resets at");
+      return;
+    end
+    c1 = ep_chan[0];
+    s1 = ep_stamp[0];
+    lat_cal = int'($ceil((ep_take_t[0] - ep_dec_t[0]) / UwbPeriod - 1.0e-6));
+    apb_read(RegLastStamp + 12'(4 * c1), data);
+    if (longint'(data) != s1)
+      fail($sformatf("LAST_STAMP%0d is %0d, the first epoch carries stamp %0d", c1, data, s1));
+    apb_read(RegLastMetric + 12'(4 * c1), metric1);
+    if (!metric1[16])
+      fail($sformatf("LAST_METRIC%0d bit 16 clear after a decision", c1));
+    $display("reset_nb: channel %0d decides at stamp %0d, epoch taken %0d clk_uwb cycles later", c1, s1, lat_cal);
+    iterations = (s1 > 25000) ? 6 : 12;
+
+    // mid-traffic reset, then a reset in mid-preamble
+    #1234.0;
+    nb_restart(0);
+    wait_cycle(s1 + 5 - 3000);
+    reset_checked(1'b1, 1'b0, 1'b0, 1);
+    apply_config(1, 1'b0, '0);
+    dfe_start(0);
+    wait_cycle(s1 + 5 - 400);
+    apb_read(RegLastMetric + 12'(4 * c1), data);
+    if (data[16])
+      fail($sformatf("a decision on channel %0d before the replayed preamble completed (LAST_METRIC 0x%08h)", c1, data));
+    wait_cycle(s1 + 5 + 300);
+    apb_expect(RegLastMetric + 12'(4 * c1), 32'h1_FFFF, metric1);
+    apb_expect(RegLastStamp + 12'(4 * c1), '1, 32'(s1));
+
+    // sweep of the reset over the event transfer; each reset also starts the next replay
+    nb_restart(0);
+    for (int k = 0; k < iterations; k++) begin
+      wait_cycle(s1 + 4);
+      t_dec = nb_edge_time(tb1_abs + s1 + 4);
+      taken_before = ep_stamp.size();
+      #(t_dec + 0.3 + k * 14.0 / iterations - $realtime);
+      go_safe(ResetMin);
+      t_reset = $realtime;
+      fork
+        nb_restart((k + 1) % 2);
+      join_none
+      #(8.0 * UwbPeriod);
+      got = 1'b0;
+      for (int i = taken_before; i < ep_stamp.size(); i++)
+        if (ep_chan[i] == c1 && ep_stamp[i] == s1)
+          got = 1'b1;
+      $display("reset_nb: reset %0.2f ns after the decision, epoch %s", t_reset - t_dec, got ? "delivered" : "discarded");
+      if (!got && t_dec + (lat_cal + 2) * UwbPeriod < t_reset)
+        fail($sformatf("epoch taken before the reset at %0.2f ns after the decision is missing", t_reset - t_dec));
+      wait fork;
+    end
+    wait_cycle(s1 + 5 + 2000);
+    epochs_final(1'b1);
+  endtask
+
+  // reset_uwb: decisions come from decisions.hex, and the first one calibrates the decision delay
+  task automatic uwb_restart(int variant);
+    logic [47:0] whole;
+    real frac;
+    reset_checked(1'b0, 1'b1, 1'b0, variant);
+    uwb_at($realtime + 3000.0, whole, frac);
+    apply_config(2, 1'b1, whole);
+  endtask
+
+  task automatic run_reset_uwb();
+    longint delay;
+    int c;
+    int sweep;
+    int taken_before;
+    longint stamp_now;
+    real t_pred;
+    real t_dec;
+    real t_reset;
+    real last_reset;
+    logic [31:0] data;
+    bit got;
+    int lat_cal;
+    frame_cmp = have_frames ? 1 : 0;
+    stamp_by_decisions = 1'b1;
+    dfe_start(0);
+    while (epochs_taken == 0 && tb_edge < last_dfe_cycle() + 3000)
+      @(posedge clk_uwb);
+    if (ep_stamp.size() == 0 || ep_dec_index[0] == 0) begin
+      fail("reset_uwb: the stimulus gives no epoch to aim the resets at");
+      return;
+    end
+    delay = ep_stamp[0] + 5 - longint'(dec_mem[ep_dec_index[0]][63:40]);
+    lat_cal = int'($ceil((ep_take_t[0] - ep_dec_t[0]) / UwbPeriod - 1.0e-6));
+    $display("reset_uwb: decisions load %0d cycles after the strobe cycle, epochs taken %0d clk_uwb cycles later", delay, lat_cal);
+
+    // mid-traffic reset
+    #777.0;
+    uwb_restart(0);
+    last_reset = $realtime;
+    sweep = 0;
+    for (int i = ep_dec_index[0] + 1; i <= dec_count; i++) begin
+      t_pred = nb_edge_time(tb1_abs + longint'(dec_mem[i][63:40]) + delay - 1);
+      if (t_pred < last_reset + 8000.0 || t_pred < $realtime + 100.0)
+        continue;
+      if (i == dec_count)
+        break;
+      c = int'(dec_mem[i][39:37]);
+      taken_before = ep_stamp.size();
+      #(t_pred - 3.0 + sweep * 1.21 - $realtime);
+      go_safe(ResetMin);
+      t_reset = $realtime;
+      uwb_restart(sweep % 2);
+      last_reset = $realtime;
+      apb_read(RegLastStamp + 12'(4 * c), data);
+      stamp_now = longint'(data);
+      t_dec = nb_edge_time(tb1_abs + stamp_now + 4);
+      if (t_dec < t_pred - 300.0 || t_dec > t_pred + 300.0) begin
+        note($sformatf("decision on channel %0d not near its predicted instant, reset %0d not judged", c, sweep));
+        sweep++;
+        continue;
+      end
+      got = 1'b0;
+      for (int k = taken_before; k < ep_stamp.size(); k++)
+        if (ep_chan[k] == c && ep_stamp[k] == stamp_now)
+          got = 1'b1;
+      $display("reset_uwb: reset %0.2f ns after the decision on channel %0d, epoch %s", t_reset - t_dec, c, got ? "delivered" : "discarded");
+      if (!got && t_dec + (lat_cal + 2) * UwbPeriod < t_reset)
+        fail($sformatf("epoch taken before the uwb reset at %0.2f ns after the decision is missing", t_reset - t_dec));
+      sweep++;
+      if (sweep >= 14)
+        break;
+    end
+    if (sweep < 6)
+      fail($sformatf("reset_uwb: only %0d decisions far enough apart for the reset sweep", sweep));
+    wait_cycle(last_dfe_cycle() + 3000);
+    wait_frames_idle(20000.0);
+    #500.0;
+    frames_final(1'b1);
+    epochs_final(1'b1);
+  endtask
+
+  // reset_all: random release phases at power-up, presetn alone, then all three together
+  task automatic run_reset_all();
+    logic [47:0] whole;
+    real frac;
+    frame_cmp = have_frames ? 1 : 0;
+    dfe_start(0);
+    wait_cycle(first_dfe_cycle() + (last_dfe_cycle() - first_dfe_cycle()) * 2 / 5);
+    #(real'($urandom_range(9999)) / 1000.0);
+    reset_checked(1'b0, 1'b0, 1'b1, 0);
+    apb_expect(RegOccMask, 32'hFF, 32'h0);
+    check_config_regs();
+    wait_cycle(last_dfe_cycle() + 3000);
+    wait_frames_idle(20000.0);
+    #500.0;
+    frames_final(1'b1);
+    epochs_final(have_slots);
+    decisions_final();
+
+    dfe_on = 1'b0;
+    frame_cmp = 0;
+    #(real'($urandom_range(9999)) / 1000.0);
+    reset_checked(1'b1, 1'b1, 1'b1, 0);
+    check_reset_values(1'b1, 1'b1);
+    apb_expect(RegOccMask, 32'hFF, 32'h0);
+    #3000.0;
+    uwb_at($realtime + 3000.0, whole, frac);
+    apply_config(3, 1'b1, whole);
+    check_config_regs();
+    #20000.0;
+    if (have_slots && hops_seen == 0)
+      fail("no hop strobe after the full reset");
+  endtask
+
+  function automatic logic [63:0] tbl_word(int version);
+    return {8'h0, 8'h0, 8'(tbl_entry), 8'd8, 8'(tbl_base[version]), 24'(tbl_length[version])};
+  endfunction
+
+  function automatic void tables_written(int entry, real t_start, real t_done);
+    if (entry != tbl_entry || tbl_chan < 0)
+      return;
+    tbl_was = tbl_want;
+    tbl_want = (sched_tab[entry] == tbl_word(1)) ? 1 : 0;
+    tbl_w0 = t_start;
+    tbl_w1 = t_done;
+  endfunction
+
+  task automatic tables_restart(logic [31:0] data, real t_start);
+    tbl_on = data[8];
+    tbl_next = te_start;
+    tbl_idx = 0;
+    tbl_ver = tbl_want;
+    tbl_prev_t = t_start;
+  endtask
+
+  task automatic tables_strobe(logic [47:0] now, logic [5:0] hop);
+    int version;
+    longint late;
+    if (!tbl_on) begin
+      fail("hop strobe on the stopped table channel");
+      return;
+    end
+    late = sdiff48(now, tbl_next);
+    if (hop_lag >= 0 && late != hop_lag)
+      fail($sformatf("table channel strobe at 0x%012h, boundary 0x%012h", now, tbl_next));
+    version = (hop == tbl_hop[0][tbl_idx]) ? 0 : (hop == tbl_hop[1][tbl_idx]) ? 1 : -1;
+    if (version < 0) begin
+      fail($sformatf("table channel hop %0d is from neither entry version (slot %0d)", hop, tbl_idx));
+      version = tbl_ver;
+    end else if (tbl_prev_t > tbl_w1 + 2.0 && version != tbl_want) begin
+      fail("table channel still follows the replaced session entry");
+    end else if ($realtime < tbl_w0 && version != tbl_was) begin
+      fail("table channel follows a session entry before it was written");
+    end
+    tbl_ver = version;
+    tbl_slots[version]++;
+    tbl_next = tbl_next + 48'(tbl_length[version]);
+    tbl_idx = (tbl_idx + 1) % 8;
+    tbl_prev_t = $realtime;
+    hops_seen++;
+  endtask
+
+  task automatic tables_missed(logic [47:0] now);
+    if (tbl_on && sdiff48(now, tbl_next) > ((hop_lag < 0) ? 8 : hop_lag)) begin
+      fail($sformatf("no hop strobe on the table channel for boundary 0x%012h (a slot length of neither version)", tbl_next));
+      tbl_on = 1'b0;
+    end
+  endtask
+
+  task automatic wait_strobe(int c);
+    @(negedge clk_uwb);
+    while (hop_strobe[c] !== 1'b1)
+      @(negedge clk_uwb);
+  endtask
+
+  task automatic run_tables();
+    logic [31:0] data;
+    logic [47:0] whole;
+    real frac;
+    int reads;
+    int base;
+    int free_run;
+    frame_cmp = have_frames ? 1 : 0;
+    if (dfe_count > 0)
+      dfe_start(0);
+
+    // reads of every written entry, each started at a boundary
+    reads = 0;
+    for (int i = 0; i < 256; i++) begin
+      if (!hop_ok[i] && !sched_ok[i])
+        continue;
+      if (hops_seen > 0)
+        @(negedge clk_uwb iff hop_strobe != 8'h0);
+      if (hop_ok[i])
+        apb_expect(RegHop + 12'(4 * i), '1, {26'h0, hop_tab[i]});
+      if (sched_ok[i]) begin
+        apb_expect(RegSched + 12'(8 * i), '1, sched_tab[i][31:0]);
+        apb_expect(RegSched + 12'(8 * i + 4), '1, sched_tab[i][63:32]);
+      end
+      reads++;
+    end
+    $display("tables: %0d written entries read back at boundaries", reads);
+
+    // own entry and hop region in unused space
+    tbl_entry = -1;
+    for (int i = 255; i >= 0 && tbl_entry < 0; i--)
+      if (!sched_ok[i])
+        tbl_entry = i;
+    base = -1;
+    free_run = 0;
+    for (int i = 255; i >= 0 && base < 0; i--) begin
+      free_run = hop_ok[i] ? 0 : free_run + 1;
+      if (free_run == 16)
+        base = i;
+    end
+    if (tbl_entry < 0 || base < 0) begin
+      fail("tables: no unused session entry or hop region");
+      return;
+    end
+    tbl_base[0] = base;
+    tbl_base[1] = base + 8;
+    tbl_length[0] = 1200;
+    tbl_length[1] = 1700;
+    for (int k = 0; k < 8; k++) begin
+      tbl_hop[0][k] = 6'((k * 7 + 3) % 64);
+      tbl_hop[1][k] = tbl_hop[0][k] ^ 6'h2A;
+      apb_write(RegHop + 12'(4 * (base + k)), {26'h0, tbl_hop[0][k]});
+      apb_write(RegHop + 12'(4 * (base + 8 + k)), {26'h0, tbl_hop[1][k]});
+    end
+    tbl_want = 0;
+    tbl_was = 0;
+    apb_write(RegSched + 12'(8 * tbl_entry), tbl_word(0)[31:0]);
+    apb_write(RegSched + 12'(8 * tbl_entry + 4), tbl_word(0)[63:32]);
+    if (ch_run[7])
+      wait_strobe(7);
+    uwb_at($realtime + 2000.0, whole, frac);
+    apb_write(RegStartLo, whole[31:0]);
+    apb_write(RegStartHi, {16'h0, whole[47:32]});
+    if (ch_run[7])
+      wait_strobe(7);
+    ch_run[7] = 1'b0;
+    tbl_chan = 7;
+    apb_write(RegChCtrl + 12'(4 * 7), 32'h100 | tbl_entry);
+
+    // rewrites: right after a boundary, then in mid-slot, then against every refill
+    for (int r = 0; r < 6; r++) begin
+      repeat (3)
+        wait_strobe(7);
+      if (r % 3 == 1)
+        #(300.0 * UwbPeriod);
+      apb_write(RegSched + 12'(8 * tbl_entry), tbl_word((r + 1) % 2)[31:0]);
+      if (r % 3 == 2)
+        wait_strobe(7);
+      apb_write(RegSched + 12'(8 * tbl_entry + 4), tbl_word((r + 1) % 2)[63:32]);
+      apb_expect(RegSched + 12'(8 * tbl_entry), '1, tbl_word((r + 1) % 2)[31:0]);
+      apb_expect(RegSched + 12'(8 * tbl_entry + 4), '1, tbl_word((r + 1) % 2)[63:32]);
+    end
+    repeat (3)
+      wait_strobe(7);
+    $display("tables: %0d slots of the first version, %0d of the second", tbl_slots[0], tbl_slots[1]);
+    if (tbl_slots[0] == 0 || tbl_slots[1] == 0)
+      fail("tables: the table channel never followed both entry versions");
+    if (dfe_count > 0) begin
+      wait_cycle(last_dfe_cycle() + 3000);
+      wait_frames_idle(20000.0);
+      frames_final(1'b1);
+    end
+    epochs_final(1'b0);
+  endtask
+
+  task automatic run_main();
+    real limit;
+    limit = 900000.0;
+    case (test)
+      "workload":      load_cases(1, 0, 0, 1, 1);
+      "lag0":          load_cases(1, 1, 0, 0, 0);
+      "frames":        load_cases(1, 0, 0, 1, 0);
+      "slot_boundary": load_cases(1, 0, 0, 0, 1);
+      "coded":         load_cases(1, 0, 0, 1, 0);
+      "rate":          load_cases(1, 0, 0, 0, 0);
+      "reset_nb":      load_cases(1, 0, 0, 0, 1);
+      "reset_uwb":     load_cases(1, 0, 1, 0, 1);
+      "reset_all":     load_cases(1, 0, 0, 0, 1);
+      "epoch_stall":   load_cases(1, 0, 1, 0, 1);
+      "scan_clk_idle": load_cases(1, 0, 0, 1, 0);
+      "tables":        load_cases(0, 0, 0, 0, 0);
+      default: begin
+        fail($sformatf("unknown run '%s' (plusarg +test=NAME)", test));
+        finish_run();
+      end
+    endcase
+    if (test == "epoch_stall")
+      limit = 1600000.0;
+    if (test == "scan_clk_idle")
+      scan_mode = 1;
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog: run still going at %0.0f ns", limit));
+        finish_run();
+      end
+    join_none
+    start_run(test == "reset_all");
+    case (test)
+      "workload":      run_workload();
+      "lag0":          run_lag0();
+      "frames":        run_frames();
+      "slot_boundary": run_plain(1'b1, 1'b0);
+      "coded":         run_plain(have_slots, 1'b1);
+      "rate":          run_rate();
+      "reset_nb":      run_reset_nb();
+      "reset_uwb":     run_reset_uwb();
+      "reset_all":     run_reset_all();
+      "epoch_stall":   run_epoch_stall();
+      "scan_clk_idle": run_scan_idle();
+      "tables":        run_tables();
+      default: ;
+    endcase
+    finish_run();
+  endtask
