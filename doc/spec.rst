@@ -406,7 +406,7 @@ side. Records wait in a one-entry-per-channel pending register there, and one
 at a time is held and announced by a toggle. The toggle crosses to clk_uwb
 through a two-stage synchronizer, the UWB side captures the record and returns
 an acknowledge toggle. A record that finds its channel's pending entry full is
-dropped and counted in EPOCH_DROPS.
+dropped and counted in EVENT_DROPS.
 
 UWB time is uwb_time[47:0], a count of clk_uwb cycles that the radio advances
 by one each cycle. The engine converts the record's NB timestamp to UWB time as
