@@ -77,39 +77,39 @@ Register map
 
 Offsets are byte addresses. Reset values are given for the domain's reset.
 
-======  ============  ======  ====  ===========  ============================================
-offset  name          access  dom.  reset        fields
-======  ============  ======  ====  ===========  ============================================
-0x000   ID            RO      p     0x4E425258   block identifier
-0x004   STATUS        RO      p     -            [0] NB domain in reset, [1] UWB domain in reset
-0x008   OCC_MASK      RW      p     0x0          [3:0] NB pulse mask, [7:4] UWB pulse mask
-0x010   RX_CTRL       RW      nb    0xFF         [7:0] receive enable per channel
-0x014   PDET_THRESH   RW      nb    0x400        [12:0] decision threshold
-0x018   PDET_HOLDOFF  RW      nb    0x100        [15:0] hold-off after a decision, in samples
-0x01C   BIN_STEP      RW      nb    0x0100       [15:0] bin phase step
-0x020   NCO_FREQ0-7   RW      nb    0x0          [15:0] channel NCO step, channel c at 0x020 + 4c
-0x040   LAG0_SEL      RW      nb    0x0          [2:0] channel, [5:3] bin
-0x044   LAG0_DATA     RO      nb    0x0          [11:0] lag-0 I, [23:12] lag-0 Q, [31:24] update count
-0x048   CORR_UPDATES  RO      nb    0x0          issued correlator updates
-0x04C   CORR_BUSY     RO      nb    0x0          cycles with an update able to issue
-0x050   CORR_DROPS    RO      nb    0x0          samples dropped at a full queue
-0x054   FRAME_DROPS   RO      nb    0x0          frames dropped whole
-0x058   FRAME_ABORTS  RO      nb    0x0          frames aborted after their header
-0x05C   EVENT_DROPS   RO      nb    0x0          decisions dropped at a full pending entry
-0x060   LAST_STAMP0-7 RO      nb    0x0          timestamp of channel c's last decision, 0x060 + 4c
-0x080   LAST_METRIC0-7 RO     nb    0x0          [12:0] metric, [15:13] bin, [16] set after a decision
-0x0A0   COUNT_CLEAR   WO      nb    -            write 1 to clear: [0] CORR_UPDATES, [1] CORR_BUSY,
-                                                 [2] CORR_DROPS, [3] FRAME_DROPS, [4] FRAME_ABORTS,
-                                                 [5] EVENT_DROPS
-0x100   TE_START_LO   RW      uwb   0x0          [31:0] first slot boundary, low bits
-0x104   TE_START_HI   RW      uwb   0x0          [15:0] first slot boundary, high bits
-0x108   EPOCH_DROPS   RO      uwb   0x0          decisions dropped at a full epoch register
-0x10C   TE_STATUS     RO      uwb   0x0          [7:0] channel running
-0x110   EPOCH_CLEAR   WO      uwb   -            [0] clear EPOCH_DROPS
-0x120   TE_CH_CTRL0-7 RW      uwb   0x0          [7:0] session entry, [8] enable, channel c at 0x120 + 4c
-0x400   HOP[0-255]    RW      uwb   (SRAM)       hop entry i at 0x400 + 4i
-0x800   SCHED[0-255]  RW      uwb   (SRAM)       entry i: low word 0x800 + 8i, high word 0x804 + 8i
-======  ============  ======  ====  ===========  ============================================
+======  ==============  ======  ====  ===========  ============================================
+offset  name            access  dom.  reset        fields
+======  ==============  ======  ====  ===========  ============================================
+0x000   ID              RO      p     0x4E425258   block identifier
+0x004   STATUS          RO      p     -            [0] NB domain in reset, [1] UWB domain in reset
+0x008   OCC_MASK        RW      p     0x0          [3:0] NB pulse mask, [7:4] UWB pulse mask
+0x010   RX_CTRL         RW      nb    0xFF         [7:0] receive enable per channel
+0x014   PDET_THRESH     RW      nb    0x400        [12:0] decision threshold
+0x018   PDET_HOLDOFF    RW      nb    0x100        [15:0] hold-off after a decision, in samples
+0x01C   BIN_STEP        RW      nb    0x0100       [15:0] bin phase step
+0x020   NCO_FREQ0-7     RW      nb    0x0          [15:0] channel NCO step, channel c at 0x020 + 4c
+0x040   LAG0_SEL        RW      nb    0x0          [2:0] channel, [5:3] bin
+0x044   LAG0_DATA       RO      nb    0x0          [11:0] lag-0 I, [23:12] lag-0 Q, [31:24] update count
+0x048   CORR_UPDATES    RO      nb    0x0          issued correlator updates
+0x04C   CORR_BUSY       RO      nb    0x0          cycles with an update able to issue
+0x050   CORR_DROPS      RO      nb    0x0          samples dropped at a full queue
+0x054   FRAME_DROPS     RO      nb    0x0          frames dropped whole
+0x058   FRAME_ABORTS    RO      nb    0x0          frames aborted after their header
+0x05C   EVENT_DROPS     RO      nb    0x0          decisions dropped at a full pending entry
+0x060   LAST_STAMP0-7   RO      nb    0x0          timestamp of channel c's last decision, 0x060 + 4c
+0x080   LAST_METRIC0-7  RO     nb    0x0          [12:0] metric, [15:13] bin, [16] set after a decision
+0x0A0   COUNT_CLEAR     WO      nb    -            write 1 to clear: [0] CORR_UPDATES, [1] CORR_BUSY,
+                                                   [2] CORR_DROPS, [3] FRAME_DROPS, [4] FRAME_ABORTS,
+                                                   [5] EVENT_DROPS
+0x100   TE_START_LO     RW      uwb   0x0          [31:0] first slot boundary, low bits
+0x104   TE_START_HI     RW      uwb   0x0          [15:0] first slot boundary, high bits
+0x108   EPOCH_DROPS     RO      uwb   0x0          decisions dropped at a full epoch register
+0x10C   TE_STATUS       RO      uwb   0x0          [7:0] channel running
+0x110   EPOCH_CLEAR     WO      uwb   -            [0] clear EPOCH_DROPS
+0x120   TE_CH_CTRL0-7   RW      uwb   0x0          [7:0] session entry, [8] enable, channel c at 0x120 + 4c
+0x400   HOP[0-255]      RW      uwb   (SRAM)       hop entry i at 0x400 + 4i
+0x800   SCHED[0-255]    RW      uwb   (SRAM)       entry i: low word 0x800 + 8i, high word 0x804 + 8i
+======  ==============  ======  ====  ===========  ============================================
 
 Counters are 32 bits and wrap. Tables are not cleared by any reset.
 

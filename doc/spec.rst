@@ -161,6 +161,104 @@ capture    1          0        a programmed pair of clk_nb or clk_uwb pulses, on
                                domain per pattern; scan_clk at the pclk registers
 =========  =========  =======  ==========================================================
 
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long side south. The floorplan stage
+measures the cell area of the synthesized netlist, counts every flop at the
+area of its scan twin, adds 1% for taps and sizes the core for 53%
+utilization (cells, taps and macros over the core), with a 1.08 um margin
+between core and die.
+
+==========  ==================================  =========================  =====================================================
+region      x                                   y                          contents
+==========  ==================================  =========================  =====================================================
+correlator  0 to 166 um                         top 96 um                  three columns, each a 20 um logic channel with two
+                                                                           stacked 64x256 macros to its east, pins facing the
+                                                                           channel, 2 um halos
+APB         0 to 20 um                          below the correlator       register file behind the APB pins
+front end   20 um to 0.36 W                     below the correlator       DFE capture, front end, bin rotator
+framer      0.36 W to 0.55 W                    below the correlator       framer and output FIFO behind the frame pins
+receiver    166 um to 0.75 W                    full height                detector, demodulator, Viterbi, 64x28 at the north edge
+UWB         0.75 W to W                         full height                event receive, timing engine, 256x64 and 256x32 at
+                                                                           the north edge facing west, output registers
+==========  ==================================  =========================  =====================================================
+
+The correlator exchanges only the 24-bit broadcast and the 24-bit lag-0 result
+with the rest of the design, so it is kept off the south edge, which carries
+the 380 bus pins and their registers. Its 3,072 macro data pins face channels
+of their own, and no channel serves two facing macros. Slices are placed in a
+snake order (column 0 top and bottom, column 1 bottom and top, column 2 top and
+bottom), so that slices that exchange lag bits meet in one channel. The
+correlator block measures 166 by 96 um: three columns of 20 + 2 + 33.25 um and
+two macros of 46.8 um with a 1.08 um gap.
+
+The south edge holds the DFE pins from 22 um to 0.36 W, the frame pins from
+0.36 W to 0.55 W and the UWB time, epoch and hop pins from 0.62 W to W - 2 um.
+The APB pins lie on the west edge below the correlator, with the scan pins
+above them. clk_nb and rst_nb_n enter on the north edge above the channel of
+column 2, the channel nearest 0.37 W, and u_occ_nb is placed under them.
+clk_uwb and rst_uwb_n enter on the east edge at mid height, with u_occ_uwb
+under them.
+
+Power grid
+~~~~~~~~~~
+
+Standard cells take M1 and M2 rails. M5 straps (0.12 um, 5.4 um pitch) and M6
+straps (0.288 um, 5.4 um pitch) carry the supply across the core, and each
+macro gets M5 straps at a 2.7 um pitch over its M4 supply pins. The M8 and M9
+mesh (1.6 um straps, 21.6 um pitch) lands on the M5 straps through stacked
+cuts, because M6 and M8 both run horizontally, and its M9 straps are the
+block's supply pins. Signals route on M2 to M7. The static drop is held to 2%
+of 0.63 V (12.6 mV) on each rail at SS, with 3 mW in each 64x256 macro and
+1 mW in each other macro.
+
+Clock trees
+~~~~~~~~~~~
+
+Both OCCs and both trees use SLVT cells, with trunks on M5 to M7. The
+insertion budget of each fast clock at SS, derates included, is:
+
+=========================  =========
+part                       ps
+=========================  =========
+port driver and pin leg    25
+OCC (ICG and OR)           60
+tree                       240
+in hand                    25
+limit                      350
+=========================  =========
+
+Skew is held to 80 ps over every sink of each tree, macros included. The
+macro clock pins should lead the correlator registers by about 40 ps, inside
+that skew, so that the macros' 50 ps hold is met with few delay cells.
+
+Sizes and margins
+-----------------
+
+Cell budget. The plan's unit estimates add up to 39,500 synthesized cells and
+about 48,000 placed instances after scan, clock trees and repair. The first
+synthesis gives the figure (see the run records), and CORR_TAPS is then set
+within 32 to 64 to come nearest 50,000 placed instances. Fewer taps remove
+adders and their lag registers, never macros.
+
+Die. With 10,478 um2 of macros and about 9,500 um2 of cells, 53% utilization
+needs a core of about 37,700 um2, which a 2:1 outline gives at about 276 by
+138 um. The die follows the measured cell area, so the south band shrinks if
+the cells come in small. The correlator block needs 166 by 96 um, which fits
+any die of at least 200 by 100 um.
+
+Latency. The decision-to-epoch bound is 14 clk_uwb cycles. The path takes 1
+cycle to hold the record on the NB side, 4 to synchronize, detect and capture
+it, 2 to convert the timestamp, 1 to select the working registers, 2 to choose
+the slot and 1 for the output register, 11 in all, with 3 in hand for the
+phase of the two clocks and the per-channel epoch register.
+
+Correlator rate. One update every two cycles gives 500 M updates/s against a
+load of 256 M/s. The eight-entry queue absorbs a burst of eight channels'
+samples in one cycle, which takes 128 cycles to issue, less than the 192
+cycles before any channel's next sample.
+
 Data path
 ---------
 

@@ -1,0 +1,105 @@
+Lukuga-NBRX design review
+=========================
+
+The plan of Lukuga-NBRX was reviewed before design work began by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each finding below gives the failing case, its severity,
+the fix that the specification now contains, and the test or run that covers
+it. Findings R13 to R17 come from a second reading of the plan against the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - With 6-bit rotated samples the sum -I-Q reaches +64, and 64 taps of a strong preamble reach 2,048, which wraps the 12-bit lag fields. Strong preambles read small or negative.
+     - The bin rotator saturates I and Q to ±15, so each sum lies within ±30 and a lag within ±1,920.
+     - Bench run lag0: full-scale and saturating preambles in every bin, every lag-0 value of the monitored words compared with the model.
+   * - R2
+     - high
+     - Frames of two channels overlap, and untagged payload words interleave on frame_data with no channel, start, end or byte count.
+     - Each frame starts with a header word, and every data word carries a tag with channel, last flag and byte count. Frames that find the FIFO full are dropped and counted.
+     - Bench run frames: overlapping frames, then frame_ready held low until frames are dropped and aborted.
+   * - R3
+     - high
+     - At a boundary where all eight channels hop, eight reads of the single-port hop table delay a decision's lookup to 20 cycles. Giving the decision priority makes hop strobes late.
+     - Per-channel working registers are refilled early in each slot. The epoch path reads only registers, and refills take the tables before APB.
+     - Bench run slot_boundary: decisions at many offsets around boundaries with all channels hopping, latency and every hop strobe checked.
+   * - R4
+     - medium
+     - The decision instant lies inside the design, so the latency bound cannot be measured from the ports.
+     - The timebase start cycle is defined, the timestamp is the value in the decision's load cycle, and each epoch carries its channel and the low 16 bits of the timestamp.
+     - The workload run's epoch_latency_cycles figure, computed from ports alone.
+   * - R5
+     - medium
+     - The shared decoder alternates channels step by step, and decisions gathered toward a three-step survivor word are lost on each switch.
+     - The per-channel store keeps the partly filled survivor word with the path metrics.
+     - Bench run coded: coded frames overlapping on two and on eight channels, compared with the model.
+   * - R6
+     - high
+     - The OCC's clock gate and OR take 56 to 80 ps at SS, the port driver and pin leg about 64 ps, and a tree of this size 260 to 300 ps, so clk_nb insertion exceeds 350 ps.
+     - The OCC stands under the clock pin, OCC and tree cells are SLVT, trunks run on M5 to M7, and the clk_nb pin is placed to shorten the longest path. Budget: 25 + 60 + 240 ps with 25 ps in hand.
+     - Trial clock tree on the placed database (flow/trial_cts.tcl), insertion from the port at SS with derates.
+   * - R7
+     - medium
+     - Three macro columns need 165.75 by 95.6 um with halos, more than the region planned for them, and the APB strip lay inside a column's channel.
+     - The correlator block is sized in microns from the macro views, the APB register file and pins lie south-west of it, and the die follows the measured cell area.
+     - The floorplan check (scripts/check_floorplan.tcl) on every placed run.
+   * - R8
+     - low
+     - A registered queue that loses a slot between entries gives 470 or 451 updates per microsecond, so the rate figure depends on counter alignment.
+     - Consecutive entries issue in consecutive read slots, and CORR_BUSY counts from the first cycle in which an entry can issue.
+     - Bench runs rate and workload: arrivals on both cycle parities and in bursts, figure corr_update_mps.
+   * - R9
+     - high
+     - scan_en falls 4 ns after a shift edge. A rising-edge enable register still holds 1, so the scan gate passes the edge at 10 ns, which merges with the PLL pulses or clocks every register after the capture.
+     - The scan gate's enable samples scan_en on the falling edge of scan_clk, the PLL side waits for a synchronized acknowledge that the scan gate is closed, and the tester waveform is stated.
+     - Zero-delay simulation of each OCC with scan_en falling and rising in every phase of scan_clk (not built yet on the routed netlist; the OCC's unit test covers the RTL).
+   * - R10
+     - high
+     - rst_nb_n alone while a record is in conversion clears the timebase, whose Gray copy then jumps many bits, so the record leaves as a valid epoch with a wrong time. rst_uwb_n alone also restarted the timebase.
+     - Only rst_nb_n clears the timebase, two cycles after the rest of the NB domain. The UWB side discards every record with an NB timestamp while the NB reset is seen and converts nothing until the timebase runs again.
+     - Bench runs reset_nb and reset_uwb: each reset alone in each cycle of an event transfer, and no epoch from a discarded record.
+   * - R11
+     - medium
+     - epoch_ready held low for 1 ms gives an epoch 1,600 cycles off without the clock ratio, and a second decision meets a full pending entry with no rule.
+     - Elapsed NB cycles are scaled by 0.9984, previous and next boundaries are kept, and a decision that finds its channel full is dropped and counted.
+     - Bench run epoch_stall: epoch_ready low for more than 1 ms, epochs compared with the model, EPOCH_DROPS read back.
+   * - R12
+     - medium
+     - In functional mode scan_clk rests high and the scan gate's enable keeps its power-up value, so the OCC output can stick at 1. A stopped pclk does the same to the test mux.
+     - The scan branch is ANDed with test_mode after its gate and the pclk branch with its inverse, and test_mode is synchronized into each PLL clock.
+     - Bench run scan_clk_idle with scan_clk held high and low, and the gate-level runs from random starts.
+   * - R13
+     - high
+     - A frame's header and first words leave, then frame_ready stays low until the FIFO is full. The next word has no place, and the frame can no longer be dropped whole, so the user holds a header that never ends.
+     - Each channel keeps an abort flag. A data word that finds the FIFO full aborts the frame, and when space returns an abort word (last set, byte count 0) is written before the channel's next header.
+     - Bench run frames: frame_ready low in mid-frame, abort words and FRAME_ABORTS checked.
+   * - R14
+     - medium
+     - A decision stamped at 15,000 waits while an earlier epoch fills the output register. When epoch_ready rises at 35,000 the working registers hold 30,000 and 40,000, so the epoch names a slot that the decision never saw.
+     - Each decision is converted and its slot chosen on arrival. The finished epoch waits in a per-channel register, and a decision that finds it full is dropped and counted.
+     - Bench run epoch_stall: long stalls across several boundaries, epochs compared with the model.
+   * - R15
+     - high
+     - The partial sums live in SRAM, which no reset clears. A word that powers up at I = 2,000 yields a lag 0 above what any preamble reaches, and a false slot epoch follows. The same happens after rst_nb_n alone in mid-preamble.
+     - One valid bit per word, cleared by the NB reset. A word's first update after reset reads zero in place of the old sums.
+     - Bench run reset_nb (rst_nb_n in mid-preamble, no decision from stale sums) and the gate-level runs, whose memories start at random.
+   * - R16
+     - high
+     - Case analysis holds scan_en constant in every mode, so the edge of scan_en that closes the OCC scan gates is never timed. A late scan_en lets one more scan_clk pulse through and overwrites the loaded pattern.
+     - The shift mode leaves scan_en free with its 4.0 ns input delay, so its paths to both OCC enables and to every scan flop are timed.
+     - Static timing in the shift mode (constraints/shift.sdc), at both corners.
+   * - R17
+     - medium
+     - A session entry has 64 bits and pwdata 32. If each half takes effect alone, a refill can read half of the old and half of the new entry.
+     - The register file holds the low word, and the high-word write puts the whole entry into the session table in one access. The order is stated in the interface specification.
+     - Bench run tables: entries rewritten on live channels, every slot following the whole old or the whole new entry.
