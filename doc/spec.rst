@@ -366,7 +366,7 @@ for every lag k below CORR_TAPS::
 
 where lag CORR_TAPS takes the value 0. The new lag 0 is the completed
 correlation of the last 64 samples against the preamble symbol and goes to the
-detector. Because |p| <= 30, a lag sums at most 64 terms and stays within
+detector. Because every p lies within -30 to 30, a lag sums at most 64 terms and stays within
 ±1,920, inside its 12-bit fields. CORR_TAPS is a parameter from 32 to 64,
 default 64, and lags at and above CORR_TAPS are neither computed nor written.
 

@@ -66,12 +66,12 @@ pclk register, unmapped address,    0
 session low word write
 access to a domain in reset         0
 NB or UWB register                  3 (4)
-table                               3 (4) plus the time from tbl_req to
-                                    tbl_ack, in started pclk cycles
+table                               4 or more, as below
 ==================================  ============
 
-With tbl_ack 1 to 21 cycles after tbl_req the unit testbench measured 4 to 8
-wait states for table accesses.
+nbrx_te raises tbl_ack three cycles after tbl_req when no refill competes,
+which gives four wait states. With tbl_ack 2 to 22 cycles after tbl_req the
+unit testbench measured 4 to 8.
 
 Domain registers behave as follows at the NB or UWB edge that performs the
 access.
@@ -96,8 +96,8 @@ condition                        effect
 ===============================  =============================================
 nb_rst_p high in the setup       access completes in its first access cycle
 phase of an NB access            with pslverr, nothing is sent
-nb_rst_p high while an NB        access completes with pslverr one cycle later,
-access waits                     req and busy cleared
+nb_rst_p high while an NB        pready and pslverr set at the next edge, req
+access waits                     and busy cleared
 nb_rst or p_rst_n                NB half cleared (ack, rdata), no access taken
 p_rst                            pclk side cleared, access in flight dropped
 ===============================  =============================================
@@ -111,6 +111,6 @@ side.
 The abort takes priority over a matching acknowledge in the same cycle. A
 domain reset clears the domain's ack, which can then equal the request
 toggle, and the pclk side must not take that for a completion. The port reset
-reaches nb_rst_p or uwb_rst_p at least two domain cycles earlier than the
-cleared ack reaches the pclk synchronizer, so the path from the reset port to
-u_rst_nb_p and u_rst_uwb_p must stay well below 2 ns.
+reaches the input of u_rst_nb_p or u_rst_uwb_p at least two domain cycles
+before the cleared ack leaves the domain, so the path from each reset port to
+these synchronizers must be constrained well below 2 ns.
