@@ -3,10 +3,13 @@ THREADS ?= 8
 PYTHON ?= python3
 
 export PROJECT_DIR := $(CURDIR)
+export FLOW_HOME
 FLOW_DIR := build/flow
 RESULTS := $(FLOW_DIR)/results/asap7/nbrx/base
 STAGES := $(FLOW_DIR)/stages
+STAMPS := $(FLOW_DIR)/stamps
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
+HASH := scripts/content_hash.sh
 
 # the platform's list is replaced here because it is set after the design's config
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -15,8 +18,9 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 	WORK_HOME=$(CURDIR)/$(FLOW_DIR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)
+SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all cases model-test bench synth floorplan pdn scan place cts trial-cts check-floorplan early ci clean
+.PHONY: all cases model-test lint bench synth floorplan pdn scan place check-stage check-floorplan trial-cts early ci clean FORCE
 
 all: place
 
@@ -27,11 +31,24 @@ cases:
 model-test:
 	$(PYTHON) -m pytest model -q
 
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl $(RTL) macros/*.sv sim/kit_cells.sv --top-module nbrx
+
+# signoff's function checks on the sources
+bench:
+	signoff run signoff/nbrx.toml --only lock,design,bench --out build/signoff/function
+
+# content stamps of each stage's sources
+$(STAMPS)/synth: FORCE
+	@$(HASH) $@ $(RTL) $(SDC) flow/config.mk design.json
+$(STAMPS)/%: FORCE
+	@$(HASH) $@ flow/common.tcl flow/$*.tcl
+
 # synthesis (ORFS, slow corner)
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(RTL) constraints/flow.sdc constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc flow/config.mk
-	$(ORFS) synth
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	TMPDIR=/tmp $(ORFS) synth
 
 # own stages, each from the database of the one before
 floorplan: $(STAGES)/2_floorplan.odb
@@ -39,18 +56,39 @@ pdn: $(STAGES)/3_pdn.odb
 scan: $(STAGES)/4_scan.odb
 place: $(STAGES)/5_place.odb
 
-$(STAGES)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/common.tcl flow/floorplan.tcl
+$(STAGES)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	mkdir -p $(STAGES)
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(STAGES)/2_floorplan.log
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(STAGES)/2_floorplan.log; test -f $@
 
-$(STAGES)/3_pdn.odb: $(STAGES)/2_floorplan.odb flow/pdn.tcl
-	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(STAGES)/3_pdn.log
+$(STAGES)/3_pdn.odb: $(STAGES)/2_floorplan.odb $(STAMPS)/pdn
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(STAGES)/3_pdn.log; test -f $@
 
-$(STAGES)/4_scan.odb: $(STAGES)/3_pdn.odb flow/scan_swap.tcl
-	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(STAGES)/4_scan.log
+$(STAGES)/4_scan.odb: $(STAGES)/3_pdn.odb $(STAMPS)/scan_swap
+	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(STAGES)/4_scan.log; test -f $@
 
-$(STAGES)/5_place.odb: $(STAGES)/4_scan.odb flow/place.tcl
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/5_place.log
+$(STAGES)/5_place.odb: $(STAGES)/4_scan.odb $(STAMPS)/place
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/5_place.log; test -f $@
+
+# the placed stage's own checks: constraints that match nothing, unconstrained endpoints, supplies, legality
+check-stage: $(STAGES)/5_place.odb
+	set -e; for mode in flow func shift capture; do \
+	  CHECK_MODE=$$mode $(OPENROAD) flow/check_stage.tcl > $(STAGES)/check_$$mode.log 2>&1 || { grep -E "FAIL|Error" $(STAGES)/check_$$mode.log; exit 1; }; \
+	  grep "check_stage:" $(STAGES)/check_$$mode.log; \
+	done
+
+# floorplan and scan targets, and the check seen to fail on a damaged copy
+check-floorplan: $(STAGES)/5_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+	tclsh scripts/check_floorplan_bad/run.tcl
+
+trial-cts: $(STAGES)/5_place.odb
+	$(OPENROAD) flow/trial_cts.tcl 2>&1 | tee $(STAGES)/trial_cts.log
+
+# signoff's constraint and tap checks on the placed database
+early: $(STAGES)/5_place.odb
+	signoff run signoff/nbrx.toml --early $(STAGES)/5_place.odb --out build/signoff/early
+
+ci: model-test bench place check-stage check-floorplan early
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -29,3 +29,7 @@ set_false_path -hold -from [get_clocks {clk_nb clk_uwb}] -to [get_clocks pclk]
 set_max_delay -ignore_clock_latency 1000.0 -from [get_clocks scan_clk] -to [get_clocks {clk_nb clk_uwb}]
 # the tester clock and the plls are asynchronous
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_nb clk_uwb}]
+# in test modes the fast domains' registers also see scan_clk, and their data reaches scan_clk registers only through handshakes and test paths
+set_max_delay -ignore_clock_latency 1000.0 -from [get_clocks {clk_nb clk_uwb}] -to [get_clocks scan_clk]
+# the plls and the tester clock are asynchronous
+set_false_path -hold -from [get_clocks {clk_nb clk_uwb}] -to [get_clocks scan_clk]
