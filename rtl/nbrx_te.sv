@@ -122,9 +122,9 @@ module nbrx_te (
   logic [7:0]  result_hit;
 
   // refill and table access
-  logic [7:0]  issue_pick;
-  logic [2:0]  issue_chan;
-  logic        issue;
+  logic [7:0]  fetch_pick;
+  logic [2:0]  fetch_chan;
+  logic        fetch_go;
   logic        refill_busy;
   logic        table_go;
   logic        table_done;
@@ -196,7 +196,7 @@ module nbrx_te (
       .ctrl_we        (cfg_ch_ctrl_we[c]),
       .ctrl_data      (cfg_ch_ctrl_data),
       .cfg_start      (cfg_start),
-      .refill_issue   (issue_pick[c]),
+      .refill_taken   (fetch_pick[c]),
       .sess_we        (rf_valid[2] && rf_chan[2] == 3'(c)),
       .sess_link      (sched_q[47:40]),
       .sess_count     (sched_q[55:48]),
@@ -368,30 +368,30 @@ module nbrx_te (
     end
   end
 
-  // refill issue, one session read per cycle, lowest channel first
-  assign issue_pick = refill_want & (~refill_want + 8'd1);
-  assign issue = |refill_want;
+  // refill start, one session read per cycle, lowest channel first
+  assign fetch_pick = refill_want & (~refill_want + 8'd1);
+  assign fetch_go = |refill_want;
 
   always_comb begin
-    issue_chan = '0;
+    fetch_chan = '0;
     for (int c = 0; c < 8; c++) begin
-      issue_chan = issue_chan | ({3{issue_pick[c]}} & 3'(c));
+      fetch_chan = fetch_chan | ({3{fetch_pick[c]}} & 3'(c));
     end
   end
 
-  assign refill_busy = issue || rf_valid[2];
+  assign refill_busy = fetch_go || rf_valid[2];
   assign table_go = tbl_req && !table_done && !refill_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rf_valid <= '0;
     end else begin
-      rf_valid[0] <= issue && !cfg_ch_ctrl_we[issue_chan];
+      rf_valid[0] <= fetch_go && !cfg_ch_ctrl_we[fetch_chan];
       for (int s = 1; s < 6; s++) begin
         rf_valid[s] <= rf_valid[s-1] && !cfg_ch_ctrl_we[rf_chan[s-1]];
       end
     end
-    rf_chan[0] <= issue_chan;
+    rf_chan[0] <= fetch_chan;
     for (int s = 1; s < 6; s++) begin
       rf_chan[s] <= rf_chan[s-1];
     end
@@ -405,12 +405,12 @@ module nbrx_te (
       hop_ce <= 1'b0;
       hop_we <= 1'b0;
     end else begin
-      sched_ce <= issue || (table_go && tbl_sched);
+      sched_ce <= fetch_go || (table_go && tbl_sched);
       sched_we <= table_go && tbl_sched && tbl_we;
       hop_ce <= rf_valid[2] || (table_go && !tbl_sched);
       hop_we <= table_go && !tbl_sched && tbl_we;
     end
-    sched_addr <= issue ? entry[issue_chan] : tbl_addr;
+    sched_addr <= fetch_go ? entry[fetch_chan] : tbl_addr;
     hop_addr <= rf_valid[2] ? (fetch_wrap ? sched_q[31:24] : sched_q[31:24] + fetch_index[7:0]) : tbl_addr;
   end
 

@@ -5,7 +5,7 @@ module nbrx_te_chan (
   input  logic        ctrl_we,
   input  logic [8:0]  ctrl_data,
   input  logic [47:0] cfg_start,
-  input  logic        refill_issue,
+  input  logic        refill_taken,
   input  logic        sess_we,
   input  logic [7:0]  sess_link,
   input  logic [7:0]  sess_count,
@@ -86,7 +86,7 @@ module nbrx_te_chan (
         ready <= 1'b0;
         refill_want <= 1'b1;
       end else begin
-        if (refill_issue) begin
+        if (refill_taken) begin
           refill_want <= 1'b0;
         end
         if (hop_we) begin
