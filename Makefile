@@ -20,7 +20,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all cases model-test lint bench synth floorplan pdn scan place check-stage check-floorplan trial-cts early ci clean FORCE
+.PHONY: all cases model-test lint bench synth floorplan pdn scan place check-stage check-floorplan picture trial-cts early ci clean FORCE
 
 all: place
 
@@ -76,13 +76,23 @@ check-stage: $(STAGES)/5_place.odb
 	  grep "check_stage:" $(STAGES)/check_$$mode.log; \
 	done
 
+REPORTS := $(FLOW_DIR)/reports/stages
+
 # floorplan and scan targets, and the check seen to fail on a damaged copy
 check-floorplan: $(STAGES)/5_place.odb
-	$(OPENROAD) scripts/check_floorplan.tcl
-	tclsh scripts/check_floorplan_bad/run.tcl
+	mkdir -p $(REPORTS)
+	$(OPENROAD) scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.log 2>&1; status=$$?; cat $(REPORTS)/check_floorplan.log | grep -v "^\[INFO\|^\[WARNING STA"; exit $$status
+	sh scripts/check_floorplan_bad/run.sh
+
+picture: $(REPORTS)/5_place.png
+
+$(REPORTS)/5_place.png: $(STAGES)/5_place.odb flow/write_def.tcl flow/picture.py
+	mkdir -p $(REPORTS)
+	PICTURE_DEF=$(CURDIR)/$(STAGES)/picture.def $(OPENROAD) flow/write_def.tcl
+	klayout -zz -r flow/picture.py -rd def=$(STAGES)/picture.def -rd out=$@ 2>/dev/null
 
 trial-cts: $(STAGES)/5_place.odb
-	$(OPENROAD) flow/trial_cts.tcl 2>&1 | tee $(STAGES)/trial_cts.log
+	$(OPENROAD) flow/trial_cts.tcl > $(STAGES)/trial_cts.log 2>&1; status=$$?; tail -20 $(STAGES)/trial_cts.log; exit $$status
 
 # signoff's constraint and tap checks on the placed database
 early: $(STAGES)/5_place.odb

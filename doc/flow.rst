@@ -1,0 +1,189 @@
+Implementation flow
+===================
+
+``nbrx`` is synthesized by ORFS at the slow corner and then implemented by the
+project's own OpenROAD stages. Each stage reads the database of the one before
+and writes its own into ``build/flow/stages``. The stages share
+``flow/common.tcl``, which loads both corners (SS and FF, LVT, RVT and SLVT)
+and the four SRAM macros. ``load_stage`` reads a database together with
+``constraints/flow.sdc``.
+
+Stages
+------
+
+==========  ======================  ====================================  ===================================================
+target      script                  database                              work
+==========  ======================  ====================================  ===================================================
+synth       ORFS                    results/asap7/nbrx/base/1_synth.odb   hierarchical synthesis, slow corner
+floorplan   flow/floorplan.tcl      stages/2_floorplan.odb                outline, macros, pins, rows, taps, halos
+pdn         flow/pdn.tcl            stages/3_pdn.odb                      M1 to M9 grid, SRAM straps
+scan        flow/scan_swap.tcl      stages/4_scan.odb                     flops become SDFH/SDFL, except in OCCs and test mux
+place       flow/place.tcl          stages/5_place.odb                    placement, chain stitching, repair
+trial-cts   flow/trial_cts.tcl      stages/trial_cts.odb                  trial clock tree, insertion delay and skew
+==========  ======================  ====================================  ===================================================
+
+Paths in the table are relative to ``build/flow``. Every stage writes its log
+next to its database. ``FLOW_DIR`` moves the whole tree, for example to run the
+stages on a stand-in netlist.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` compares a database with the floorplan and scan
+targets below. It reads ``build/flow/stages/5_place.odb`` unless ``CHECK_ODB``
+names another database, prints one ``FAIL`` line per violation and exits with
+status 1. A line starting with ``PASS`` is printed only when every rule holds.
+A missing database, block, net, pin or macro is a violation too.
+
+.. code-block:: sh
+
+   make check-floorplan
+   CHECK_ODB=build/flow/stages/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+The check tells the floorplan stage from the placed stage by whether any
+standard cell other than a tap is placed. Before the power grid is built and
+before the scan swap, the grid and the chains are reported as not checked.
+
+============  ===================================================================================
+group         rule
+============  ===================================================================================
+outline       die width is twice the height within 0.54 um (two rows), width greater than height
+utilization   (standard cells and taps + macros) / core area, fill and decap excluded.
+              53 +- 2 % at the floorplan stage, 50 to 62 % once placed
+macros        six fakeram7_64x256, one fakeram7_64x28, one fakeram7_256x32, one fakeram_256x64.
+              Every macro placed (PLACED, FIRM or LOCKED), R0 with its pins to the west, inside
+              the core, overlapping no other macro
+correlator    the fakeram7_64x256 stand in three columns of two, with at least 19 um between a
+              column's west edge and the core edge or the column before it
+north edge    the top edges of the fakeram7_64x28, fakeram7_256x32 and fakeram_256x64 are within
+              1 um of the core top
+keep-out      no standard cell overlaps a macro grown by its 2 um halo
+south pins    exactly the 380 bus pins, x strictly increasing in the order dfe_i, dfe_q,
+              dfe_strobe, frame_data, frame_valid, frame_ready, uwb_time, epoch_data,
+              epoch_valid, epoch_ready, hop_chan, hop_strobe, each bus from bit 0
+west pins     the APB pins below the scan pins, all below the lowest correlator macro
+north, east   clk_nb and rst_nb_n on the north edge, clk_uwb and rst_uwb_n on the east edge
+routing       signal routing up to M7 (see below)
+power grid    top grid layer M9, every shape of the VDD and VSS pins on M9
+scan enable   SE of every SDFH/SDFL flop comes from the scan_en port, through buffers only
+scan input    SI of every scan flop is driven. Once stitched, SI never comes from the flop's own QN
+chains        see below
+============  ===================================================================================
+
+The 19 um channel is measured between macro edges and includes the halos.
+With a column pitch of 55.33 um and 33.25 um wide macros, the floorplan leaves
+22.1 um between neighbouring columns and 22.0 um west of the first.
+
+The signal layer limit is taken from the first source that exists:
+
+#. the routing layer range stored in the database (``set_routing_layers`` in
+   the placement stage stores it),
+#. the wires of the signal nets, which must not use a layer above M7. They
+   are inspected whenever the database holds any.
+#. the line ``set_routing_layers -signal M2-M7`` in ``flow/place.tcl``.
+
+The check prints which source was used.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched when the SI pin of some scan flop is on a
+``scan_in[i]`` net. Each chain is then traced from ``scan_in[i]`` through SI
+and QN, seen through any buffer that repair has inserted, to ``scan_out[i]``.
+A flop's domain is the first OCC or test multiplexer found when walking back
+from its CLK pin through buffers and clock gates.
+
+=======  =========  ======================
+chains   clock      domain root
+=======  =========  ======================
+0-11     clk_nb     u_occ_nb
+12-13    clk_uwb    u_occ_uwb
+14-15    pclk       u_pclk_mux
+=======  =========  ======================
+
+Every chain holds at least one flop and no branch or loop, every flop of a
+chain belongs to the chain's domain, and ``scan_out[i]`` is driven by the
+chain's last flop. No chain may end on a flop whose name contains ``meta``,
+because a synchronizer's first stage is sampled asynchronously. Every scan
+flop must be in exactly one chain. The chain lengths are printed per domain,
+and the longest chain of a domain may hold at most twice the flops of the
+shortest.
+
+Test of the check
+~~~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan_bad/run.sh`` plants one fault at a time in a copy of
+the placed database (``damage.tcl``), writes the copy to
+``build/check_floorplan_bad`` (or ``BAD_DIR``) and runs the check on it. It
+exits with status 0 only when every fault is rejected with its own message
+and that message is absent from the check of the undamaged database.
+
+.. code-block:: sh
+
+   scripts/check_floorplan_bad/run.sh
+   FLOW_DIR=build/stubflow BAD_DIR=build/flowchecks/bad scripts/check_floorplan_bad/run.sh
+
+=============  ==================================================  ===========================
+fault          change                                              expected message
+=============  ==================================================  ===========================
+move_macro     one fakeram7_64x256 moved 6 um west                 ``stand in 4 columns``
+swap_pins      dfe_i[3] and dfe_i[4] exchanged                     ``south edge order broken``
+rotate_macro   fakeram_256x64 mirrored to MY                       ``is oriented MY``
+high_wire      an M8 wire added to scan_in[0]                      ``wires above M7``
+self_loop      SI of chain 0's first flop tied to its own QN       ``from their own output``
+meta_tail      chain 0's last flop renamed to end in ``_meta``     ``ends on the synchronizer``
+wrong_clock    chain 0's first flop clocked from the clk_uwb tree  ``clocked otherwise``
+=============  ==================================================  ===========================
+
+Picture
+-------
+
+OpenROAD's ``save_image`` fails without a display (GUI-0078), so the layout
+picture is drawn by KLayout from a DEF. ``flow/write_def.tcl`` writes
+``PICTURE_ODB`` (default ``stages/5_place.odb``) to ``PICTURE_DEF`` (default
+``stages/picture.def``), and ``flow/picture.py`` draws it with the ASAP7
+technology LEF, the R, L and SL cell LEFs and the LEF of every SRAM macro
+named in the DEF.
+
+.. code-block:: sh
+
+   klayout -zz -r flow/picture.py -rd def=build/flow/stages/picture.def -rd out=build/flow/reports/stages/5_place.png
+   $PYTHON_EXE flow/picture.py def=build/flow/stages/picture.def out=place.png
+
+The picture is 800 x 400 pixels unless ``width`` and ``height`` are given. It
+shows the die outline in black, the macros in orange, the standard cells in
+blue, the taps in grey and the signal pins in green. The power grid, the
+routing and the placement blockages are not drawn. KLayout warns once for each
+DEF layer that it skips.
+
+Trial clock tree
+----------------
+
+``flow/trial_cts.tcl`` builds a clock tree on the placed database (or
+``TRIAL_ODB``) to measure insertion delay and skew before the real clock tree
+stage. The tree roots are the output nets of u_occ_nb and u_occ_uwb, found
+back from the flop and macro clock pins. The tree uses SLVT buffers
+(BUFx12_ASAP7_75t_SL at the root, BUFx4 to BUFx12 below) and M5 for its wire
+parasitics. After the tree is built, ``::clock_tree_built`` is set, so that
+``constraints/func.sdc`` references the port budgets to the mean arrival of
+the built tree, and every clock is propagated.
+
+The result is written to ``stages/trial_cts.odb``. The placed database is not
+changed. The table goes to ``reports/stages/trial_cts.rpt``.
+
+=========  ==============================================================
+column     meaning
+=========  ==============================================================
+sinks      register and macro clock pins reached by the clock
+macros     of these, SRAM clock pins
+min ps     smallest insertion delay from the clock port, OCC included
+mean ps    mean insertion delay
+max ps     largest insertion delay
+skew ps    max - min over all sinks, macros included
+=========  ==============================================================
+
+Each sink's delay is the slow-corner arrival of its active edge, midway
+between the early and the late arrival. This is the measure that the port
+budgets of ``constraints/ports.sdc`` use. The script stops with an error after
+writing the report if either clock reaches no sink, which happens when an OCC
+does not pass its clock (as in a stand-in netlist with stub OCCs).
