@@ -30,13 +30,13 @@ module nbrx_corr #(
   logic        read_slot;
   logic        full;
   logic        push;
-  logic        issue;
+  logic        dispatch;
   logic        pop;
 
   assign full = count[3];
   assign push = rot_valid && !full;
-  assign issue = !read_slot && count != 4'd0;
-  assign pop = issue && bin == 3'd7;
+  assign dispatch = !read_slot && count != 4'd0;
+  assign pop = dispatch && bin == 3'd7;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -51,7 +51,6 @@ module nbrx_corr #(
       read_slot <= 1'b0;
       tail <= 3'd0;
       head <= 3'd0;
-      head_copy <= '{default: 3'd0};
       bin <= 3'd0;
       count <= 4'd0;
     end else begin
@@ -61,9 +60,8 @@ module nbrx_corr #(
       end
       if (pop) begin
         head <= head + 3'd1;
-        head_copy <= '{default: head + 3'd1};
       end
-      if (issue) begin
+      if (dispatch) begin
         bin <= bin + 3'd1;
       end
       if (push && !pop) begin
@@ -74,36 +72,49 @@ module nbrx_corr #(
     end
   end
 
-  // bin select; each head copy drives a quarter of the 80-bit entry mux
+  // head entry and bin
+  // the head pointer has four copies, each selecting 20 bits of the entry, because one
+  // copy would drive more than 300 mux inputs
   logic [79:0] head_iq;
   logic [5:0]  head_word;
 
   for (genvar group = 0; group < 4; group++) begin : g_head
+    logic [2:0] pointer;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        pointer <= 3'd0;
+      end else if (pop) begin
+        pointer <= head + 3'd1;
+      end
+    end
+
+    assign head_copy[group] = pointer;
     assign head_iq[20 * group +: 20] = queue_iq[head_copy[group]][20 * group +: 20];
   end
 
   assign head_word = {queue_chan[head], bin};
 
-  // issue stage, read command in the column registers
-  logic       issue_valid;
-  logic [5:0] issue_word;
-  logic [5:0] issue_idx;
-  logic [9:0] issue_iq;
+  // request stage, read command in the column registers
+  logic       request_valid;
+  logic [5:0] request_word;
+  logic [5:0] request_idx;
+  logic [9:0] request_iq;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      issue_valid <= 1'b0;
+      request_valid <= 1'b0;
     end else begin
-      issue_valid <= issue;
+      request_valid <= dispatch;
     end
-    issue_word <= head_word;
-    issue_idx <= queue_idx[head];
-    issue_iq <= head_iq[10 * bin +: 10];
+    request_word <= head_word;
+    request_idx <= queue_idx[head];
+    request_iq <= head_iq[10 * bin +: 10];
   end
 
   // bin sums and word valid bits
-  logic signed [5:0]  issue_i;
-  logic signed [5:0]  issue_q;
+  logic signed [5:0]  request_i;
+  logic signed [5:0]  request_q;
   logic [63:0]        word_valid;
   logic               prep_valid;
   logic [5:0]         prep_word;
@@ -111,26 +122,26 @@ module nbrx_corr #(
   logic [23:0]        prep_sums;
   logic               prep_keep;
 
-  assign issue_i = {issue_iq[4], issue_iq[4:0]};
-  assign issue_q = {issue_iq[9], issue_iq[9:5]};
+  assign request_i = {request_iq[4], request_iq[4:0]};
+  assign request_q = {request_iq[9], request_iq[9:5]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       prep_valid <= 1'b0;
       word_valid <= 64'd0;
     end else begin
-      prep_valid <= issue_valid;
-      if (issue_valid) begin
-        word_valid[issue_word] <= 1'b1;
+      prep_valid <= request_valid;
+      if (request_valid) begin
+        word_valid[request_word] <= 1'b1;
       end
     end
-    prep_word <= issue_word;
-    prep_idx <= issue_idx;
-    prep_keep <= word_valid[issue_word];
-    prep_sums[5:0] <= issue_i + issue_q;
-    prep_sums[11:6] <= issue_i - issue_q;
-    prep_sums[17:12] <= issue_q - issue_i;
-    prep_sums[23:18] <= -issue_i - issue_q;
+    prep_word <= request_word;
+    prep_idx <= request_idx;
+    prep_keep <= word_valid[request_word];
+    prep_sums[5:0] <= request_i + request_q;
+    prep_sums[11:6] <= request_i - request_q;
+    prep_sums[17:12] <= request_q - request_i;
+    prep_sums[23:18] <= -request_i - request_q;
   end
 
   // fetch and store stages
@@ -155,27 +166,49 @@ module nbrx_corr #(
     store_idx <= fetch_idx;
   end
 
-  // column registers: macro command and a copy of the bin sums
+  // column registers
   logic        column_ce [3];
   logic        column_we [3];
   logic [5:0]  column_addr [3];
   logic [23:0] column_sums [3];
 
+  // each column has its own command and sums registers, and keep stops synthesis from
+  // merging them again
   for (genvar column = 0; column < 3; column++) begin : g_column
-    always_ff @(posedge clk) begin
+    logic       ce;
+    logic       we;
+    logic [5:0] addr;
+
+    (* keep *) always_ff @(posedge clk) begin
       if (rst) begin
-        column_ce[column] <= 1'b0;
-        column_we[column] <= 1'b0;
+        ce <= 1'b0;
+        we <= 1'b0;
       end else begin
-        column_ce[column] <= read_slot ? fetch_valid : issue;
-        column_we[column] <= read_slot;
+        ce <= read_slot ? fetch_valid : dispatch;
+        we <= read_slot;
       end
-      column_addr[column] <= read_slot ? fetch_word : head_word;
-      column_sums[column] <= prep_sums;
+      addr <= read_slot ? fetch_word : head_word;
+    end
+
+    assign column_ce[column] = ce;
+    assign column_we[column] = we;
+    assign column_addr[column] = addr;
+
+    if (512 * column < 24 * CORR_TAPS) begin : g_sums
+      logic [23:0] sums;
+
+      (* keep *) always_ff @(posedge clk) begin
+        sums <= prep_sums;
+      end
+
+      assign column_sums[column] = sums;
+    end else begin : g_no_sums
+      assign column_sums[column] = 24'd0;
     end
   end
 
-  // slices; slice m takes bits 256m to 256m+255 and the low 24 bits of slice m+1
+  // slices
+  // slice m also reads the low 24 bits of r in slice m+1, because lags straddle the macros
   logic [255:0] slice_rdata [6];
   logic [255:0] slice_wdata [6];
   logic [23:0]  slice_low [7];
@@ -207,7 +240,7 @@ module nbrx_corr #(
   end
 
   // outputs
-  assign corr_update_inc = issue_valid;
+  assign corr_update_inc = request_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -218,7 +251,7 @@ module nbrx_corr #(
     end else begin
       upd_valid <= store_valid;
       upd_last <= store_valid && store_word[2:0] == 3'd7;
-      corr_busy_inc <= issue || issue_valid;
+      corr_busy_inc <= dispatch || request_valid;
       corr_drop_inc <= rot_valid && full;
     end
     if (store_valid) begin

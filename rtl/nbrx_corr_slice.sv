@@ -4,11 +4,11 @@ module nbrx_corr_slice #(
 ) (
   input  logic         clk,
   input  logic [255:0] rdata,
-  // a slice may not select every one of the four sums
+  // a slice may use only some of the sums, and one above CORR_TAPS none at all
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0]  sums,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         keep,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [23:0]  above,
   output logic [23:0]  old_low,
   output logic [255:0] wdata
@@ -35,8 +35,18 @@ module nbrx_corr_slice #(
   assign old_low = old_word[23:0];
 
   // keep copies, one per group of about 70 adder inputs
-  always_ff @(posedge clk) begin
-    keep_copy <= {KEEP_COPIES{keep}};
+  for (genvar group = 0; group < KEEP_COPIES; group++) begin : g_keep
+    if (BASE < 24 * CORR_TAPS) begin : g_copy
+      logic held;
+
+      (* keep *) always_ff @(posedge clk) begin
+        held <= keep;
+      end
+
+      assign keep_copy[group] = held;
+    end else begin : g_none
+      assign keep_copy[group] = 1'b0;
+    end
   end
 
   // lag fields
@@ -50,7 +60,9 @@ module nbrx_corr_slice #(
     localparam int POSITION = 63 - LAG;
     localparam bit REF_I = CHIPS[2 * (POSITION / 4)];
     localparam bit REF_Q = CHIPS[(2 * ((POSITION + 62) / 4) + 1) % 32];
-    localparam int SELECT = (field % 2 == 0) ? (REF_I ? 0 : 2) + (REF_Q ? 0 : 1) : (REF_Q ? 2 : 0) + (REF_I ? 0 : 1);
+    localparam int SELECT_I = (REF_I ? 0 : 2) + (REF_Q ? 0 : 1);
+    localparam int SELECT_Q = (REF_Q ? 2 : 0) + (REF_I ? 0 : 1);
+    localparam int SELECT = (field % 2 == 0) ? SELECT_I : SELECT_Q;
     localparam int GROUP = (LOW + 30) / 72;
 
     if (LOW + 11 >= 0 && LOW <= 255) begin : g_used
@@ -62,7 +74,9 @@ module nbrx_corr_slice #(
         logic [11:0] sum;
         /* verilator lint_on UNUSEDSIGNAL */
 
-        // old lag k+1; bits beyond the slice only reach discarded sum bits
+        // old lag k+1
+        // bits above the neighbour's low 24 are read as zero, because they only reach
+        // sum bits that belong to the next slice
         for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : g_prior
           if (LAG + 1 < CORR_TAPS && LOW + 24 + bit_index <= 279) begin : g_read
             assign prior[bit_index] = old_bits[LOW + 24 + bit_index] & keep_copy[GROUP];
@@ -90,8 +104,12 @@ module nbrx_corr_slice #(
   end
 
   // register w
+  logic [255:0] new_word;
+
   always_ff @(posedge clk) begin
-    wdata <= new_bits;
+    new_word <= new_bits;
   end
+
+  assign wdata = new_word;
 
 endmodule
