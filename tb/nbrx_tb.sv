@@ -60,6 +60,8 @@ module nbrx_tb;
   longint pclk_abs;
   longint tb_edge;
   longint tb1_abs;
+  longint tb_prev_edge;
+  longint tb1_prev_abs;
   longint uwb1_abs;
   logic [47:0] uwb0;
 
@@ -210,6 +212,10 @@ module nbrx_tb;
       if (tb_edge == 1)
         tb1_abs = nb_abs;
     end else begin
+      if (tb_edge != 0) begin
+        tb_prev_edge = tb_edge;
+        tb1_prev_abs = tb1_abs;
+      end
       tb_edge = 0;
     end
   end

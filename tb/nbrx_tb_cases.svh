@@ -13,6 +13,10 @@
   logic [67:0] frame_mem [FrameSize];
   logic [63:0] slot_mem  [SlotSize];
   logic [47:0] uwb_mem   [2];
+  logic [63:0] slot_new_mem [SlotSize];
+  logic [43:0] rw_mem    [CfgSize];
+  int slot_new_count;
+  int rw_count;
 
   int cfg_count;
   int dfe_count;
@@ -79,6 +83,20 @@
         slot_mem[0] = '1;
         $readmemh(case_path(name), slot_mem);
         slot_count = int'(slot_mem[0]);
+      end
+      "slots_new": begin
+        slot_new_mem[0] = '1;
+        $readmemh(case_path(name), slot_new_mem);
+        slot_new_count = int'(slot_new_mem[0]);
+        if (slot_new_count < 0 || slot_new_count >= SlotSize)
+          fail("slots_new.hex count out of range");
+      end
+      "rewrite": begin
+        rw_mem[0] = '1;
+        $readmemh(case_path(name), rw_mem);
+        rw_count = int'(rw_mem[0]);
+        if (rw_count < 0 || rw_count >= CfgSize)
+          fail("rewrite.hex count out of range");
       end
       "uwb": begin
         uwb_mem[0] = '1;

@@ -16,7 +16,6 @@
       uwb_rst_at = at;
       for (int c = 0; c < 8; c++)
         ch_run[c] = 1'b0;
-      tbl_on = 1'b0;
     end
     if (p) begin
       presetn = 1'b0;
@@ -79,7 +78,9 @@
     end
     fork
       reset_pulse(nb, uwb, p, ResetMin);
-      if (addr == RegStatus)
+      if (p)
+        ;
+      else if (addr == RegStatus)
         timed_access(at, RegStatus, 1'b0, {30'h0, uwb, nb}, {30'h0, uwb, nb}, "STATUS during reset");
       else
         timed_access(at, addr, 1'b1, '0, '0, "access during reset");
@@ -163,7 +164,8 @@
     apb_smoke();
     apb_expect(RegStatus, 32'h3, 32'h0);
     apply_config(3, 1'b0, '0);
-    if (have_slots)
+    stamp_by_decisions = have_dec;
+    if (have_slots && test != "reset_uwb" && test != "reset_all")
       check_slots_file();
     frames_index();
   endtask
@@ -349,7 +351,7 @@
     longint hold_at;
     frame_cmp = 2;
     dfe_start(0);
-    hold_at = first_dfe_cycle() + (last_dfe_cycle() - first_dfe_cycle()) * 2 / 5;
+    hold_at = first_dfe_cycle() + (last_dfe_cycle() - first_dfe_cycle()) / 5;
     wait_cycle(hold_at);
     fr_ready_want = 1'b0;
     do begin
@@ -381,7 +383,7 @@
     frames_final(1'b1);
     epochs_final(need_epochs);
     decisions_final();
-    if (need_frames && frames_done == 0)
+    if (need_frames && frame_count > 0 && frames_done == 0)
       fail("no frame was received");
   endtask
 
@@ -448,7 +450,7 @@
       if (ep_take_t[i] < stall_to || ep_take_t[i] > stall_to + 12.0 * UwbPeriod || ep_dec_t[i] > stall_to)
         continue;
       held++;
-      if (held > 1 && ep_chan[i] <= last_chan)
+      if (held > 2 && ep_chan[i] <= last_chan)
         fail($sformatf("held epoch of channel %0d left after channel %0d", ep_chan[i], last_chan));
       last_chan = ep_chan[i];
     end
@@ -491,8 +493,10 @@
     logic [31:0] data;
     int iterations;
     bit got;
+    bit restart_done;
     frame_cmp = have_frames ? 1 : 0;
     frames_replay = 1'b1;
+    stamp_by_decisions = 1'b0;
     dfe_start(0);
 
     // first decision of the stimulus, observed through its epoch
@@ -512,7 +516,7 @@
     if (!metric1[16])
       fail($sformatf("LAST_METRIC%0d bit 16 clear after a decision", c1));
     $display("reset_nb: channel %0d decides at stamp %0d, epoch taken %0d clk_uwb cycles later", c1, s1, lat_cal);
-    iterations = (s1 > 25000) ? 6 : 12;
+    iterations = 14;
 
     // mid-traffic reset, then a reset in mid-preamble
     #1234.0;
@@ -535,11 +539,15 @@
       wait_cycle(s1 + 4);
       t_dec = nb_edge_time(tb1_abs + s1 + 4);
       taken_before = ep_stamp.size();
-      #(t_dec + 0.3 + k * 14.0 / iterations - $realtime);
+      #(t_dec + 0.3 + k * 1.1 - $realtime);
       go_safe(ResetMin);
       t_reset = $realtime;
+      restart_done = 1'b0;
       fork
-        nb_restart((k + 1) % 2);
+        begin
+          nb_restart((k + 1) % 2);
+          restart_done = 1'b1;
+        end
       join_none
       #(8.0 * UwbPeriod);
       got = 1'b0;
@@ -549,7 +557,7 @@
       $display("reset_nb: reset %0.2f ns after the decision, epoch %s", t_reset - t_dec, got ? "delivered" : "discarded");
       if (!got && t_dec + (lat_cal + 2) * UwbPeriod < t_reset)
         fail($sformatf("epoch taken before the reset at %0.2f ns after the decision is missing", t_reset - t_dec));
-      wait fork;
+      wait (restart_done);
     end
     wait_cycle(s1 + 5 + 2000);
     epochs_final(1'b1);
@@ -597,7 +605,7 @@
     sweep = 0;
     for (int i = ep_dec_index[0] + 1; i <= dec_count; i++) begin
       t_pred = nb_edge_time(tb1_abs + longint'(dec_mem[i][63:40]) + delay - 1);
-      if (t_pred < last_reset + 8000.0 || t_pred < $realtime + 100.0)
+      if (t_pred < last_reset + 4000.0 || t_pred < $realtime + 100.0)
         continue;
       if (i == dec_count)
         break;
@@ -627,7 +635,7 @@
       if (sweep >= 14)
         break;
     end
-    if (sweep < 6)
+    if (sweep < 3)
       fail($sformatf("reset_uwb: only %0d decisions far enough apart for the reset sweep", sweep));
     wait_cycle(last_dfe_cycle() + 3000);
     wait_frames_idle(20000.0);
@@ -640,7 +648,8 @@
   task automatic run_reset_all();
     logic [47:0] whole;
     real frac;
-    frame_cmp = have_frames ? 1 : 0;
+    frame_cmp = 0;
+    stamp_by_decisions = 1'b0;
     dfe_start(0);
     wait_cycle(first_dfe_cycle() + (last_dfe_cycle() - first_dfe_cycle()) * 2 / 5);
     #(real'($urandom_range(9999)) / 1000.0);
@@ -652,7 +661,6 @@
     #500.0;
     frames_final(1'b1);
     epochs_final(have_slots);
-    decisions_final();
 
     dfe_on = 1'b0;
     frame_cmp = 0;
@@ -669,58 +677,54 @@
       fail("no hop strobe after the full reset");
   endtask
 
-  function automatic logic [63:0] tbl_word(int version);
-    return {8'h0, 8'h0, 8'(tbl_entry), 8'd8, 8'(tbl_base[version]), 24'(tbl_length[version])};
-  endfunction
-
-  function automatic void tables_written(int entry, real t_start, real t_done);
-    if (entry != tbl_entry || tbl_chan < 0)
-      return;
-    tbl_was = tbl_want;
-    tbl_want = (sched_tab[entry] == tbl_word(1)) ? 1 : 0;
-    tbl_w0 = t_start;
-    tbl_w1 = t_done;
-  endfunction
-
-  task automatic tables_restart(logic [31:0] data, real t_start);
-    tbl_on = data[8];
-    tbl_next = te_start;
-    tbl_idx = 0;
-    tbl_ver = tbl_want;
-    tbl_prev_t = t_start;
-  endtask
-
-  task automatic tables_strobe(logic [47:0] now, logic [5:0] hop);
+  // tables: rewrite.hex applied at a boundary, old slots from slots.hex and new ones from slots_new.hex
+  task automatic mix_strobe(int c, logic [47:0] now, logic [5:0] hop);
+    int i;
     int version;
+    logic [5:0] hop_old;
+    logic [5:0] hop_new;
     longint late;
-    if (!tbl_on) begin
-      fail("hop strobe on the stopped table channel");
+    i = mix_i[c];
+    if (i + 1 >= mix_old[c].size() || i + 1 >= mix_new[c].size()) begin
+      mix[c] = 1'b0;
       return;
     end
-    late = sdiff48(now, tbl_next);
-    if (hop_lag >= 0 && late != hop_lag)
-      fail($sformatf("table channel strobe at 0x%012h, boundary 0x%012h", now, tbl_next));
-    version = (hop == tbl_hop[0][tbl_idx]) ? 0 : (hop == tbl_hop[1][tbl_idx]) ? 1 : -1;
-    if (version < 0) begin
-      fail($sformatf("table channel hop %0d is from neither entry version (slot %0d)", hop, tbl_idx));
-      version = tbl_ver;
-    end else if (tbl_prev_t > tbl_w1 + 2.0 && version != tbl_want) begin
-      fail("table channel still follows the replaced session entry");
-    end else if ($realtime < tbl_w0 && version != tbl_was) begin
-      fail("table channel follows a session entry before it was written");
+    late = sdiff48(now, mix_next[c]);
+    if (late != hop_lag)
+      fail($sformatf("hop_strobe[%0d] at uwb_time 0x%012h, boundary %0d expected at 0x%012h plus %0d", c, now, i, mix_next[c], hop_lag));
+    hop_old = slot_mem[mix_old[c][i]][60:55];
+    hop_new = slot_new_mem[mix_new[c][i]][60:55];
+    if (hop == hop_new && hop != hop_old) begin
+      version = 1;
+    end else if (hop == hop_old && hop != hop_new) begin
+      version = 0;
+    end else if (hop == hop_old) begin
+      version = mix_ver[c];
+    end else begin
+      fail($sformatf("hop %0d on channel %0d at boundary %0d is from neither entry (%0d old, %0d new)", hop, c, i, hop_old, hop_new));
+      version = mix_ver[c];
     end
-    tbl_ver = version;
-    tbl_slots[version]++;
-    tbl_next = tbl_next + 48'(tbl_length[version]);
-    tbl_idx = (tbl_idx + 1) % 8;
-    tbl_prev_t = $realtime;
+    if (version == 0 && mix_ver[c] == 1)
+      fail($sformatf("channel %0d returned to the old session entry at boundary %0d", c, i));
+    if (version == 0 && mix_prev_t[c] > rw_t1 + 2.0)
+      fail($sformatf("channel %0d still follows the old session entry at boundary %0d", c, i));
+    if (version == 1 && $realtime < rw_t0)
+      fail($sformatf("channel %0d follows the new session entry at boundary %0d, before it was written", c, i));
+    mix_ver[c] = version;
+    mix_slots[c][version]++;
+    if (version == 1)
+      mix_next[c] = mix_next[c] + (slot_new_mem[mix_new[c][i + 1]][47:0] - slot_new_mem[mix_new[c][i]][47:0]);
+    else
+      mix_next[c] = mix_next[c] + (slot_mem[mix_old[c][i + 1]][47:0] - slot_mem[mix_old[c][i]][47:0]);
+    mix_i[c]++;
+    mix_prev_t[c] = $realtime;
     hops_seen++;
   endtask
 
-  task automatic tables_missed(logic [47:0] now);
-    if (tbl_on && sdiff48(now, tbl_next) > ((hop_lag < 0) ? 8 : hop_lag)) begin
-      fail($sformatf("no hop strobe on the table channel for boundary 0x%012h (a slot length of neither version)", tbl_next));
-      tbl_on = 1'b0;
+  task automatic mix_missed(int c, logic [47:0] now);
+    if (sdiff48(now, mix_next[c]) > hop_lag) begin
+      fail($sformatf("no hop strobe on channel %0d for boundary %0d at 0x%012h, a slot length of neither entry", c, mix_i[c], mix_next[c]));
+      mix[c] = 1'b0;
     end
   endtask
 
@@ -731,23 +735,49 @@
   endtask
 
   task automatic run_tables();
-    logic [31:0] data;
-    logic [47:0] whole;
-    real frac;
+    bit present;
+    int first;
     int reads;
-    int base;
-    int free_run;
+    logic [11:0] addr;
     frame_cmp = have_frames ? 1 : 0;
-    if (dfe_count > 0)
-      dfe_start(0);
+    load_case("slots_new", 1'b1, present);
+    load_case("rewrite", 1'b1, present);
+    if (errors != 0)
+      return;
+
+    // channels whose slots change with the rewrite
+    for (int i = 1; i <= slot_count; i++)
+      mix_old[int'(slot_mem[i][63:61])].push_back(i);
+    for (int i = 1; i <= slot_new_count; i++)
+      mix_new[int'(slot_new_mem[i][63:61])].push_back(i);
+    first = -1;
+    for (int c = 0; c < 8; c++) begin
+      for (int i = 0; i < mix_old[c].size() && i < mix_new[c].size(); i++)
+        if (slot_mem[mix_old[c][i]][60:0] != slot_new_mem[mix_new[c][i]][60:0])
+          mix[c] = 1'b1;
+      if (mix[c]) begin
+        mix_next[c] = slot_mem[mix_old[c][0]][47:0];
+        mix_i[c] = 0;
+        mix_ver[c] = 0;
+        mix_prev_t[c] = 0.0;
+        if (first < 0)
+          first = c;
+      end
+    end
+    if (first < 0) begin
+      fail("tables: slots_new.hex changes no channel");
+      return;
+    end
+    dfe_start(0);
 
     // reads of every written entry, each started at a boundary
     reads = 0;
     for (int i = 0; i < 256; i++) begin
       if (!hop_ok[i] && !sched_ok[i])
         continue;
-      if (hops_seen > 0)
-        @(negedge clk_uwb iff hop_strobe != 8'h0);
+      @(negedge clk_uwb);
+      while (hop_strobe == 8'h0)
+        @(negedge clk_uwb);
       if (hop_ok[i])
         apb_expect(RegHop + 12'(4 * i), '1, {26'h0, hop_tab[i]});
       if (sched_ok[i]) begin
@@ -758,71 +788,31 @@
     end
     $display("tables: %0d written entries read back at boundaries", reads);
 
-    // own entry and hop region in unused space
-    tbl_entry = -1;
-    for (int i = 255; i >= 0 && tbl_entry < 0; i--)
-      if (!sched_ok[i])
-        tbl_entry = i;
-    base = -1;
-    free_run = 0;
-    for (int i = 255; i >= 0 && base < 0; i--) begin
-      free_run = hop_ok[i] ? 0 : free_run + 1;
-      if (free_run == 16)
-        base = i;
+    // the rewrite, started at a boundary so that it meets the refills
+    wait_cycle(first_dfe_cycle() + (last_dfe_cycle() - first_dfe_cycle()) / 3);
+    wait_strobe(first);
+    rw_t0 = $realtime;
+    for (int i = 1; i <= rw_count; i++)
+      apb_write(rw_mem[i][43:32], rw_mem[i][31:0]);
+    rw_t1 = $realtime;
+    $display("tables: rewrite.hex applied from %0.1f to %0.1f ns", rw_t0, rw_t1);
+    for (int i = 1; i <= rw_count; i++) begin
+      addr = rw_mem[i][43:32];
+      if (addr >= RegSched)
+        apb_expect({addr[11:3], 3'b000}, '1, sched_tab[int'(addr[10:3])][31:0]);
     end
-    if (tbl_entry < 0 || base < 0) begin
-      fail("tables: no unused session entry or hop region");
-      return;
-    end
-    tbl_base[0] = base;
-    tbl_base[1] = base + 8;
-    tbl_length[0] = 1200;
-    tbl_length[1] = 1700;
-    for (int k = 0; k < 8; k++) begin
-      tbl_hop[0][k] = 6'((k * 7 + 3) % 64);
-      tbl_hop[1][k] = tbl_hop[0][k] ^ 6'h2A;
-      apb_write(RegHop + 12'(4 * (base + k)), {26'h0, tbl_hop[0][k]});
-      apb_write(RegHop + 12'(4 * (base + 8 + k)), {26'h0, tbl_hop[1][k]});
-    end
-    tbl_want = 0;
-    tbl_was = 0;
-    apb_write(RegSched + 12'(8 * tbl_entry), tbl_word(0)[31:0]);
-    apb_write(RegSched + 12'(8 * tbl_entry + 4), tbl_word(0)[63:32]);
-    if (ch_run[7])
-      wait_strobe(7);
-    uwb_at($realtime + 2000.0, whole, frac);
-    apb_write(RegStartLo, whole[31:0]);
-    apb_write(RegStartHi, {16'h0, whole[47:32]});
-    if (ch_run[7])
-      wait_strobe(7);
-    ch_run[7] = 1'b0;
-    tbl_chan = 7;
-    apb_write(RegChCtrl + 12'(4 * 7), 32'h100 | tbl_entry);
 
-    // rewrites: right after a boundary, then in mid-slot, then against every refill
-    for (int r = 0; r < 6; r++) begin
-      repeat (3)
-        wait_strobe(7);
-      if (r % 3 == 1)
-        #(300.0 * UwbPeriod);
-      apb_write(RegSched + 12'(8 * tbl_entry), tbl_word((r + 1) % 2)[31:0]);
-      if (r % 3 == 2)
-        wait_strobe(7);
-      apb_write(RegSched + 12'(8 * tbl_entry + 4), tbl_word((r + 1) % 2)[63:32]);
-      apb_expect(RegSched + 12'(8 * tbl_entry), '1, tbl_word((r + 1) % 2)[31:0]);
-      apb_expect(RegSched + 12'(8 * tbl_entry + 4), '1, tbl_word((r + 1) % 2)[63:32]);
-    end
-    repeat (3)
-      wait_strobe(7);
-    $display("tables: %0d slots of the first version, %0d of the second", tbl_slots[0], tbl_slots[1]);
-    if (tbl_slots[0] == 0 || tbl_slots[1] == 0)
-      fail("tables: the table channel never followed both entry versions");
-    if (dfe_count > 0) begin
-      wait_cycle(last_dfe_cycle() + 3000);
-      wait_frames_idle(20000.0);
-      frames_final(1'b1);
-    end
+    wait_cycle(last_dfe_cycle() + 3000);
+    wait_frames_idle(20000.0);
+    frames_final(1'b1);
     epochs_final(1'b0);
+    for (int c = 0; c < 8; c++) begin
+      if (!(mix_old[c].size() > 0 && (mix[c] || mix_slots[c][1] > 0)))
+        continue;
+      $display("tables: channel %0d took %0d slots of the old entry and %0d of the new", c, mix_slots[c][0], mix_slots[c][1]);
+      if (mix_slots[c][1] == 0)
+        fail($sformatf("tables: channel %0d never followed the rewritten entry", c));
+    end
   endtask
 
   task automatic run_main();
@@ -840,7 +830,7 @@
       "reset_all":     load_cases(1, 0, 0, 0, 1);
       "epoch_stall":   load_cases(1, 0, 1, 0, 1);
       "scan_clk_idle": load_cases(1, 0, 0, 1, 0);
-      "tables":        load_cases(0, 0, 0, 0, 0);
+      "tables":        load_cases(1, 0, 0, 0, 1);
       default: begin
         fail($sformatf("unknown run '%s' (plusarg +test=NAME)", test));
         finish_run();

@@ -16,25 +16,20 @@
   logic [5:0]  hq [8][$];
   logic [47:0] old_bq [8][$];
   int          hp [8];
-  int          hop_lag = -1;
+  int          hop_lag = 2;
   int          hops_seen;
-  int          tbl_chan = -1;
 
-  // table channel of the tables run
-  int          tbl_entry;
-  int          tbl_base [2];
-  int          tbl_length [2];
-  logic [5:0]  tbl_hop [2][8];
-  logic [47:0] tbl_next;
-  int          tbl_idx;
-  int          tbl_ver;
-  int          tbl_want;
-  int          tbl_was;
-  bit          tbl_on;
-  real         tbl_w0 = 1.0e18;
-  real         tbl_w1 = 1.0e18;
-  real         tbl_prev_t;
-  int          tbl_slots [2];
+  // channels of the tables run whose session entry is rewritten
+  bit          mix [8];
+  int          mix_i [8];
+  logic [47:0] mix_next [8];
+  int          mix_ver [8];
+  real         mix_prev_t [8];
+  int          mix_slots [8][2];
+  int          mix_old [8][$];
+  int          mix_new [8][$];
+  real         rw_t0 = 1.0e18;
+  real         rw_t1 = 1.0e18;
 
   // epoch bookkeeping
   bit          ep_ready_want = 1'b1;
@@ -67,7 +62,6 @@
   function automatic void sched_write(int entry, logic [63:0] value, real t_start, real t_done);
     sched_tab[entry] = value;
     sched_ok[entry] = 1'b1;
-    tables_written(entry, t_start, t_done);
   endfunction
 
   function automatic void hop_write(int entry, logic [31:0] value, real t_start, real t_done);
@@ -83,10 +77,6 @@
     logic [47:0] length;
     logic [47:0] now_whole;
     real now_frac;
-    if (c == tbl_chan) begin
-      tables_restart(data, t_start);
-      return;
-    end
     old_bq[c] = bq[c];
     bq[c].delete();
     hq[c].delete();
@@ -189,10 +179,11 @@
             fail($sformatf("hop_strobe[%0d] high during the uwb reset", c));
           continue;
         end
-        if (c == tbl_chan) begin
+        if (mix[c]) begin
           if (hop_strobe[c] === 1'b1)
-            tables_strobe(now, hop_chan[6 * c +: 6]);
-          tables_missed(now);
+            mix_strobe(c, now, hop_chan[6 * c +: 6]);
+          else
+            mix_missed(c, now);
           continue;
         end
         if (!ch_run[c]) begin
@@ -201,6 +192,10 @@
           continue;
         end
         sched_extend(c, now + 48'd16);
+        while (ch_run[c] && bq[c].size() <= hp[c] + 1)
+          sched_step(c);
+        if (!ch_run[c])
+          continue;
         late = sdiff48(now, bq[c][hp[c]]);
         if (hop_strobe[c] === 1'b1) begin
           if (hop_lag < 0) begin
@@ -243,7 +238,7 @@
           fail("epoch_valid high while a reset holds the event path");
       end
       if (ep_prev_pending && !exempt && (!valid || data !== ep_hold_data))
-        fail("epoch word changed or withdrawn older_than it was taken");
+        fail("epoch word changed or withdrawn before it was taken");
       if (valid && !ep_prev_pending)
         ep_raise_t = uwb_edge_time(uwb_abs);
     end
@@ -302,12 +297,19 @@
     bin = int'(word[53:51]);
     if (word[55:54] != 2'b00)
       fail($sformatf("epoch word 0x%018h has bits 55:54 set", word));
-    if (!resolve_stamp(c, bin, word[71:56], stamp, index)) begin
+    // an epoch taken while an nb reset is still on its way carries a stamp of the old count
+    if ($realtime - nb_rst_at < ResetMin + 4.0 * nb_period && !stamp_by_decisions &&
+        (tb_edge == 0 || nb_edge_time(tb1_abs) > nb_rst_at)) begin
+      stamp = tb_prev_edge - 4 - ((tb_prev_edge - 4 - longint'(word[71:56])) & 64'hFFFF);
+      index = 0;
+      t_dec = nb_edge_time(tb1_prev_abs + stamp + 4);
+    end else if (!resolve_stamp(c, bin, word[71:56], stamp, index)) begin
       fail($sformatf("epoch on channel %0d bin %0d with stamp low bits 0x%04h matches no decision of the current timebase",
                      c, bin, word[71:56]));
       return;
+    end else begin
+      t_dec = nb_edge_time(tb1_abs + stamp + 4);
     end
-    t_dec = nb_edge_time(tb1_abs + stamp + 4);
     ep_chan.push_back(c);
     ep_stamp.push_back(stamp);
     ep_dec_t.push_back(t_dec);
@@ -332,7 +334,7 @@
       fail($sformatf("epoch on channel %0d, whose timing engine was not running at the decision", c));
       return;
     end
-    if (c == tbl_chan) begin
+    if (mix[c]) begin
       note($sformatf("epoch on channel %0d not checked, its session is being rewritten", c));
       return;
     end

@@ -1,0 +1,205 @@
+Testbench
+---------
+
+The testbench (tb/nbrx_tb.sv with the include files tb/nbrx_tb_*.svh) holds one
+instance of ``nbrx``, named ``dut``, with its default parameters. It drives
+only the ports and reads only the ports. Each run is chosen by ``+test=NAME``,
+reads its case files from tests/cases/NAME/ and ends with ``BENCH PASS`` or
+``BENCH FAIL``. A case file that the run needs and that is missing fails the
+run with a message that names it.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+========  ======================  =============================================
+clock     period                  first rising edge
+========  ======================  =============================================
+clk_nb    +period_ns (1.000 ns)   half a period after time 0
+clk_uwb   1.001603 ns             0.25 ns
+pclk      5.000 ns                2.5 ns
+scan_clk  10.000 ns               0 ns (held high, then low, in scan_clk_idle)
+========  ======================  =============================================
+
+Every edge time is computed from its index and rounded to the 1 ps
+resolution, so clk_uwb does not drift against clk_nb over a long run. Inputs
+change at the falling edge of their clock, and a reset changes only at an
+instant at least 0.12 ns away from a rising edge of clk_nb, clk_uwb and pclk,
+so every synchronizer sees the new level at a known edge.
+
+All three resets are low from time 0. In every run except reset_all they are
+released together at 51 ns. NB edge 1 is the first rising edge of clk_nb at
+which rst_nb_n is high, and the bench counts its own timebase from it. The
+timebase value in the cycle after NB edge n is n - 4, and the count restarts at
+each release of rst_nb_n, so a decision with stamp S was loaded at NB edge
+S + 5 of the current count. UWB edge 1 is found from the release time of
+rst_uwb_n, and uwb_time is driven as the uwb.hex value plus the UWB edge index
+minus 1, before and after any reset.
+
+No output is judged until 20 ns after the first release, because gate-level
+runs start from random register states.
+
+Common checks
+~~~~~~~~~~~~~
+
+Every run starts with a read of ID (no wait state), a read and a write of
+unmapped addresses (0, no PSLVERR), a write to ID (no effect) and a read of
+STATUS (0). config.hex is then written in order, and every access must
+complete without PSLVERR. Accesses to pclk registers must complete in their
+first access cycle. dfe.hex strobes are driven in their cycles, and a strobe
+that cannot be driven in time (configuration still running) fails the run.
+Channels without a strobe carry random data.
+
+The frame port is sampled at every falling edge of clk_nb. A word is taken at
+the next rising edge when frame_ready is high, and a word that is not taken
+must stay unchanged. Each channel must show a header (bit 3 set, bit 4 and
+bits 7:5, 23:20 and 63:56 clear, length 1 to 127) followed by data words with
+1 to 7 bytes and unused bytes zero, closed by a last word after exactly the
+PHR length in bytes, or by an abort word (bit 4 set, byte count 0, bits 63:8
+zero). Words are compared with frames.hex channel by channel. A header is
+compared with its timestamp field masked, and its timestamp must lie 1 to 256
+cycles after the timebase value of the strobe cycle in bits 55:24 of the
+expected header.
+
+The bench keeps its own view of the timing engine. Session and hop entries,
+TE_START and TE_CH_CTRL are taken from the writes that it has completed,
+and a TE_CH_CTRL write with the enable bit starts the channel at its
+completion with the previous boundary TE_START - L and the next one
+TE_START. Where slots.hex is present, every entry in it must agree with this
+view. A hop strobe must come in the cycle after the rising edge of clk_uwb that
+samples uwb_time = B + 2 (the timing engine takes B at the end of the second
+cycle after it shows B), with hop_chan holding the hop number of the slot that
+starts at B. A boundary that passes without its strobe, and a strobe on a
+stopped channel, fail the run.
+
+The epoch port is sampled at every falling edge of clk_uwb, with the same
+valid/ready rule as the frame port. Bits 55:54 must be zero. The full
+timestamp of an epoch is the value in the window of a decision in
+decisions.hex (same channel and bin) whose low 16 bits match, and without
+decisions.hex the latest timebase value with those low bits. The decision
+instant is NB edge stamp + 5, and its UWB time is found from the real time of
+that edge and the UWB edge times, as a whole count and a fraction. The epoch
+must be the first boundary at or after that time, or the previous boundary
+when the time lies before it. Because the engine converts the stamp from a
+timebase that has crossed a synchronizer, an instant within 8 clk_uwb cycles
+of a boundary accepts either neighbour.
+
+The latency of an epoch is the time from its decision instant to the rising
+edge of clk_uwb after which epoch_valid first shows it, rounded up to whole
+clk_uwb cycles. It is counted only for uncontended epochs, where
+epoch_ready was high from the decision on and no other epoch was outstanding
+(decided and not yet taken) at any time in between. Every uncontended epoch
+must have a latency of 1 to 14 cycles.
+
+At the end of a run with decisions.hex, every decision on a channel whose
+timing engine runs must be delivered once, or be counted in EVENT_DROPS or
+EPOCH_DROPS.
+
+Runs
+~~~~
+
+=============  ==============================================================
+run            checks beyond the common ones
+=============  ==============================================================
+workload       Frames against frames.hex with no frame missing, epochs, hop
+               strobes, and CORR_UPDATES = 8 per accepted 4 MS/s sample.
+               Prints ``FIGURE corr_update_mps`` (CORR_UPDATES * 1000 /
+               CORR_BUSY), ``FIGURE corr_dropped`` (CORR_DROPS) and
+               ``FIGURE epoch_latency_cycles`` (the worst uncontended latency).
+lag0           Up to eight words of lag0.hex are monitored in turn, each for
+               an equal share of the stimulus. LAG0_SEL is written, LAG0_DATA
+               is polled, and the update count must advance by one between
+               changes. The first value is aligned with one of the last four
+               samples of its channel, and every later one must equal the next
+               entry of that word.
+frames         frame_ready is held low from one fifth of the stimulus until
+               FRAME_DROPS and FRAME_ABORTS are both non-zero. A header may skip
+               expected frames of its channel, an abort word ends a frame whose
+               words so far matched, and FRAME_DROPS and FRAME_ABORTS must equal
+               the frames skipped and the abort words seen.
+slot_boundary  Epochs, hop strobes, latency bound and the decision count.
+coded          As workload, without the figures.
+rate           CORR_DROPS = 0, CORR_UPDATES = 8 per sample, and at least 500
+               updates per microsecond of CORR_BUSY.
+reset_nb       See below.
+reset_uwb      See below.
+reset_all      See below.
+epoch_stall    epoch_ready low for 1.02 ms from the first strobe cycle.
+               EPOCH_DROPS must be non-zero, the epochs released when
+               epoch_ready rises leave lowest channel first after the first
+               one, and per channel the delivered decisions of the stall are
+               the earliest ones.
+scan_clk_idle  scan_clk high from power-up and low from the middle of the
+               stimulus, with the checks of workload.
+tables         Every written table entry is read back right after a hop
+               strobe, when refills run. At a third of the stimulus, right
+               after a boundary of the first affected channel, the writes of
+               rewrite.hex are applied. A channel is affected when
+               slots_new.hex differs from slots.hex for it. Slot i of an
+               affected channel must carry the hop number of boundary i of
+               one of the two files and then have that file's slot length. It
+               must follow the new entry once the rewrite completed before the
+               previous boundary, the old one while the rewrite had not
+               started, and never return to the old one.
+=============  ==============================================================
+
+Reset runs
+~~~~~~~~~~
+
+Each reset is held for exactly 20 ns. Following the two-flop synchronizers,
+a domain sees the new level from the third rising edge of its clock after the
+port change. The bench therefore requires frame_valid to be low from 3.5
+clk_nb periods after rst_nb_n falls, and epoch_valid and hop_strobe from 3.5
+clk_uwb periods after rst_uwb_n (and, for epoch_valid, rst_nb_n) falls, until
+the release. An epoch whose decision instant is before the end of a reset of
+either domain must not be taken later than 3 clk_uwb periods after the
+reset was asserted.
+
+During each rst_nb_n or rst_uwb_n an APB access starts with its setup phase in the cycle
+after the second rising edge of pclk that follows the assertion, so that its
+first access cycle ends at the fourth edge. It must complete in that cycle
+with PSLVERR (a register of the domain in reset), or, in alternate resets, read
+STATUS with the domain's bit set. The first access after a release is placed
+the same way: its setup phase is in the first pclk cycle in which the
+synchronized reset reads released (after the second edge that samples the
+port high), and it must complete without PSLVERR with the register's reset
+value (PDET_THRESH 0x400, TE_START_LO 0, ID). No access is made while presetn
+is low, because APB keeps the bus idle during its own reset.
+
+reset_nb relies on the NB side being deterministic after a reset. The first
+epoch of the stimulus gives the decision's channel, stamp S and latency, and
+LAST_STAMP and LAST_METRIC are read for it. After every later rst_nb_n the
+bench rewrites the NB registers of config.hex and replays dfe.hex from its
+start, so the same decision is made at NB edge S + 5 of the new count. One
+reset is applied in mid-traffic. One is applied 3,000 cycles before the
+decision, in the preamble. After it, LAST_METRIC of the channel must still be
+clear 400 cycles before the decision and must then equal the first run's
+value with the same LAST_STAMP, so the interrupted preamble gave no decision
+of its own. Fourteen resets then follow the decision at offsets from 0.3 to 14.6 ns in
+steps of 1.1 ns, which places one in each clk_uwb cycle of the event
+transfer. The epoch must be delivered when the reset
+comes more than its latency plus 2 clk_uwb periods after the decision, and
+must not appear after the reset has reached the UWB side. An epoch taken in
+the first cycles after rst_nb_n falls carries a stamp of the count before the
+reset, and is resolved against that count.
+
+reset_uwb uses decisions.hex. The first epoch gives the delay from a
+decision's strobe cycle to its decision edge, and later decisions are
+predicted from it. rst_uwb_n is applied once in mid-traffic and then at
+offsets from 3 ns before to about 14 ns after later predicted decisions, at
+least 4 us apart. The delay differs between decisions by some tens of cycles,
+so the offset actually reached is printed for each reset. After each release the UWB part of config.hex is written
+again with TE_START moved 3 us ahead, and LAST_STAMP gives the real
+decision instant for the same rule as in reset_nb. Frames are compared with
+frames.hex throughout, because the NB side must not notice.
+
+reset_all releases the power-up resets at random instants (rst_nb_n between
+20 and 21 ns, the others up to 5 ns later, from a seeded ``$urandom``).
+presetn is then applied alone in mid-traffic: ID must give PSLVERR during it,
+OCC_MASK must read 0 afterwards, every NB and UWB register written by
+config.hex must read back unchanged, and epochs and hop strobes continue to
+match the schedule. Frames are checked for their structure only, and epoch
+stamps are resolved without decisions.hex, because the case files of this run
+expect resets of their own.
+At the end all three resets are applied together, after which the NB and UWB
+registers must read their reset values, and the restarted timing engine must
+give hop strobes again.
