@@ -10,7 +10,5 @@ set_case_analysis 0 [get_ports scan_en]
 source $constraints_dir/ports.sdc
 source $constraints_dir/crossings.sdc
 
-# a capture pattern pulses only one of the two occs, so no path from one fast domain to the other is exercised
-set_false_path -from [get_clocks clk_nb] -to [get_clocks clk_uwb]
-# the same in the other direction
-set_false_path -from [get_clocks clk_uwb] -to [get_clocks clk_nb]
+# a capture pattern pulses only one of the two occs, so no path between the fast domains is exercised; -allow_paths keeps the crossings' own bounds
+set_clock_groups -asynchronous -allow_paths -group [get_clocks clk_nb] -group [get_clocks clk_uwb]
