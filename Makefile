@@ -82,7 +82,7 @@ REPORTS := $(FLOW_DIR)/reports/stages
 check-floorplan: $(STAGES)/5_place.odb
 	mkdir -p $(REPORTS)
 	$(OPENROAD) scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.log 2>&1; status=$$?; cat $(REPORTS)/check_floorplan.log | grep -v "^\[INFO\|^\[WARNING STA"; exit $$status
-	sh scripts/check_floorplan_bad/run.sh
+	bash scripts/check_floorplan_bad/run.sh
 
 picture: $(REPORTS)/5_place.png
 

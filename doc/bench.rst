@@ -44,7 +44,9 @@ Common checks
 Every run starts with a read of ID (no wait state), a read and a write of
 unmapped addresses (0, no PSLVERR), a write to ID (no effect) and a read of
 STATUS (0). config.hex is then written in order, and every access must
-complete without PSLVERR. Accesses to pclk registers must complete in their
+complete without PSLVERR. The cycle in which the configuration completed is
+printed next to the first strobe cycle, which shows the margin of the case's
+start rule. Accesses to pclk registers must complete in their
 first access cycle. dfe.hex strobes are driven in their cycles, and a strobe
 that cannot be driven in time (configuration still running) fails the run.
 Channels without a strobe carry random data.
@@ -111,7 +113,7 @@ lag0           Up to eight words of lag0.hex are monitored in turn, each for
                changes. The first value is aligned with one of the last four
                samples of its channel, and every later one must equal the next
                entry of that word.
-frames         frame_ready is held low from one fifth of the stimulus until
+frames         frame_ready is held low from the first strobe cycle until
                FRAME_DROPS and FRAME_ABORTS are both non-zero. A header may skip
                expected frames of its channel, an abort word ends a frame whose
                words so far matched, and FRAME_DROPS and FRAME_ABORTS must equal
@@ -169,12 +171,15 @@ reset_nb relies on the NB side being deterministic after a reset. The first
 epoch of the stimulus gives the decision's channel, stamp S and latency, and
 LAST_STAMP and LAST_METRIC are read for it. After every later rst_nb_n the
 bench rewrites the NB registers of config.hex and replays dfe.hex from its
-start, so the same decision is made at NB edge S + 5 of the new count. One
-reset is applied in mid-traffic. One is applied 3,000 cycles before the
-decision, in the preamble. After it, LAST_METRIC of the channel must still be
-clear 400 cycles before the decision and must then equal the first run's
-value with the same LAST_STAMP, so the interrupted preamble gave no decision
-of its own. Fourteen resets then follow the decision at offsets from 0.3 to 14.6 ns in
+start. The replay is moved earlier by D, the largest multiple of 256 cycles
+that leaves the first strobe at least 256 cycles after the release, because
+the replays need no time for the configuration. The same decision is then
+made at NB edge S - D + 5 of the new count. One reset is applied in
+mid-traffic. One is applied 3,000 cycles before the decision, in the
+preamble. After it, LAST_METRIC of the channel must still be clear 400 cycles
+before the decision and must then equal the first run's value, with
+LAST_STAMP reading S - D, so the interrupted preamble gave no decision of its
+own. Fourteen resets then follow the decision at offsets from 0.3 to 14.6 ns in
 steps of 1.1 ns, which places one in each clk_uwb cycle of the event
 transfer. The epoch must be delivered when the reset
 comes more than its latency plus 2 clk_uwb periods after the decision, and
@@ -202,4 +207,4 @@ stamps are resolved without decisions.hex, because the case files of this run
 expect resets of their own.
 At the end all three resets are applied together, after which the NB and UWB
 registers must read their reset values, and the restarted timing engine must
-give hop strobes again.
+give a hop strobe within 8 us after the configuration has been read back.

@@ -26,7 +26,7 @@ workload            All eight channels at 16 MS/s for the whole run, O-QPSK and 
 lag0                Full-scale preambles in every bin and inputs that saturate the
                     rotator. Every lag-0 value of the monitored word is compared with
                     the model through LAG0_DATA, for several words in turn.
-frames              Frames overlapping on several channels, then frame_ready held low
+frames              Frames overlapping on several channels, with frame_ready held low
                     until frames are dropped and aborted. Checks word structure,
                     payloads of complete frames, abort words, FRAME_DROPS and
                     FRAME_ABORTS.
@@ -85,6 +85,34 @@ uwb.hex         48      the uwb_time value at UWB edge 1 (the first rising edge 
                         clk_uwb at which rst_uwb_n is sampled high); uwb_time then
                         advances by one each clk_uwb cycle
 ==============  ======  ============================================================
+
+Some runs have further files. The testbench reads rewrite.hex and
+slots_new.hex in the tables run. resets.hex and restart.hex record the reset
+windows around which the model built the stimulus of reset_uwb and reset_all.
+The testbench times the resets of those runs itself and does not read them.
+
+==============  ======  ============================================================
+file            width   word
+==============  ======  ============================================================
+rewrite.hex     44      APB write in config.hex format, applied in order during the
+                        tables run
+slots_new.hex   64      slots.hex format, the boundaries of the tables run as they
+                        would be with the entries of rewrite.hex in place from
+                        TE_START
+resets.hex      64      reset window: [63:40] first cycle, [39:16] last cycle, [7]
+                        zero, [6:4] channel, [3] set when the window follows that
+                        channel's decision, [2:0] resets in the window (bit 0
+                        rst_nb_n, bit 1 rst_uwb_n, bit 2 presetn)
+restart.hex     44      APB write in config.hex format, 24 for each window that
+                        names rst_uwb_n, in window order: TE_START_LO, TE_START_HI
+                        and TE_CH_CTRL for each channel, with the new TE_START
+==============  ======  ============================================================
+
+Where slots.hex comes with resets.hex, it leaves out the boundaries from 200
+clk_uwb cycles before a window that names rst_uwb_n up to the TE_START of
+restart.hex for that window. The rewritten session entries keep their hop
+sequence length and slot count, so boundary i of a channel has the same hop
+index under either entry.
 
 A header's timestamp is checked against the window of the Lukuga-NBRX
 specification (Preamble detector): it must lie 1 to 256 cycles after the

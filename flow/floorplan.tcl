@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 }
 foreach name [lsort -dictionary $slice_rams] {
   set inst [$block findInst $name]
-  set slice [lsearch [lsort -dictionary $slice_rams] $name]
+  set slice [lsearch -exact [lsort -dictionary $slice_rams] $name]
   lassign [dict get $slice_place $slice] column row
   set x [expr {round(($core_x0 + $column * $column_pitch + $channel_w + $halo) / 0.054) * 0.054}]
   set y [expr {$row eq "top" ? $top_y : $bottom_y}]

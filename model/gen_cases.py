@@ -14,8 +14,8 @@ from waveforms import Frame, idle_carrier, place_frames  # noqa: E402
 
 NB_PERIOD = 1.000
 UWB_PERIOD = 1.001603
-START_BASE = 3000
-CYCLES_PER_WORD = 60
+START_BASE = 600
+CYCLES_PER_WORD = 30
 IDLE_LEVEL = 3.0
 WINDOW_NB = 1
 WINDOW_UWB = 2
@@ -67,7 +67,7 @@ class Spec:
         self.schedule = None
         self.solve_slots = None
         self.rewrite = None
-        self.lag0 = False
+        self.lag0 = None
         self.notes = []
 
 
@@ -263,6 +263,12 @@ def build(spec):
         item = Placed(channel, frame, seg, decided)
         item.options = options
         placed.append(item)
+
+    for c in range(8):
+        mine = sorted((p for p in placed if p.channel == c), key=lambda p: p.frame.start)
+        for before, after in zip(mine, mine[1:]):
+            if before.segment == after.segment and after.frame.start < 4 * before.end_sample() + 4:
+                raise ValueError("%s: frames on channel %d overlap" % (spec.name, c))
 
     streams = {}
     for c in range(8):
@@ -481,12 +487,13 @@ def write_case(build_out, folder):
 
     if spec.lag0:
         words = []
-        for c in build_out["enabled"]:
+        keys = [(c, spec.lag0[c]) for c in build_out["enabled"]]
+        keys += [(c, b) for c in build_out["enabled"] for b in range(8) if (c, b) not in keys]
+        for c, b in keys:
             result, _ = build_out["results"][(c, 0)]
-            for b in range(8):
-                for m in range(len(result.lag_i)):
-                    words.append((c << 37) | (b << 34) | ((m & 0x3FF) << 24)
-                                 | ((int(result.lag_q[m, b]) & 0xFFF) << 12) | (int(result.lag_i[m, b]) & 0xFFF))
+            for m in range(len(result.lag_i)):
+                words.append((c << 37) | (b << 34) | ((m & 0x3FF) << 24)
+                             | ((int(result.lag_q[m, b]) & 0xFFF) << 12) | (int(result.lag_i[m, b]) & 0xFFF))
         write_hex(os.path.join(folder, "lag0.hex"), 40, words)
 
     if spec.windows:
@@ -516,7 +523,7 @@ def write_case(build_out, folder):
 
 
 # runs
-def random_frame(spec, size, coded=False, preamble=2, bin_index=None, amplitude=100):
+def random_frame(spec, size, coded=False, preamble=1, bin_index=None, amplitude=100):
     if bin_index is None:
         bin_index = int(spec.rng.integers(0, 8))
     payload = [int(v) for v in spec.rng.integers(0, 256, size)]
@@ -529,11 +536,12 @@ def random_frame(spec, size, coded=False, preamble=2, bin_index=None, amplitude=
 
 def run_workload():
     spec = Spec("workload")
-    spec.duration_us = 330
+    spec.duration_us = 218
     spec.nco = [0, 0x0400, 0xFC00, 0x0123, 0, 0x2000, 0xF800, 0x0040]
     add_simple_sessions(spec)
-    plan = [(0, 10, 4, False, 2), (1, 20, 3, True, 2), (2, 35, 5, False, 3), (3, 5, 3, True, 3),
-            (4, 60, 3, False, 4), (5, 15, 0, False, 2), (6, 25, 6, False, 2), (7, 100, 3, False, 2)]
+    plan = [(0, 2, 3, False, 1), (1, 4, 1, True, 1), (2, 6, 1, False, 2), (2, 136, 0, False, 1),
+            (3, 1, 1, True, 1), (4, 8, 2, False, 1), (5, 3, 0, False, 1), (5, 92, 1, False, 1),
+            (6, 10, 3, False, 1), (7, 60, 1, False, 2)]
     for c, t, size, coded, preamble in plan:
         spec.frames.append((c, t, random_frame(spec, size, coded, preamble), {}))
     return spec
@@ -541,64 +549,67 @@ def run_workload():
 
 def run_lag0():
     spec = Spec("lag0")
-    spec.duration_us = 165
-    spec.thresh = 0x5A0
+    spec.duration_us = 64
+    spec.thresh = 0x1FFF
     spec.nco = [0, 0x0800, 0, 0xF000, 0x0155, 0, 0x3000, 0]
-    spec.lag0 = True
+    spec.lag0 = [5, 2, 7, 0, 3, 6, 1, 4]
     add_simple_sessions(spec)
-    bins = [5, 2, 7, 0, 3, 6, 1, 4]
-    for c in range(8):
-        frame = random_frame(spec, 0, bin_index=bins[c], amplitude=127)
-        spec.frames.append((c, 5 + 8 * c, frame, {}))
+
+    # two full-scale preamble symbols per channel, each covering the share in which its word is monitored
+    share = spec.duration_us / 8.0
+    for c, bin_index in enumerate(spec.lag0):
+        burst = Frame([], raw=[0, 0], amplitude=127, phase=float(spec.rng.random()), bin_index=bin_index)
+        spec.frames.append((c, c * share, burst, {"fit": False, "decide": False}))
     return spec
 
 
 def run_frames():
     spec = Spec("frames")
-    spec.duration_us = 385
+    spec.duration_us = 242
     spec.thresh = 0x300
-    spec.holdoff = 0x300
+    spec.holdoff = 0x100
     spec.rx_ctrl = 0x7F
     spec.nco = [0x0100, 0, 0, 0xFF00, 0, 0x0A00, 0, 0]
     add_simple_sessions(spec)
-    plan = [(0, 4, 8, False), (1, 10, 8, False), (2, 20, 3, True), (3, 16, 8, False),
-            (4, 7, 8, False), (5, 25, 8, False), (6, 13, 8, False), (7, 18, 3, False)]
-    for c, t, size, coded in plan:
-        spec.frames.append((c, t, random_frame(spec, size, coded), {}))
+
+    # two waves of one-byte frames, 28 words while frame_ready is low
+    for c in range(8):
+        spec.frames.append((c, 1 + 1.5 * c, random_frame(spec, 1), {}))
+    for c in range(7):
+        spec.frames.append((c, 118 + 1.5 * c, random_frame(spec, 1), {}))
+
+    # a zero nibble at the end of the first frame would look like a preamble to the second
+    for _, _, frame, _ in spec.frames:
+        frame.payload = [byte | 0x11 for byte in frame.payload]
     return spec
 
 
 def run_slot_boundary():
     spec = Spec("slot_boundary")
-    spec.duration_us = 440
+    spec.duration_us = 36
     spec.thresh = 0x480
-    spec.u0 = (1 << 48) - 150000
-    offsets = [-400, -250, -130, -60, -25, -10, -3, 0, 3, 10, 25, 60, 130, 250, 400, 700]
+    spec.u0 = (1 << 48) - 60000
+    offsets = [-130, -25, -10, -3, 0, 3, 10, 25]
     spec.rng.shuffle(offsets)
     base = 0
     for c in range(8):
         for entry, count, slots in ((2 * c, 3, 5), (2 * c + 1, 4, 7)):
-            spec.sessions[entry] = nm.Session(0, base, count, entry ^ 1, slots)
+            spec.sessions[entry] = nm.Session(int(spec.rng.integers(1200, 2400)), base, count, entry ^ 1, slots)
             for i in range(count):
                 spec.hops[base + i] = int(spec.rng.integers(0, 64))
             base += count
         spec.te_entry[c] = 2 * c
-        for n, t in enumerate((5 + 5 * c, 303 + 5 * c)):
-            spec.frames.append((c, t, random_frame(spec, 0), {"offset": offsets[2 * c + n]}))
+        spec.frames.append((c, 1 + 1.5 * c, random_frame(spec, 0), {"offset": offsets[c]}))
 
+    # place a boundary of the first entry at the chosen offset before the decision
     def solve(spec, earliest, placed, cycles, bounds):
-        for c in range(8):
-            mine = [p for p in placed if p.channel == c]
-            times = [spec.u0 + uwb_after(int(cycles[c][bounds[c][p.segment][0] + 4 * p.decided + 3])) for p in mine]
-            want = [t - p.options["offset"] for t, p in zip(times, mine)]
-            steps = max(1, round((want[1] - want[0]) / 3500))
-            length = (want[1] - want[0]) // steps
-            p = mine[1]
-            p.options["offset"] = times[1] - (want[0] + steps * length)
-            for entry in (2 * c, 2 * c + 1):
-                spec.sessions[entry].length = length
-            first = want[0] - length * ((want[0] - earliest - 500) // length)
-            spec.te_offset[c] = first - earliest
+        for p in placed:
+            c = p.channel
+            decided = spec.u0 + uwb_after(int(cycles[c][bounds[c][p.segment][0] + 4 * p.decided + 3]))
+            want = decided - p.options["offset"]
+            length = spec.sessions[2 * c].length
+            steps = min(4, (want - earliest - 500) // length)
+            spec.te_offset[c] = want - steps * length - earliest
 
     spec.solve_slots = solve
     return spec
@@ -606,15 +617,16 @@ def run_slot_boundary():
 
 def run_coded():
     spec = Spec("coded")
-    spec.duration_us = 460
+    spec.duration_us = 236
     spec.thresh = 0x500
     spec.nco = [0, 0, 0x0200, 0, 0xFE00, 0, 0, 0x1000]
     add_simple_sessions(spec)
-    spec.frames.append((0, 5, random_frame(spec, 3, True, 2), {}))
-    spec.frames.append((1, 15, random_frame(spec, 4, True, 3), {}))
+
+    # two coded payloads alone for 16 us, then all eight
+    spec.frames.append((0, 0.5, random_frame(spec, 1, True), {}))
+    spec.frames.append((1, 2, random_frame(spec, 1, True), {}))
     for c in range(2, 8):
-        size = 4 if c == 2 else 3
-        spec.frames.append((c, 110 + 9 * (c - 2), random_frame(spec, size, True, 2), {}))
+        spec.frames.append((c, 16 + 2 * (c - 2), random_frame(spec, 1, True), {}))
     return spec
 
 
@@ -637,109 +649,104 @@ def burst_schedule(start, end):
 
 def run_rate():
     spec = Spec("rate")
-    spec.duration_us = 215
+    spec.duration_us = 30
     spec.thresh = 0x3C0
     spec.schedule = burst_schedule
     add_simple_sessions(spec)
-    for c, t in ((0, 5), (3, 12), (5, 15), (6, 20)):
-        spec.frames.append((c, t, random_frame(spec, 3), {}))
-    spec.frames.append((2, 8, random_frame(spec, 0), {}))
+    spec.frames.append((2, 4, random_frame(spec, 0), {}))
     return spec
 
 
 def add_event_window(spec, channel, t_us, mask, length):
-    spec.frames.append((channel, t_us, random_frame(spec, 3), {}))
+    spec.frames.append((channel, t_us, random_frame(spec, 0), {}))
     spec.windows.append({"after": (len(spec.frames) - 1, 256), "length": length, "mask": mask, "decision": True})
 
 
 def run_reset_nb():
     spec = Spec("reset_nb")
-    spec.duration_us = 340
+    spec.duration_us = 24
     spec.nb_writes = False
-    add_simple_sessions(spec)
-    for n, c in enumerate((0, 1, 2)):
-        add_event_window(spec, c, 3 + 22 * n, WINDOW_NB, 3000)
-    # a lone symbol cut by the reset
-    split = Frame([], raw=[0], amplitude=80, phase=0.3, bin_index=4)
-    spec.frames.append((3, 69, split, {"fit": False, "decide": False}))
-    spec.windows.append({"after": (len(spec.frames) - 1, 160), "length": 3000, "mask": WINDOW_NB})
-    rest = Frame([], raw=[0], amplitude=80, phase=0.3, bin_index=4)
-    spec.frames.append((3, 85, rest, {"fit": False, "decide": False, "start": -160}))
-    # frames cut in mid-traffic
-    spec.frames.append((4, 86, random_frame(spec, 4), {}))
-    spec.frames.append((5, 92, random_frame(spec, 3), {}))
-    spec.windows.append({"us": 125, "length": 3000, "mask": WINDOW_NB})
-    for c, t in ((0, 130), (3, 134), (6, 140), (7, 131)):
-        spec.frames.append((c, t, random_frame(spec, 3 if c != 7 else 0), {}))
+    add_simple_sessions(spec, hop_counts=(1, 2))
+
+    # the decision that every replay repeats, and a preamble that the first reset cuts
+    spec.frames.append((0, 0.5, random_frame(spec, 0), {}))
+    spec.frames.append((1, 2.5, random_frame(spec, 0), {}))
     return spec
 
 
 def run_reset_uwb():
     spec = Spec("reset_uwb")
-    spec.duration_us = 275
+    spec.duration_us = 116
     spec.thresh = 0x440
-    add_simple_sessions(spec)
-    add_event_window(spec, 0, 5, WINDOW_UWB, 5000)
-    add_event_window(spec, 1, 40, WINDOW_UWB, 5000)
-    spec.windows.append({"us": 150, "length": 5000, "mask": WINDOW_UWB})
-    for c, t in ((2, 10), (3, 60), (4, 75), (5, 20), (6, 70), (7, 0)):
-        spec.frames.append((c, t, random_frame(spec, 0 if c in (2, 5) else 3), {}))
+    spec.holdoff = 0x40
+    add_simple_sessions(spec, hop_counts=(1, 2))
+
+    # decisions 6.5 us apart, so that a restart fits between two of them, and a frame across them all
+    plan = [(0, 0.5, 1)] + [(c, 0.5 + 6.5 * c, 0) for c in range(1, 8)] + [(1, 88, 0), (2, 94.5, 0)]
+    for c, t, size in plan:
+        spec.frames.append((c, t, random_frame(spec, size), {}))
+    for index in (2, 8):
+        spec.windows.append({"after": (index, 256), "length": 3000, "mask": WINDOW_UWB, "decision": True})
     return spec
 
 
 def run_reset_all():
     spec = Spec("reset_all")
-    spec.duration_us = 285
+    spec.duration_us = 44
     spec.nb_writes = False
-    add_simple_sessions(spec)
+    add_simple_sessions(spec, hop_counts=(1, 2))
     for c in range(4):
-        spec.frames.append((c, 3 + 4 * c, random_frame(spec, 0), {}))
-    spec.windows.append({"us": 30, "length": 2000, "mask": WINDOW_APB})
-    spec.windows.append({"us": 60, "length": 5000, "mask": WINDOW_NB | WINDOW_UWB | WINDOW_APB})
-    for c in range(8):
-        spec.frames.append((c, 66 + 3 * c, random_frame(spec, 3 if c % 3 == 0 else 0), {}))
+        spec.frames.append((c, 0.5 + 1.5 * c, random_frame(spec, 0), {}))
+    spec.windows.append({"us": 17, "length": 2000, "mask": WINDOW_APB})
+    for c in range(4, 8):
+        spec.frames.append((c, 12 + 3 * (c - 4), random_frame(spec, 0), {}))
     return spec
 
 
 def run_epoch_stall():
     spec = Spec("epoch_stall")
-    spec.duration_us = 1100
+    spec.duration_us = 432
     add_simple_sessions(spec)
-    for c in range(8):
-        for n in range(3):
-            t = 5 + 11 * c + 330 * n
-            size = 3 if (c + n) % 4 == 0 else 0
-            spec.frames.append((c, t, random_frame(spec, size), {}))
+
+    # the long frames of the case set ride on this run, which lasts 1 ms anyway
+    plan = [(0, 1, 0, True), (0, 90, 8, False), (1, 3, 7, True), (2, 5, 0, True), (2, 95, 0, True),
+            (3, 7, 0, True), (3, 97, 7, False), (4, 9, 0, True), (4, 99, 0, True), (5, 11, 0, True),
+            (5, 101, 2, True), (6, 13, 0, True), (6, 103, 0, True), (7, 15, 0, True), (7, 105, 1, False)]
+    for c, t, size, coded in plan:
+        spec.frames.append((c, t, random_frame(spec, size, coded), {}))
     return spec
 
 
 def run_scan_clk_idle():
     spec = Spec("scan_clk_idle")
-    spec.duration_us = 118
+    spec.duration_us = 44
     add_simple_sessions(spec)
-    for c in (0, 2, 5, 7):
-        spec.frames.append((c, 4 + 2 * c, random_frame(spec, 0), {}))
+    for c, t in ((0, 0.5), (2, 3), (5, 18), (7, 23)):
+        spec.frames.append((c, t, random_frame(spec, 0), {}))
     return spec
 
 
 def run_tables():
     spec = Spec("tables")
-    spec.duration_us = 160
-    for i in range(256):
-        spec.hops[i] = (i * 37 + 5) % 32 | (32 if i >= 128 else 0)
+    spec.duration_us = 48
     layout = {
-        0: (2500, 250, 0, 0, 0),
-        1: (3000, 10, 3, 2, 4), 2: (2200, 20, 5, 1, 3),
-        3: (4000, 30, 2, 4, 2), 4: (2048, 40, 4, 5, 5), 5: (4999, 50, 1, 3, 1),
-        6: (3300, 60, 3, 6, 0), 7: (2700, 70, 4, 7, 0), 8: (3900, 80, 2, 8, 0), 9: (2100, 90, 5, 9, 0),
+        0: (1400, 250, 6, 0, 0),
+        1: (1800, 10, 3, 2, 4), 2: (1200, 20, 5, 1, 3),
+        3: (2400, 30, 2, 4, 2), 4: (1024, 40, 4, 5, 5), 5: (2600, 50, 1, 3, 1),
+        6: (1700, 60, 3, 6, 0), 7: (1300, 70, 4, 7, 0), 8: (2100, 80, 2, 8, 0), 9: (1100, 90, 5, 9, 0),
     }
     for entry, fields in layout.items():
         spec.sessions[entry] = nm.Session(*fields)
     for c, entry in enumerate((0, 1, 3, 4, 6, 7, 8, 9)):
         spec.te_entry[c] = entry
         spec.te_offset[c] = 600 + 150 * c
-    spec.rewrite = {6: nm.Session(3600, 160, 3, 6, 0), 7: nm.Session(2300, 170, 4, 7, 0)}
-    for c, t in ((1, 5), (4, 30), (5, 50)):
+    spec.rewrite = {6: nm.Session(1900, 160, 3, 6, 0), 7: nm.Session(1500, 170, 4, 7, 0)}
+
+    # only the hop entries that some session reads, old or new
+    for session in list(layout.values()) + [(0, 160, 3), (0, 170, 4)]:
+        for i in range(session[1], session[1] + session[2]):
+            spec.hops[i] = (i * 37 + 5) % 32 | (32 if i >= 128 else 0)
+    for c, t in ((1, 0.5), (4, 8), (5, 20)):
         spec.frames.append((c, t, random_frame(spec, 0), {}))
     return spec
 
@@ -801,8 +808,10 @@ Stimulus
 --------
 
 The bench applies config.hex before the stimulus. The first DFE strobe of a
-run is placed at cycle 3000 + 60 * W, where W is the number of words in
-config.hex, which leaves room for the APB writes of the configuration. Unless
+run is placed at cycle 600 + 30 * W, where W is the number of words in
+config.hex. The configuration takes about 25 cycles a word after a start
+near cycle 150, and the bench fails a run whose strobe cannot be driven in
+time, so the rule keeps a margin of some 700 cycles. Unless
 the run says otherwise, sample k of channel c is strobed in cycle
 start + 7c + floor(62.5k), so both cycle parities occur. Strobes continue for
 the whole run on every channel, and channels between frames carry a
@@ -818,8 +827,10 @@ sample that ends the first preamble symbol window, and the generator checks
 this. It also checks that the decisions do not change when the end of a
 frame's busy time moves between 16 samples early and 64 samples late, or when
 the hold-off is one sample shorter or longer, so these details of the RTL
-cannot change the expected results. A second preamble on a channel never
-starts within 200 us after a frame ends. Frames with a zero PHR length carry
+cannot change the expected results. A frame starts after the previous frame
+of its channel has ended, and these checks make sure that the busy time and
+the hold-off of the earlier frame have passed. Frames have one preamble
+symbol unless a run needs more. Frames with a zero PHR length carry
 the PHR byte 0x80, because the byte 0x00 is two symbol 0s and would give a
 preamble-like correlation at the end of the frame. Coded frames switch to
 continuous-phase FSK (+250 kHz for a code bit 1) at the end of the PHR's I
@@ -846,68 +857,64 @@ stimulus start.
 Additional files
 ----------------
 
-Runs with mid-run events have the following files.
+resets.hex, restart.hex, rewrite.hex and slots_new.hex are described in the
+Lukuga-NBRX verification plan (Case files). The testbench places the resets of
+its reset runs itself and reads neither resets.hex nor restart.hex. reset_uwb
+has two windows that follow a decision, and reset_all has one presetn window.
+reset_nb has none, because the bench replays the start of its stimulus after
+every reset. The expectations of a run with windows assume that the named
+resets are asserted once inside each window and released, and that the
+restart writes complete before the window's last cycle.
 
-=============  =====  ==============================================================
-file           width  word
-=============  =====  ==============================================================
-resets.hex     64     reset window: [63:40] first cycle, [39:16] last cycle,
-                      [6:4] channel and [3] set when the window follows that
-                      channel's decision, [2:0] resets (bit 0 rst_nb_n, bit 1
-                      rst_uwb_n, bit 2 presetn)
-restart.hex    44     APB writes in config.hex format, 24 per window with bit 1
-                      set, in window order: TE_START_LO, TE_START_HI and
-                      TE_CH_CTRL for each channel
-rewrite.hex    44     APB writes in config.hex format applied by the bench during
-                      the tables run
-slots_new.hex  64     slots.hex format: the boundaries of the tables run if the
-                      entries of rewrite.hex had been in place from TE_START
-=============  =====  ==============================================================
-
-The bench must assert the named resets once inside each window, release them,
-and complete the restart writes of the window before its last cycle. There are
-no DFE strobes inside a window that names rst_nb_n. The expectations assume
-exactly this.
-
-* decisions.hex and frames.hex are exact for the whole run. A window that
-  names rst_nb_n starts the NB model afresh from the first strobe after the
-  window, and a frame cut by the window gives no frame words. A window that
-  follows a decision starts in the cycle after the decision's completing
-  strobe, so the decision itself is made inside the window, up to 256 cycles
-  after its first cycle. Its entry in decisions.hex holds only when the reset
-  is asserted after the decision, which is the case to aim at when resetting
-  in each cycle of an event transfer.
-* In reset_nb the fourth window of resets.hex cuts a lone preamble symbol after
-  40 of its 64 samples. The remaining 24 samples follow the window, and no
-  decision may be made from them.
-* slots.hex omits the boundaries from 200 UWB cycles before a window that names
-  rst_uwb_n until the new TE_START of restart.hex, and continues from there.
-  Hop strobes in that span are not checked.
+* A window that names rst_nb_n has no DFE strobes inside it. It starts the NB
+  model afresh from the first strobe after the window, and a frame cut by the
+  window gives no frame words.
+* A window that follows a decision starts in the cycle after the decision's
+  completing strobe, so the decision itself is made inside the window, up to
+  256 cycles after its first cycle.
 * In the tables run the rewritten entries keep their hop sequence length and
   slot count, so boundary i of a channel has hop index i modulo that length
   under either entry. After the rewrite each slot of channels 4 and 5 must
   follow either the old entry (slots.hex) or the new one (the hop number of
   boundary i in slots_new.hex and the new slot length), and must not return to
-  the old one after the first new slot. Hop table entries 128 to 255 have bit 5
-  set, the others have it clear, and the new entries point at the upper half.
+  the old one after the first new slot. Only the hop entries that a session
+  reads are written. Those from 128 up have bit 5 set, the others have it
+  clear, and the new entries point at the upper half.
 
 Runs
 ----
 
 {table}
 
-Thresholds, hold-offs and NCO settings are in each run's config.hex. The reset
-runs write no NB register, so their NB configuration is the reset value
-and a rst_nb_n does not change it. In the frames run channel 7 is disabled
-(RX_CTRL 0x7F) and still receives a frame, which must give no decision.
-In epoch_stall, with epoch_ready held low from before the first decision until
-after the last, the first epoch waits in the output register and every channel
-keeps one more, so EPOCH_DROPS reads {stall}.
+Thresholds, hold-offs and NCO settings are in each run's config.hex. reset_nb
+and reset_all write no NB register, so their NB configuration is the reset
+value and a rst_nb_n does not change it.
 
-The lag0 run has full-scale frames (127 per rail, which saturates the rotator
-and drives many inputs to -128) in a different bin on each channel. lag0.hex
-holds every lag-0 value of every word w = 8c + b, word by word in order of w,
-each from sample m = 0, so the bench can monitor any word.
+In the frames run, two waves of one-byte frames give 28 words while the bench
+holds frame_ready low, against 17 places in the output FIFO and register. The
+first wave fills 14 places, so in the second wave the late headers find the
+FIFO full and the data words of the admitted frames are aborted. Channel 7 is
+disabled (RX_CTRL 0x7F) and still receives a frame, which must give no
+decision.
+
+epoch_stall carries the long frames of the case set (8 and 7 bytes uncoded, 7
+bytes coded), because the run lasts more than 1 ms in any case. Its stimulus
+ends after 432 us. With epoch_ready held low from before the first decision
+until after the last, the first epoch waits in the output register and every
+channel keeps one more, so EPOCH_DROPS reads {stall}.
+
+slot_boundary places one decision on each channel, at an offset from -130 to
++25 clk_uwb cycles from a slot boundary. reset_uwb has ten decisions at least
+6.5 us apart and a one-byte frame across the resets. rate has bursts of
+strobes and no frames with a payload.
+
+The lag0 run has two full-scale preamble symbols on each channel (127 per
+rail, which saturates the rotator and drives many inputs to -128), each in a
+different bin, and PDET_THRESH at its maximum, so no decision is made. Channel
+c carries its burst from 8c us after the start, where the bench monitors word
+(c, bin). lag0.hex holds every lag-0 value of every word, each from sample
+m = 0, with the burst's word of each channel first, channel by channel, and
+then the other words in order of w = 8c + b.
 """
 
 

@@ -164,6 +164,7 @@
     apb_smoke();
     apb_expect(RegStatus, 32'h3, 32'h0);
     apply_config(3, 1'b0, '0);
+    $display("configuration written by cycle %0d, first strobe in cycle %0d", tb_edge, first_dfe_cycle());
     stamp_by_decisions = have_dec;
     if (have_slots && test != "reset_uwb" && test != "reset_all")
       check_slots_file();
@@ -351,7 +352,7 @@
     longint hold_at;
     frame_cmp = 2;
     dfe_start(0);
-    hold_at = first_dfe_cycle() + (last_dfe_cycle() - first_dfe_cycle()) / 5;
+    hold_at = first_dfe_cycle();
     wait_cycle(hold_at);
     fr_ready_want = 1'b0;
     do begin
@@ -476,15 +477,18 @@
   endtask
 
   // reset_nb: the stimulus is replayed from the start after every nb reset, so the decision repeats exactly
+  longint replay_offset;
+
   task automatic nb_restart(int variant);
     reset_checked(1'b1, 1'b0, 1'b0, variant);
     apply_config(1, 1'b0, '0);
-    dfe_start(0);
+    dfe_start(replay_offset);
   endtask
 
   task automatic run_reset_nb();
     int c1;
     longint s1;
+    longint s1_replay;
     int lat_cal;
     real t_dec;
     real t_reset;
@@ -518,26 +522,30 @@
     $display("reset_nb: channel %0d decides at stamp %0d, epoch taken %0d clk_uwb cycles later", c1, s1, lat_cal);
     iterations = 14;
 
+    // replays start early by whole multiples of 256 cycles, so every cycle phase of the nb side is kept
+    replay_offset = -256 * ((first_dfe_cycle() - 256) / 256);
+    s1_replay = s1 + replay_offset;
+
     // mid-traffic reset, then a reset in mid-preamble
     #1234.0;
     nb_restart(0);
     wait_cycle(s1 + 5 - 3000);
     reset_checked(1'b1, 1'b0, 1'b0, 1);
     apply_config(1, 1'b0, '0);
-    dfe_start(0);
+    dfe_start(replay_offset);
     wait_cycle(s1 + 5 - 400);
     apb_read(RegLastMetric + 12'(4 * c1), data);
     if (data[16])
       fail($sformatf("a decision on channel %0d before the replayed preamble completed (LAST_METRIC 0x%08h)", c1, data));
     wait_cycle(s1 + 5 + 300);
     apb_expect(RegLastMetric + 12'(4 * c1), 32'h1_FFFF, metric1);
-    apb_expect(RegLastStamp + 12'(4 * c1), '1, 32'(s1));
+    apb_expect(RegLastStamp + 12'(4 * c1), '1, 32'(s1_replay));
 
     // sweep of the reset over the event transfer; each reset also starts the next replay
     nb_restart(0);
     for (int k = 0; k < iterations; k++) begin
       wait_cycle(s1 + 4);
-      t_dec = nb_edge_time(tb1_abs + s1 + 4);
+      t_dec = nb_edge_time(tb1_abs + s1_replay + 4);
       taken_before = ep_stamp.size();
       #(t_dec + 0.3 + k * 1.1 - $realtime);
       go_safe(ResetMin);
@@ -552,7 +560,7 @@
       #(8.0 * UwbPeriod);
       got = 1'b0;
       for (int i = taken_before; i < ep_stamp.size(); i++)
-        if (ep_chan[i] == c1 && ep_stamp[i] == s1)
+        if (ep_chan[i] == c1 && ep_stamp[i] == s1_replay)
           got = 1'b1;
       $display("reset_nb: reset %0.2f ns after the decision, epoch %s", t_reset - t_dec, got ? "delivered" : "discarded");
       if (!got && t_dec + (lat_cal + 2) * UwbPeriod < t_reset)
@@ -648,6 +656,7 @@
   task automatic run_reset_all();
     logic [47:0] whole;
     real frac;
+    int hops_before;
     frame_cmp = 0;
     stamp_by_decisions = 1'b0;
     dfe_start(0);
@@ -672,8 +681,9 @@
     uwb_at($realtime + 3000.0, whole, frac);
     apply_config(3, 1'b1, whole);
     check_config_regs();
-    #20000.0;
-    if (have_slots && hops_seen == 0)
+    hops_before = hops_seen;
+    #8000.0;
+    if (have_slots && hops_seen == hops_before)
       fail("no hop strobe after the full reset");
   endtask
 
