@@ -32,7 +32,7 @@ model-test:
 	$(PYTHON) -m pytest model -q
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl $(RTL) macros/*.sv sim/kit_cells.sv --top-module nbrx
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl sim/lint.vlt $(RTL) macros/*.sv sim/kit_cells.sv --top-module nbrx
 
 # signoff's function checks on the sources
 bench:

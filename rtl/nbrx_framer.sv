@@ -41,7 +41,7 @@ module nbrx_framer (
   logic [31:0] hdr_stamp [8];
 
   // channel word buffer
-  logic [55:0] buf_data [8];
+  logic [7:0][55:0] buf_data;
   logic [2:0]  buf_count [8];
   logic        buf_last [8];
   logic        buf_pend [8];

@@ -89,7 +89,7 @@ module nbrx_vit (
 
   // per-channel store
   logic [7:0]  store_pm [8][8];
-  logic [15:0] store_part [8];
+  logic [7:0][15:0] store_part;
   logic [1:0]  store_phase [8];
   logic [2:0]  store_word [8];
   logic [4:0]  store_steps [8];
