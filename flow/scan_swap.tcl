@@ -3,8 +3,15 @@ load_stage $stages_dir/3_pdn.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# scan_en reaches the occs straight from the pin, and every scan flop through a buffer of its own, so that
+# the occ enables do not sit at the end of a tree of twenty thousand loads
+set scan_en_port [$block findNet scan_en]
+set scan_en_net [odb::dbNet_create $block scan_en_flops]
+set scan_en_root [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] scan_en_root]
+[$scan_en_root findITerm A] connect $scan_en_port
+[$scan_en_root findITerm Y] connect $scan_en_net
+
 # scan_replace fails on asap7, so each flop is rebuilt as its scan twin under the same name
-set scan_en_net [$block findNet scan_en]
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -215,10 +215,14 @@ module nbrx_framer (
                   fr_done[c] <= 1'b1;
                 end
                 if (live[c]) begin
+                  // lane by lane with constant selects: a variable part-select write here simulated wrongly once read by yosys (only lane 0 kept)
                   if (byte_index[c] == 3'd0) begin
                     buf_data[c] <= {48'd0, acc_next[c]};
-                  end else begin
-                    buf_data[c][8 * byte_index[c] +: 8] <= acc_next[c];
+                  end
+                  for (int lane = 1; lane < WORD_BYTES; lane++) begin
+                    if (byte_index[c] == 3'(lane)) begin
+                      buf_data[c][8 * lane +: 8] <= acc_next[c];
+                    end
                   end
                   if (count[c] == 7'd1 || byte_index[c] == 3'(WORD_BYTES - 1)) begin
                     buf_pend[c] <= 1'b1;
