@@ -27,6 +27,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
+# the platform's adder map builds ripple chains of full adders, 400 ps too slow for the 24-bit
+# subtractions of the timing engine at the slow corner; yosys's own carry logic is mapped by abc instead
+export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 0
