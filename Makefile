@@ -36,7 +36,7 @@ lint:
 
 # signoff's function checks on the sources
 bench:
-	signoff run signoff/nbrx.toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/nbrx.toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
 
 # content stamps of each stage's sources
 $(STAMPS)/synth: FORCE

@@ -238,15 +238,18 @@ Sizes and margins
 
 Cell budget. The plan's unit estimates add up to 39,500 synthesized cells and
 about 48,000 placed instances after scan, clock trees and repair. The first
-synthesis gives the figure (see the run records), and CORR_TAPS is then set
-within 32 to 64 to come nearest 50,000 placed instances. Fewer taps remove
-adders and their lag registers, never macros.
+synthesis of the whole RTL gave 106,172 cells, 20,122 of them flops (see the
+run records, run 01), because every flop needs an inverter where its inverted
+output cannot be folded into logic, and because the per-channel state of the
+demodulator, timing engine and bin rotator is held in flops. CORR_TAPS stays
+at 64: below 54 taps the highest lags leave the sixth macro unused, and 54
+taps would save about 1,500 cells, far from closing the gap.
 
-Die. With 10,478 um2 of macros and about 9,500 um2 of cells, 53% utilization
-needs a core of about 37,700 um2, which a 2:1 outline gives at about 276 by
-138 um. The die follows the measured cell area, so the south band shrinks if
-the cells come in small. The correlator block needs 166 by 96 um, which fits
-any die of at least 200 by 100 um.
+Die. With 10,478 um2 of macros and 15,060 um2 of cells (flops counted as their
+scan twins), 53% utilization needs a core of about 48,400 um2, which a 2:1
+outline gives at 314.28 by 157.14 um. The plan's 276 by 138 um assumed
+9,500 um2 of cells. The correlator block needs 166 by 96 um, which fits any
+die of at least 200 by 100 um.
 
 Latency. The decision-to-epoch bound is 14 clk_uwb cycles. The path takes 1
 cycle to hold the record on the NB side, 4 to synchronize, detect and capture

@@ -102,7 +102,7 @@ holds B_s, and a sample at window position t adds, for s = 0 to 7::
     r_Q(s,t) = c[(2 floor((t-2)/4) + 1 - 4s) mod 32]
 
 where c are the chips of symbol 0 as +1 and -1. The correlations are then
-C_s = A_s + B_s and C_s+8 = A_s - B_s. With |I'|, |Q'| <= 15 a word stays
+C_s = A_s + B_s and C_s+8 = A_s - B_s. With I' and Q' within -15 to 15 a word stays
 within 960, inside its 11-bit fields.
 
 All rings shift by one word every cycle and word w is at the head in slot
@@ -114,14 +114,14 @@ recirculate.
 
 In the window's last job the finished pair (A_s, B_s) leaves in step 2s + 1.
 The picker forms C_s in the next cycle and C_s+8 in the cycle after, takes
-|re| + |im| and keeps the largest. A tie keeps the earlier candidate in the
+the sum of the magnitudes of the real and imaginary parts and keeps the largest. A tie keeps the earlier candidate in the
 order 0, 8, 1, 9 to 7, 15.
 
 Tracking
 ^^^^^^^^
 
 The angle of the winner is measured in steps of 22.5 degrees. With
-x = max(|re|, |im|) and y = min(|re|, |im|)::
+``x = max(abs(re), abs(im))`` and ``y = min(abs(re), abs(im))``::
 
     o     = [x < 5y] + [2x < 3y]              (0, 1 or 2)
     a     = 4 - o if |im| > |re|, else o      (0 to 4, first quadrant)
@@ -144,7 +144,7 @@ The timing request comes from the transitions of the derotated rails. Once
 the phase is tracked, the in-phase rail changes only between positions
 4k - 1 and 4k and the quadrature rail only between 4k + 1 and 4k + 2, and a
 one-sample slip moves these changes by one position. For every accepted
-sample with fresh clear, with dI = |I'[t] - I'[t-1]| >> 2 and dQ likewise::
+sample with fresh clear, with ``dI = abs(I'[t] - I'[t-1]) >> 2`` and dQ likewise::
 
     t mod 4   D_late        D_early
     0         + dQ - dI     - dI
