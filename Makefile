@@ -75,6 +75,7 @@ check-stage: $(STAGES)/5_place.odb
 	  CHECK_MODE=$$mode $(OPENROAD) flow/check_stage.tcl > $(STAGES)/check_$$mode.log 2>&1 || { grep -E "FAIL|Error" $(STAGES)/check_$$mode.log; exit 1; }; \
 	  grep "check_stage:" $(STAGES)/check_$$mode.log; \
 	done
+	bash scripts/check_stage_bad/run.sh
 
 REPORTS := $(FLOW_DIR)/reports/stages
 

@@ -39,7 +39,9 @@ set_false_path -hold -from [get_clocks {clk_nb clk_uwb}] -to [get_clocks scan_cl
 set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {clk_nb clk_uwb pclk}]
 # scan_out is sampled only in shift, when every chain runs on scan_clk
 set_false_path -from [get_clocks {clk_nb clk_uwb pclk}] -to [get_ports {scan_out[*]}]
-# scan_en and test_mode reach the fast domains only through synchronizers or while the pll gates are shut, so their paths are bounded at the input delay plus 2 ns
-set_max_delay -ignore_clock_latency 6000.0 -from [get_ports {scan_en test_mode}] -to [get_clocks {clk_nb clk_uwb pclk}]
+# scan_en and test_mode reach the fast domains only through synchronizers or while the pll gates are shut. after scan_en falls
+# at 4 ns, the first pll pulse comes no earlier than the scan gate's closing edge at 5 ns, two synchronizer cycles and the
+# four-cycle guard, so the paths are bounded at the input delay plus 5 ns
+set_max_delay -ignore_clock_latency 9000.0 -from [get_ports {scan_en test_mode}] -to [get_clocks {clk_nb clk_uwb pclk}]
 # no hold relation between a tester pin and a pll clock
 set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks {clk_nb clk_uwb pclk}]

@@ -17,7 +17,7 @@ clock     period                  first rising edge
 clk_nb    +period_ns (1.000 ns)   half a period after time 0
 clk_uwb   1.001603 ns             0.25 ns
 pclk      5.000 ns                2.5 ns
-scan_clk  10.000 ns               0 ns (held high, then low, in scan_clk_idle)
+scan_clk  10.000 ns               0 ns (in scan_clk_idle held high, then low, until the shift episode)
 ========  ======================  =============================================
 
 Every edge time is computed from its index and rounded to the 1 ps
@@ -94,7 +94,14 @@ must have a latency of 1 to 14 cycles.
 
 At the end of a run with decisions.hex, every decision on a channel whose
 timing engine runs must be delivered once, or be counted in EVENT_DROPS or
-EPOCH_DROPS.
+EPOCH_DROPS. LAST_METRIC of each channel must then hold the metric and bin of
+the channel's last decision in decisions.hex with bit 16 set, or have bit 16
+clear on a channel without one, and LAST_STAMP must lie in that decision's
+window.
+
+At the end of every run the NB and UWB registers that the bench has written
+(config.hex, LAG0_SEL and the restart writes) are read back and must hold the
+written value in their fields.
 
 Runs
 ~~~~
@@ -108,13 +115,14 @@ workload       Frames against frames.hex with no frame missing, epochs, hop
                CORR_BUSY), ``FIGURE corr_dropped`` (CORR_DROPS) and
                ``FIGURE epoch_latency_cycles`` (the worst uncontended latency).
 lag0           Up to eight words of lag0.hex are monitored in turn, each for
-               an equal share of the stimulus. LAG0_SEL is written, LAG0_DATA
-               is polled, and the update count must advance by one between
-               changes. The first value is aligned with one of the last four
+               an equal share of the stimulus. LAG0_SEL is written and read
+               back, LAG0_DATA is polled, and the update count must advance by
+               one between changes. The first value is aligned with one of the last four
                samples of its channel, and every later one must equal the next
                entry of that word.
 frames         frame_ready is held low from the first strobe cycle until
-               FRAME_DROPS and FRAME_ABORTS are both non-zero. A header may skip
+               FRAME_DROPS and FRAME_ABORTS are both non-zero and their sum
+               has not changed for 3.5 us (polls 2 us apart). A header may skip
                expected frames of its channel, an abort word ends a frame whose
                words so far matched, and FRAME_DROPS and FRAME_ABORTS must equal
                the frames skipped and the abort words seen.
@@ -131,7 +139,8 @@ epoch_stall    epoch_ready low for 1.02 ms from the first strobe cycle.
                one, and per channel the delivered decisions of the stall are
                the earliest ones.
 scan_clk_idle  scan_clk high from power-up and low from the middle of the
-               stimulus, with the checks of workload.
+               stimulus, with the checks of workload, then a shift episode
+               (below).
 tables         Every written table entry is read back right after a hop
                strobe, when refills run. At a third of the stimulus, right
                after a boundary of the first affected channel, the writes of
@@ -208,3 +217,31 @@ expect resets of their own.
 At the end all three resets are applied together, after which the NB and UWB
 registers must read their reset values, and the restarted timing engine must
 give a hop strobe within 8 us after the configuration has been read back.
+
+Shift episode
+~~~~~~~~~~~~~
+
+scan_clk_idle ends in shift mode, after the frames are idle and the epochs
+and decisions have been checked. The bench raises test_mode with scan_en low
+and scan_clk stopped, so both fast domains stop after their masked pulses
+(OCC_MASK is 0). After 200 ns scan_clk starts on its 10 ns grid, and scan_en
+rises 4 ns after a rising edge. The scan gates open at the next falling edge,
+and 400 shift cycles follow, with scan_in changed to a random value 4 ns after
+each rising edge. scan_en then falls 4 ns after the last rising edge, and
+scan_clk stops low at the next falling edge.
+
+While the scan gates are open, every register runs on scan_clk, so
+hop_strobe, hop_chan and epoch_valid may change only in the time step of a
+rising edge of scan_clk (0.5 ns allowed), and at least one hop strobe must
+rise. In the RTL the timing engine keeps running on scan_clk against the
+advancing uwb_time, which gives several boundaries in 4 us. On a netlist with
+scan chains the outputs carry chain data instead, which moves at the same
+edges, and the random scan_in keeps it changing. The port checks of
+the other sections are suspended from the rise of test_mode until the reset
+below has completed.
+
+200 ns after the last shift edge test_mode falls, and all three resets are
+applied together as in reset_all. The NB and UWB registers and OCC_MASK must
+then read their reset values, config.hex is written again with TE_START
+4 us ahead, every register it wrote must read back, and a hop strobe must
+follow within 4 us.

@@ -207,9 +207,9 @@ Power grid
 Standard cells take M1 and M2 rails. M5 straps (0.12 um, 5.4 um pitch) and M6
 straps (0.288 um, 5.4 um pitch) carry the supply across the core, and each
 macro gets M5 straps at a 2.7 um pitch over its M4 supply pins. The M8 and M9
-mesh (1.6 um straps, 21.6 um pitch) lands on the M5 straps through stacked
-cuts, because M6 and M8 both run horizontally, and its M9 straps are the
-block's supply pins. Signals route on M2 to M7. The static drop is held to 2%
+mesh (1.6 um straps, 21.6 um pitch) has its M9 straps as the block's supply
+pins. M6 and M8 both run horizontally, so sparse M7 straps (0.544 um, under
+the M9 straps, one track in 40 of the M7 routing) join M6 to the mesh. Signals route on M2 to M7. The static drop is held to 2%
 of 0.63 V (12.6 mV) on each rail at SS, with 3 mW in each 64x256 macro and
 1 mW in each other macro.
 

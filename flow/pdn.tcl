@@ -19,8 +19,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# m6 and m8 both run horizontally, so the mesh lands on the m5 straps through stacked cuts, spread to keep the v6 to v8 spacing rules
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# m6 and m8 both run horizontally and pdngen builds no stack from m5 to m8, so sparse m7 straps under the m9
+# straps join m6 to the mesh; the cut pitches keep the v6 and v8 spacing rules
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macros: m5 straps over the m4 supply pins of each sram
@@ -30,6 +33,10 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# every supply must reach the m9 pins
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # m8 and m9 carry no resistance in the platform, which stops the drop analysis
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10

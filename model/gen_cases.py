@@ -565,17 +565,16 @@ def run_lag0():
 
 def run_frames():
     spec = Spec("frames")
-    spec.duration_us = 242
+    spec.duration_us = 246
     spec.thresh = 0x300
     spec.holdoff = 0x100
-    spec.rx_ctrl = 0x7F
     spec.nco = [0x0100, 0, 0, 0xFF00, 0, 0x0A00, 0, 0]
     add_simple_sessions(spec)
 
-    # two waves of one-byte frames, 28 words while frame_ready is low
-    for c in range(8):
+    # five whole frames and seven headers fill the 17 places, so the last header drops and seven data words abort
+    for c in range(5):
         spec.frames.append((c, 1 + 1.5 * c, random_frame(spec, 1), {}))
-    for c in range(7):
+    for c in range(8):
         spec.frames.append((c, 118 + 1.5 * c, random_frame(spec, 1), {}))
 
     # a zero nibble at the end of the first frame would look like a preamble to the second
@@ -706,8 +705,10 @@ def run_reset_all():
 def run_epoch_stall():
     spec = Spec("epoch_stall")
     spec.duration_us = 432
+    spec.rx_ctrl = 0x7F
     add_simple_sessions(spec)
 
+    # channel 7 is disabled and still carries two frames, which must give no decision
     # the long frames of the case set ride on this run, which lasts 1 ms anyway
     plan = [(0, 1, 0, True), (0, 90, 8, False), (1, 3, 7, True), (2, 5, 0, True), (2, 95, 0, True),
             (3, 7, 0, True), (3, 97, 7, False), (4, 9, 0, True), (4, 99, 0, True), (5, 11, 0, True),
@@ -890,18 +891,19 @@ Thresholds, hold-offs and NCO settings are in each run's config.hex. reset_nb
 and reset_all write no NB register, so their NB configuration is the reset
 value and a rst_nb_n does not change it.
 
-In the frames run, two waves of one-byte frames give 28 words while the bench
-holds frame_ready low, against 17 places in the output FIFO and register. The
-first wave fills 14 places, so in the second wave the late headers find the
-FIFO full and the data words of the admitted frames are aborted. Channel 7 is
-disabled (RX_CTRL 0x7F) and still receives a frame, which must give no
-decision.
+In the frames run the bench holds frame_ready low against 17 places in the
+output FIFO and register. Five one-byte frames on channels 0 to 4 take 10
+places, and a second wave of one-byte frames on all eight channels brings seven
+headers that take the rest. The header of channel 7 is then dropped and the
+data words of channels 0 to 6 are aborted, so FRAME_DROPS reads 1, FRAME_ABORTS
+reads 7, and every channel but 7 gives an abort word once frame_ready rises.
 
 epoch_stall carries the long frames of the case set (8 and 7 bytes uncoded, 7
 bytes coded), because the run lasts more than 1 ms in any case. Its stimulus
-ends after 432 us. With epoch_ready held low from before the first decision
-until after the last, the first epoch waits in the output register and every
-channel keeps one more, so EPOCH_DROPS reads {stall}.
+ends after 432 us. Channel 7 is disabled (RX_CTRL 0x7F) and still receives two
+frames, which must give no decision. With epoch_ready held low from before
+the first decision until after the last, the first epoch waits in the output
+register and every channel keeps one more, so EPOCH_DROPS reads {stall}.
 
 slot_boundary places one decision on each channel, at an offset from -130 to
 +25 clk_uwb cycles from a slot boundary. reset_uwb has ten decisions at least

@@ -53,6 +53,9 @@ module nbrx_tb;
   bit    clocks_on = 1'b0;
   int    scan_mode;
   real   scan_drop_at;
+  bit    scan_run;
+  bit    scan_hold;
+  real   scan_rise_at = -1.0e9;
 
   // edge counts
   longint nb_abs;
@@ -186,7 +189,7 @@ module nbrx_tb;
     end
   end
 
-  // tester clock, or held high and then low for scan_clk_idle
+  // tester clock, or held high then low in scan_clk_idle before its shift episode
   initial begin
     scan_clk = 1'b0;
     wait (clocks_on);
@@ -194,6 +197,12 @@ module nbrx_tb;
       scan_clk = 1'b1;
       wait (scan_drop_at > 0.0 && $realtime >= scan_drop_at);
       scan_clk = 1'b0;
+      wait (scan_run);
+      for (longint k = longint'($ceil($realtime / 10.0)) + 1; scan_run; k++) begin
+        #(k * 10.0 - $realtime) scan_clk = 1'b1;
+        scan_rise_at = $realtime;
+        #(k * 10.0 + 5.0 - $realtime) scan_clk = 1'b0;
+      end
     end else begin
       forever begin
         scan_clk = 1'b1;

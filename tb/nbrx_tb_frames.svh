@@ -87,7 +87,7 @@
     valid = (frame_valid === 1'b1);
     data = frame_data;
     exempt = (rst_nb_n === 1'b0) || ($realtime < nb_rel_at + 4.0 * nb_period);
-    if (armed) begin
+    if (armed && !scan_hold) begin
       if ((rst_nb_n === 1'b0) && ($realtime - nb_rst_at >= 3.5 * nb_period)) begin
         if (frame_valid !== 1'b0)
           fail("frame_valid high during the nb reset");
@@ -97,9 +97,9 @@
         fail("frame word changed or withdrawn before it was taken");
     end
     frame_ready = fr_ready_want;
-    if (armed && valid && fr_ready_want)
+    if (armed && !scan_hold && valid && fr_ready_want)
       frame_take(data);
-    fr_prev_pending = armed && valid && !fr_ready_want;
+    fr_prev_pending = armed && !scan_hold && valid && !fr_ready_want;
     fr_hold_data = data;
   end
 

@@ -233,6 +233,34 @@
              expected, delivered, event_drops, epoch_drops);
     if (delivered + int'(event_drops) + int'(epoch_drops) != expected)
       fail("delivered epochs and drop counters do not add up to the expected decisions");
+    last_decisions();
+  endtask
+
+  // LAST_METRIC and LAST_STAMP of each channel hold its last decision in decisions.hex
+  task automatic last_decisions();
+    int last;
+    logic [31:0] metric;
+    logic [31:0] stamp;
+    longint stamp_lo;
+    for (int c = 0; c < 8; c++) begin
+      last = 0;
+      for (int i = 1; i <= dec_count; i++)
+        if (int'(dec_mem[i][39:37]) == c)
+          last = i;
+      apb_read(RegLastMetric + 12'(4 * c), metric);
+      if (last == 0) begin
+        if (metric[16])
+          fail($sformatf("LAST_METRIC%0d is 0x%08h on a channel without a decision", c, metric));
+        continue;
+      end
+      if (metric[16:0] !== {1'b1, dec_mem[last][36:34], dec_mem[last][33:21]})
+        fail($sformatf("LAST_METRIC%0d is 0x%05h, expected 0x%05h from decisions.hex", c, metric[16:0],
+                       {1'b1, dec_mem[last][36:34], dec_mem[last][33:21]}));
+      apb_read(RegLastStamp + 12'(4 * c), stamp);
+      stamp_lo = longint'(dec_mem[last][63:40]) + cyc_offset - 4 + 1;
+      if (longint'(stamp) < stamp_lo || longint'(stamp) > stamp_lo + 255)
+        fail($sformatf("LAST_STAMP%0d is %0d, outside %0d to %0d", c, stamp, stamp_lo, stamp_lo + 255));
+    end
   endtask
 
   function automatic int samples_expected();
@@ -305,6 +333,7 @@
       wait_cycle(first_dfe_cycle() + w * span);
       phase_end = first_dfe_cycle() + (w + 1) * span - 200;
       apb_write(RegLag0Sel, {26'h0, 3'(words[w] % 8), 3'(words[w] / 8)});
+      apb_expect(RegLag0Sel, 32'h3F, {26'h0, 3'(words[w] % 8), 3'(words[w] / 8)});
       count_last = 0;
       pos = -1;
       checked = 0;
@@ -349,17 +378,27 @@
   task automatic run_frames();
     logic [31:0] drops;
     logic [31:0] aborts;
+    logic [31:0] total;
     longint hold_at;
+    real changed_at;
     frame_cmp = 2;
     dfe_start(0);
     hold_at = first_dfe_cycle();
     wait_cycle(hold_at);
     fr_ready_want = 1'b0;
+
+    // hold until both counters moved and then stayed still for two polls
+    total = 0;
+    changed_at = $realtime;
     do begin
       #2000.0;
       apb_read(RegFrameDrops, drops);
       apb_read(RegFrameAborts, aborts);
-    end while ((drops == 0 || aborts == 0) && tb_edge < last_dfe_cycle() - 2000);
+      if (drops + aborts != total) begin
+        total = drops + aborts;
+        changed_at = $realtime;
+      end
+    end while ((drops == 0 || aborts == 0 || $realtime - changed_at < 3500.0) && tb_edge < last_dfe_cycle() - 2000);
     $display("frame_ready held low from cycle %0d to %0d", hold_at, tb_edge);
     fr_ready_want = 1'b1;
     wait_cycle(last_dfe_cycle() + 3000);
@@ -410,6 +449,76 @@
     run_plain(have_slots, 1'b1);
     if (scan_clk !== 1'b0)
       fail("scan_clk was not lowered during the run");
+    shift_episode();
+  endtask
+
+  // in shift every register runs on scan_clk, so uwb outputs move only at its rising edges
+  localparam int ShiftCycles = 400;
+
+  bit         shift_watch;
+  int         shift_rises;
+  int         shift_moves;
+  logic [7:0] shift_hop_prev;
+
+  always @(hop_strobe or hop_chan or epoch_valid) begin
+    if (shift_watch) begin
+      shift_moves++;
+      if ($realtime - scan_rise_at > 0.5)
+        fail($sformatf("uwb output moved %0.3f ns after the last rising edge of scan_clk in shift", $realtime - scan_rise_at));
+      if ((hop_strobe & ~shift_hop_prev) != 8'h0)
+        shift_rises++;
+    end
+    shift_hop_prev = hop_strobe;
+  end
+
+  task automatic shift_episode();
+    logic [47:0] whole;
+    real frac;
+    int hops_before;
+    real shift_at;
+
+    // capture state first, then shift from the rising edge after the scan gate opens
+    scan_hold = 1'b1;
+    test_mode = 1'b1;
+    #200.0;
+    scan_run = 1'b1;
+    @(posedge scan_clk);
+    #4.0;
+    scan_en = 1'b1;
+    scan_in = 16'($urandom);
+    @(negedge scan_clk);
+    shift_hop_prev = hop_strobe;
+    shift_watch = 1'b1;
+    shift_at = $realtime;
+    repeat (ShiftCycles) begin
+      @(posedge scan_clk);
+      #4.0;
+      scan_in = 16'($urandom);
+    end
+    scan_en = 1'b0;
+    @(negedge scan_clk);
+    shift_watch = 1'b0;
+    scan_run = 1'b0;
+    #200.0;
+    $display("shift: %0d scan_clk cycles from %0.1f ns, %0d hop strobes, %0d output changes", ShiftCycles, shift_at, shift_rises, shift_moves);
+    if (shift_rises == 0)
+      fail("no hop strobe in shift, so the uwb domain never ran on scan_clk");
+
+    // back to functional mode, where only a reset defines the state
+    test_mode = 1'b0;
+    scan_in = '0;
+    #50.0;
+    reset_checked(1'b1, 1'b1, 1'b1, 0);
+    scan_hold = 1'b0;
+    check_reset_values(1'b1, 1'b1);
+    apb_expect(RegOccMask, 32'hFF, 32'h0);
+    uwb_at($realtime + 4000.0, whole, frac);
+    apply_config(3, 1'b1, whole);
+    check_config_regs();
+    hops_before = hops_seen;
+    #4000.0;
+    if (hops_seen == hops_before)
+      fail("no hop strobe after the shift episode and the full reset");
   endtask
 
   // epoch_ready low for more than 1 ms
@@ -650,6 +759,7 @@
     #500.0;
     frames_final(1'b1);
     epochs_final(1'b1);
+    last_decisions();
   endtask
 
   // reset_all: random release phases at power-up, presetn alone, then all three together
@@ -873,5 +983,7 @@
       "tables":        run_tables();
       default: ;
     endcase
+    if (test != "reset_all" && test != "scan_clk_idle")
+      check_config_regs();
     finish_run();
   endtask

@@ -170,7 +170,7 @@
     logic [47:0] now;
     longint late;
     bit quiet;
-    if (armed) begin
+    if (armed && !scan_hold) begin
       now = uwb0 + 48'(uwb_abs - uwb1_abs);
       quiet = (rst_uwb_n === 1'b0) && ($realtime - uwb_rst_at >= 3.5 * UwbPeriod);
       for (int c = 0; c < 8; c++) begin
@@ -231,7 +231,7 @@
     data = epoch_data;
     exempt = (rst_uwb_n === 1'b0) || (rst_nb_n === 1'b0) ||
              ($realtime < uwb_rel_at + 4.0 * UwbPeriod) || ($realtime < nb_rel_at + 4.0 * UwbPeriod);
-    if (armed) begin
+    if (armed && !scan_hold) begin
       if (((rst_uwb_n === 1'b0) && ($realtime - uwb_rst_at >= 3.5 * UwbPeriod)) ||
           ((rst_nb_n === 1'b0) && ($realtime - nb_rst_at >= 3.5 * UwbPeriod))) begin
         if (epoch_valid !== 1'b0)
@@ -245,9 +245,9 @@
     epoch_ready = ep_ready_want;
     if (!ep_ready_want)
       ready_low_at = uwb_edge_time(uwb_abs + 1);
-    if (armed && valid && ep_ready_want)
+    if (armed && !scan_hold && valid && ep_ready_want)
       epoch_take(data, ep_raise_t, uwb_edge_time(uwb_abs + 1));
-    ep_prev_pending = armed && valid && !ep_ready_want;
+    ep_prev_pending = armed && !scan_hold && valid && !ep_ready_want;
     ep_hold_data = data;
     latency_settle($realtime - 200.0);
   end
