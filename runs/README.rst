@@ -20,3 +20,33 @@ estimate of parasitics unless the stage says otherwise.
      - DRC
      - area (um2)
      - record
+   * - 01
+     - 189c3ac
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,881 (cells and macros)
+     - run01_synthesis.rst
+   * - 02
+     - d8868e3
+     - placement, trial clock tree
+     - -183
+     - -4.1
+     - -12
+     - not routed
+     - not routed
+     - 25,759
+     - run02_first_place.rst
+   * - 03
+     - 8f77863
+     - placement
+     - +0.8
+     - 0
+     - -12
+     - not routed
+     - not routed
+     - 26,852
+     - run03_place.rst
