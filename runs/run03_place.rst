@@ -65,3 +65,40 @@ chains by domain, M2 to M7) and rejects each of its seven planted faults.
 Not done: global routing and congestion, the clock tree (the trial of run 02
 stands), and a daisy-chain-free buffer tree for scan_en, which still costs
 3.3 ns of the 6 ns shift budget.
+
+Trial clock tree B
+------------------
+
+A second trial on this database used BUFx12f to BUFx24 SLVT buffers with
+clusters of 30 sinks at most 60 um across, and a BUFx24 root:
+
+=========  ======  =======  ========  =======  ========
+clock      sinks   min ps   mean ps   max ps   skew ps
+=========  ======  =======  ========  =======  ========
+clk_nb     16,140  96.0     445.1     511.7    415.7
+clk_uwb    3,855   105.9    427.0     436.5    330.6
+=========  ======  =======  ========  =======  ========
+
+It used a third of the buffers (633 for clk_nb) for the same insertion, so
+buffer size is not the limit. One clk_nb path at the slow corner shows where
+the time goes, against the budget of the specification (Clock trees)::
+
+    104.29  104.29 ^ clk_nb (in)                                  fanout 10, 30.7 fF, slew 122
+     34.88  139.17 ^ u_occ_nb/u_pll_gate/u_icg/GCLK (ICGx2_ASAP7_75t_SL)
+     61.82  201.00 ^ u_occ_nb/u_out_or/Y (OR2x2_ASAP7_75t_SL)
+     ... eight levels of BUFx24_ASAP7_75t_SL, each driving two ...
+     76.33  521.83 ^ clkbuf_leaf_40_nb_clk_regs/Y (BUFx24_ASAP7_75t_SL)
+
+==========================  ==========  ==========
+part                        budget ps   trial ps
+==========================  ==========  ==========
+port driver and pin leg     25          104
+OCC (ICG and OR)            60          97
+tree                        240         320
+==========================  ==========  ==========
+
+The port net carries ten loads (the OCC's own control flops) and runs to an
+OCC that the placer put away from the pin, and the tree is a binary H-tree of
+eight levels. The clock tree stage will fix the OCC cells under the pin with
+the control flops behind a buffer of their own, so that the pin drives one
+gate, and build a tree with a branching factor of four.
