@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cells and flops per top-level unit from the synthesis statistics of ORFS."""
 import re
 import sys
 
