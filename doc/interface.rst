@@ -65,10 +65,12 @@ APB
 The slave follows APB3 (AMBA 3 APB). An access completes in the cycle in which
 pready is high during its access phase. Accesses to pclk registers and to
 unmapped addresses complete with no wait state. Accesses to NB or UWB
-registers and to the tables wait for the target domain, typically 6 to 8
-pclk cycles, and a table access may wait a further 20 clk_uwb cycles for a
-refill. pslverr is high only for an access to a domain in reset, and such an
-access has no effect and completes in its first access cycle. Unmapped
+registers and to the tables wait for the target domain, 3 or 4 pclk wait
+states for a register and 4 for a table, and a table access may wait a further
+16 clk_uwb cycles for refills. pslverr is high only for an access to an NB or
+UWB register or table while that domain is in reset, and such an access has no
+effect and completes in its first access cycle. While presetn is asserted the
+bus must be idle, as APB requires, and the slave holds pready low. Unmapped
 addresses read 0 and ignore writes without error. A write to a read-only
 register has no effect.
 
