@@ -47,7 +47,7 @@ requirements.
      - high
      - The OCC's clock gate and OR take 56 to 80 ps at SS, the port driver and pin leg about 64 ps, and a tree of this size 260 to 300 ps, so clk_nb insertion exceeds 350 ps.
      - The OCC stands under the clock pin, OCC and tree cells are SLVT, trunks run on M5 to M7, and the clk_nb pin is placed to shorten the longest path. Budget: 25 + 60 + 240 ps with 25 ps in hand.
-     - Trial clock tree on the placed database (flow/trial_cts.tcl), insertion from the port at SS with derates.
+     - Trial clock tree on the placed database (flow/trial_cts.tcl), insertion from the port at SS with derates. The trials of runs 02 and 03 read 436 and 445 ps on clk_nb, so the finding is still open for the clock tree stage.
    * - R7
      - medium
      - Three macro columns need 165.75 by 95.6 um with halos, more than the region planned for them, and the APB strip lay inside a column's channel.
@@ -97,7 +97,7 @@ requirements.
      - high
      - Case analysis holds scan_en constant in every mode, so the edge of scan_en that closes the OCC scan gates is never timed. A late scan_en lets one more scan_clk pulse through and overwrites the loaded pattern.
      - The shift mode leaves scan_en free with its 4.0 ns input delay, so its paths to both OCC enables and to every scan flop are timed.
-     - Static timing in the shift mode (constraints/shift.sdc), at both corners.
+     - Static timing in the shift mode (constraints/shift.sdc), at both corners. Placed, the path into each OCC's scan-gate enable meets with 519 ps to spare (run 03).
    * - R17
      - medium
      - A session entry has 64 bits and pwdata 32. If each half takes effect alone, a refill can read half of the old and half of the new entry.
