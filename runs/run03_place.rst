@@ -102,3 +102,27 @@ OCC that the placer put away from the pin, and the tree is a binary H-tree of
 eight levels. The clock tree stage will fix the OCC cells under the pin with
 the control flops behind a buffer of their own, so that the pin drives one
 gate, and build a tree with a branching factor of four.
+
+Trial clock tree C
+------------------
+
+The third trial first moved each OCC's cells under its clock pin and put the
+OCC's own control flops behind a BUFx4 SLVT buffer, so that the pin drives
+only the PLL-side clock gate and that buffer, then built the trees as in
+trial B:
+
+=========  ======  =======  ========  =======  ========
+clock      sinks   min ps   mean ps   max ps   skew ps
+=========  ======  =======  ========  =======  ========
+clk_nb     16,140  34.9     374.3     440.9    406.0
+clk_uwb    3,855   34.6     301.9     311.2    276.6
+=========  ======  =======  ========  =======  ========
+
+That removed 70 ps from clk_nb's mean insertion and 125 ps from clk_uwb's,
+which now meets the 350 ps limit. clk_nb is still 24 ps over on average and
+91 ps at its farthest sink, because its tree crosses a die 323 um wide from a
+pin on the north edge. The minimum of 35 ps is the macros' own tree, which
+still sits apart from the registers' and sets the skew. These changes were
+made by a scratch script on this database and are not yet in the flow; the
+clock tree stage will carry them, hang the macros on the register tree, and
+shorten the clk_nb tree.
