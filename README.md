@@ -30,9 +30,9 @@ typical-only Liberty, so it is an estimate too.
 | placed instances | about 50,000 | 116,081 (110,046 cells, 6,026 taps, 9 macros) | run 03 |
 | setup, func, slow corner, placed | WNS no worse than -50 ps | clk_nb +130 ps, clk_uwb +0.8 ps, TNS 0 | run 03 |
 | setup, capture and shift, placed | met | met; scan_en to the OCC enables +519 ps | run 03 |
-| clk_nb insertion from the port (trial tree) | 350 ps | 436 ps mean, 492 ps max | run 02 |
-| clk_uwb insertion from the port (trial tree) | 350 ps | 424 ps mean, 434 ps max | run 02 |
-| skew, trial tree | 80 ps | 406 ps (clk_nb), 327 ps (clk_uwb) | run 02 |
+| clk_nb insertion from the port (trial tree) | 350 ps | 436 ps mean, 492 ps max; 374 ps mean, 441 ps max with the OCC under its pin | runs 02 and 03 (trial C) |
+| clk_uwb insertion from the port (trial tree) | 350 ps | 424 ps mean, 434 ps max; 302 ps mean, 311 ps max with the OCC under its pin | runs 02 and 03 (trial C) |
+| skew, trial tree | 80 ps | 406 ps (clk_nb), 277 to 327 ps (clk_uwb), macros on a tree of their own | runs 02 and 03 |
 | outline and utilization | 2:1, long side south, 53% | 322.92 x 161.46 um, 52.6% | run 03 |
 | SLVT share | at most 35% of cells | 19.5% of placed cells | run 03 |
 | signal routing | M1 to M7 | M2 to M7 set for routing; not routed | run 03 |
@@ -51,8 +51,8 @@ the flow through placement, with setup met in every mode at the slow corner.
 Open:
 - The design is 2.3 times the planned 50,000 placed instances (run 01 gives
   the reasons). CORR_TAPS stays at 64.
-- The trial clock trees miss the 350 ps insertion limit by about 80 ps and
-  the skew limit by far (run 02). Clock trees, routing, GDS and a whole
+- The trial clock trees miss the 350 ps insertion limit on clk_nb (374 ps
+  mean with the OCC under its pin) and the skew limit by far (runs 02 and 03). Clock trees, routing, GDS and a whole
   sign-off run are the next work.
 - Coverage, gate-level simulation, the OCC simulation of the routed netlist,
   the skew, insertion, SLVT and drop scripts are not written yet.
