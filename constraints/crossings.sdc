@@ -35,8 +35,10 @@ set_max_delay -ignore_clock_latency 1000.0 -from [get_clocks {clk_nb clk_uwb}] -
 set_false_path -hold -from [get_clocks {clk_nb clk_uwb}] -to [get_clocks scan_clk]
 
 # scan ports
-# scan_in is captured only by shift edges of scan_clk, never by a fast clock
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks {clk_nb clk_uwb pclk}]
+# scan_in is captured only by shift edges of scan_clk, so its paths to chain heads that a fast clock also reaches get the bound of scan_en below
+set_max_delay -ignore_clock_latency 9000.0 -from [get_ports {scan_in[*]}] -to [get_clocks {clk_nb clk_uwb pclk}]
+# no hold relation between a tester pin and a pll clock
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {clk_nb clk_uwb pclk}]
 # scan_out is sampled only in shift, when every chain runs on scan_clk
 set_false_path -from [get_clocks {clk_nb clk_uwb pclk}] -to [get_ports {scan_out[*]}]
 # scan_en and test_mode reach the fast domains only through synchronizers or while the pll gates are shut. after scan_en falls
