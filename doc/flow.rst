@@ -26,6 +26,21 @@ Paths in the table are relative to ``build/flow``. Every stage writes its log
 next to its database. ``FLOW_DIR`` moves the whole tree, for example to run the
 stages on a stand-in netlist.
 
+Stage check
+-----------
+
+``flow/check_stage.tcl`` reads the placed database with one mode's
+constraints a session (``CHECK_MODE`` flow, func, shift or capture) and fails
+on a constraint query that matches nothing, on an endpoint that no clock or
+``set_max_delay`` constrains, on a register without a clock, on a
+combinational loop, on a supply net that does not reach its pins, and on an
+illegal placement. Registers behind the OCCs and the test multiplexer see two
+clocks by design, so that is not a fault. ``make check-stage`` runs the four
+modes and then ``scripts/check_stage_bad/run.sh``, which adds a query of a
+missing port and a case analysis that stops clk_nb to a copy of the
+functional constraints and passes only when the check rejects both.
+
+
 Floorplan check
 ---------------
 
