@@ -20,7 +20,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all cases model-test lint bench synth floorplan pdn scan place check-stage check-floorplan picture trial-cts early ci clean FORCE
+.PHONY: all cases model-test lint occ-sim bench synth floorplan pdn scan place check-stage check-floorplan picture trial-cts early ci clean FORCE
 
 all: place
 
@@ -33,6 +33,10 @@ model-test:
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl sim/lint.vlt $(RTL) macros/*.sv sim/kit_cells.sv --top-module nbrx
+
+# zero-delay occ and test multiplexer simulation, and a broken occ that it must reject
+occ-sim:
+	bash scripts/occ_sim.sh
 
 # signoff's function checks on the sources
 bench:
@@ -99,7 +103,7 @@ trial-cts: $(STAGES)/5_place.odb
 early: $(STAGES)/5_place.odb
 	signoff run signoff/nbrx.toml --early $(STAGES)/5_place.odb --out build/signoff/early
 
-ci: model-test bench place check-stage check-floorplan early
+ci: model-test occ-sim bench place check-stage check-floorplan early
 
 clean:
 	rm -rf $(FLOW_DIR)

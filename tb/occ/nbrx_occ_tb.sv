@@ -1,0 +1,280 @@
+`timescale 1ns/1fs
+
+module pulse_mon #(
+  parameter real FAST_HIGH = 0.5
+) (
+  input logic clk
+);
+  realtime rise_t = -1000;
+  realtime fall_t = -1000;
+  int fast = 0;
+  int slow = 0;
+  int bad = 0;
+  realtime first_fast = -1;
+  realtime last_fast = -1;
+  realtime last_slow = -1;
+
+  always @(posedge clk) begin
+    if ($realtime - fall_t < FAST_HIGH - 0.02 && fall_t > 0) begin
+      bad++;
+      $display("BAD low gap %0.3f ns at %0.3f", $realtime - fall_t, $realtime);
+    end
+    rise_t = $realtime;
+  end
+
+  always @(negedge clk) begin
+    realtime w;
+    w = $realtime - rise_t;
+    fall_t = $realtime;
+    if (w > FAST_HIGH - 0.02 && w < FAST_HIGH + 0.02) begin
+      fast++;
+      if (first_fast < 0) first_fast = rise_t;
+      last_fast = rise_t;
+    end else if (w > 4.98 && w < 5.02) begin
+      slow++;
+      last_slow = rise_t;
+    end else if (rise_t > 0) begin
+      bad++;
+      $display("BAD high pulse %0.3f ns at %0.3f", w, rise_t);
+    end
+  end
+
+  task automatic clear();
+    fast = 0; slow = 0; first_fast = -1;
+  endtask
+endmodule
+
+module nbrx_occ_tb;
+
+  logic clk_nb = 0;
+  logic clk_uwb = 0;
+  logic pclk = 0;
+  logic scan_clk = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [3:0] mask_nb = 0;
+  logic [3:0] mask_uwb = 0;
+  bit pclk_run = 1;
+
+  bit nb_shift = 0;
+  initial begin
+    #0.21;
+    forever begin
+      #0.5;
+      clk_nb = ~clk_nb;
+      if (nb_shift && !clk_nb) begin
+        #0.137;
+        nb_shift = 0;
+      end
+    end
+  end
+  initial begin
+    #0.47;
+    forever #0.5008015 clk_uwb = ~clk_uwb;
+  end
+  initial begin
+    #0.9;
+    forever begin
+      #2.5;
+      if (pclk_run) pclk = ~pclk;
+    end
+  end
+
+  logic nb_out, uwb_out, p_out;
+
+  nbrx_occ u_occ_nb (.pll_clk(clk_nb), .scan_clk(scan_clk), .scan_en(scan_en), .test_mode(test_mode), .mask(mask_nb), .clk_out(nb_out));
+  nbrx_occ u_occ_uwb (.pll_clk(clk_uwb), .scan_clk(scan_clk), .scan_en(scan_en), .test_mode(test_mode), .mask(mask_uwb), .clk_out(uwb_out));
+  nbrx_clkmux u_mux (.pclk(pclk), .scan_clk(scan_clk), .test_mode(test_mode), .clk_out(p_out));
+
+  pulse_mon #(.FAST_HIGH(0.5)) m_nb (.clk(nb_out));
+  pulse_mon #(.FAST_HIGH(0.5008015)) m_uwb (.clk(uwb_out));
+  pulse_mon #(.FAST_HIGH(2.5)) m_p (.clk(p_out));
+
+  int errors = 0;
+  task automatic fail(string msg);
+    errors++;
+    $display("FAIL %0t: %s", $time, msg);
+  endtask
+
+  // reference: a scan pulse passes when scan_en was high at the previous falling edge
+  logic model_open = 0;
+  int expected_scan = 0;
+  realtime model_close_t = 0;
+  always @(negedge scan_clk) begin
+    if (model_open && !scan_en) model_close_t = $realtime;
+    model_open = scan_en;
+  end
+  always @(posedge scan_clk) if (model_open && test_mode) expected_scan++;
+
+  // follow check: output equals the pll clock a quarter period after each edge
+  realtime nb_last_mismatch = 0;
+  realtime uwb_last_mismatch = 0;
+  realtime p_last_mismatch = 0;
+  always @(clk_nb) begin
+    #0.25;
+    if (nb_out !== clk_nb) nb_last_mismatch = $realtime;
+  end
+  always @(clk_uwb) begin
+    #0.25;
+    if (uwb_out !== clk_uwb) uwb_last_mismatch = $realtime;
+  end
+  always @(pclk) begin
+    #1;
+    if (p_out !== pclk) p_last_mismatch = $realtime;
+  end
+
+  task automatic scan_cycles(int n);
+    repeat (n) begin
+      scan_clk = 1;
+      #5;
+      scan_clk = 0;
+      #5;
+    end
+  endtask
+
+  real delay_min = 1000;
+  real delay_max = 0;
+  int total_nb = 0;
+  int total_uwb = 0;
+  int patterns = 0;
+  int cap_pulses_nb [2];
+  int cap_pulses_uwb [2];
+
+  // one capture pattern, scan_en changing at the given phase after a rising edge
+  task automatic capture(real fall_phase, real rise_phase, bit stop_low);
+    int scan_before_nb, scan_before_uwb, exp_before, fast_nb, fast_uwb;
+    scan_cycles(3);
+    m_nb.clear(); m_uwb.clear();
+    scan_before_nb = m_nb.slow;
+    scan_before_uwb = m_uwb.slow;
+    exp_before = expected_scan;
+    fork
+      begin
+        #(fall_phase);
+        scan_en = 0;
+      end
+    join_none
+    scan_cycles(2);
+    if (stop_low) begin
+      #200;
+    end else begin
+      scan_cycles(20);
+    end
+    fork
+      begin
+        #(rise_phase);
+        scan_en = 1;
+      end
+    join_none
+    scan_cycles(4);
+    if (m_nb.fast != $countones(mask_nb)) fail($sformatf("nb pulses %0d mask %b phases %0.2f %0.2f stop %0d", m_nb.fast, mask_nb, fall_phase, rise_phase, stop_low));
+    if (m_uwb.fast != $countones(mask_uwb)) fail($sformatf("uwb pulses %0d mask %b phases %0.2f %0.2f stop %0d", m_uwb.fast, mask_uwb, fall_phase, rise_phase, stop_low));
+    if (m_nb.slow - scan_before_nb != expected_scan - exp_before) fail("nb scan pulse count");
+    if (m_uwb.slow - scan_before_uwb != expected_scan - exp_before) fail("uwb scan pulse count");
+    if (mask_nb[0]) begin
+      realtime d;
+      d = m_nb.first_fast - model_close_t;
+      if (d < 0 || d > 60) fail($sformatf("nb first pulse %0.2f ns after closing", d));
+      if (d < delay_min) delay_min = d;
+      if (d > delay_max) delay_max = d;
+    end
+    if (mask_uwb[0]) begin
+      realtime d;
+      d = m_uwb.first_fast - model_close_t;
+      if (d < 0 || d > 60) fail($sformatf("uwb first pulse %0.2f ns after closing", d));
+      if (d < delay_min) delay_min = d;
+      if (d > delay_max) delay_max = d;
+    end
+    total_nb += m_nb.fast;
+    total_uwb += m_uwb.fast;
+    patterns++;
+  endtask
+
+
+  initial begin
+    string idle;
+    if (!$value$plusargs("idle=%s", idle)) idle = "low";
+
+    // functional mode from power-up with scan_clk idle
+    scan_clk = (idle == "high");
+    #300;
+    if (nb_last_mismatch > 5) fail($sformatf("nb clock follows only after %0.2f ns", nb_last_mismatch));
+    if (uwb_last_mismatch > 5) fail($sformatf("uwb clock follows only after %0.2f ns", uwb_last_mismatch));
+    if (p_last_mismatch > 20) fail($sformatf("pclk follows only after %0.2f ns", p_last_mismatch));
+    if (m_nb.bad + m_uwb.bad + m_p.bad != 0) fail("bad pulses in functional mode");
+    $display("functional, scan_clk held %s: clk_out follows after %0.2f ns (nb), %0.2f ns (uwb), %0.2f ns (pclk); pulses nb %0d uwb %0d pclk %0d",
+             idle, nb_last_mismatch, uwb_last_mismatch, p_last_mismatch, m_nb.fast, m_uwb.fast, m_p.fast);
+
+    // functional with scan_clk running
+    scan_clk = 0;
+    scan_cycles(10);
+    if (nb_last_mismatch > 5 || uwb_last_mismatch > 5 || p_last_mismatch > 20) fail("functional mode with scan_clk running");
+
+    // shift, test_mode changed while both clocks are low
+    @(negedge pclk);
+    #0.5;
+    scan_en = 1;
+    test_mode = 1;
+    scan_cycles(4);
+    m_nb.clear(); m_uwb.clear(); m_p.clear();
+    begin
+      int exp_before;
+      int nb_before, uwb_before, p_before;
+      exp_before = expected_scan;
+      nb_before = m_nb.slow; uwb_before = m_uwb.slow; p_before = m_p.slow;
+      scan_cycles(20);
+      if (m_nb.slow - nb_before != 20 || m_uwb.slow - uwb_before != 20 || m_p.slow - p_before != 20) fail("shift pulse count");
+      if (m_nb.fast + m_uwb.fast + m_p.fast != 0) fail("functional pulses in shift");
+      $display("shift: 20 scan_clk cycles give %0d nb, %0d uwb, %0d pclk pulses, %0d fast", m_nb.slow - nb_before, m_uwb.slow - uwb_before, m_p.slow - p_before, m_nb.fast + m_uwb.fast + m_p.fast);
+      // pclk stopped high and low in test mode
+      pclk_run = 0;
+      #7;
+      p_before = m_p.slow;
+      scan_cycles(10);
+      if (m_p.slow - p_before != 10 || m_p.fast != 0) fail("clkmux with pclk stopped");
+      pclk_run = 1;
+      #2.5;
+      pclk_run = 0;
+      p_before = m_p.slow;
+      scan_cycles(10);
+      if (m_p.slow - p_before != 10 || m_p.fast != 0) fail("clkmux with pclk stopped");
+      pclk_run = 1;
+    end
+
+    // capture sweep
+    for (int m = 0; m < 2; m++) begin
+      mask_nb = m ? 4'b1111 : 4'b0110;
+      mask_uwb = m ? 4'b0110 : 4'b1111;
+      for (int s = 0; s < 2; s++) begin
+        for (int f = 0; f < 20; f++) begin
+          for (int r = 0; r < 20; r++) begin
+            capture(0.05 + 0.5 * f, 0.3 + 0.5 * r, s);
+            nb_shift = 1;
+          end
+        end
+      end
+      cap_pulses_nb[m] = total_nb;
+      cap_pulses_uwb[m] = total_uwb;
+    end
+    $display("capture: %0d patterns, nb pulses %0d, uwb pulses %0d, mask bit 0 pulse %0.2f to %0.2f ns after the scan gate closed",
+             patterns, total_nb, total_uwb, delay_min, delay_max);
+    $display("runt or merged pulses: nb %0d, uwb %0d, pclk %0d", m_nb.bad, m_uwb.bad, m_p.bad);
+    if (m_nb.bad + m_uwb.bad + m_p.bad != 0) fail("bad pulses");
+
+    // back to functional
+    scan_en = 0;
+    scan_cycles(3);
+    @(negedge pclk);
+    #0.5;
+    test_mode = 0;
+    scan_cycles(3);
+    #50;
+    if (nb_last_mismatch < $realtime - 45 && uwb_last_mismatch < $realtime - 45) ;
+    else fail("no return to functional clocks");
+
+    if (errors == 0) $display("TB PASS");
+    else $display("TB FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
