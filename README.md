@@ -54,8 +54,9 @@ Open:
 - The trial clock trees miss the 350 ps insertion limit on clk_nb (374 ps
   mean with the OCC under its pin) and the skew limit by far (runs 02 and 03). Clock trees, routing, GDS and a whole
   sign-off run are the next work.
-- Coverage, gate-level simulation, the OCC simulation of the routed netlist,
-  the skew, insertion, SLVT and drop scripts are not written yet.
+- Coverage, gate-level simulation, the OCC simulation of the routed netlist
+  (it runs on the RTL today), and the skew, insertion, SLVT and drop scripts
+  are not written yet.
 - The testbench runs take about 45 to 60 s together against a guide of 40 s.
 - The reset_uwb run's sweep does not land a reset in each cycle of an event
   transfer (its decisions come later than the bench predicts), so that run
@@ -77,8 +78,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make -j3 ci
 
-It runs the model's self-test, `signoff run signoff/nbrx.toml --only
-lock,design,bench,mutants`, the flow through placement, the stage check
+It runs the model's self-test, the zero-delay simulation of the OCCs and the
+pclk test multiplexer (scripts/occ_sim.sh, on the RTL), `signoff run
+signoff/nbrx.toml --only lock,design,bench,mutants`, the flow through placement, the stage check
 (constraints that match nothing, unconstrained endpoints, supplies, legal
 placement) in every mode with its damaged-input test, the floorplan and scan
 check with its damaged-input test, and `signoff run --early` on the placed
