@@ -84,7 +84,9 @@ signoff/nbrx.toml --only lock,design,bench,mutants`, the flow through placement,
 (constraints that match nothing, unconstrained endpoints, supplies, legal
 placement) in every mode with its damaged-input test, the floorplan and scan
 check with its damaged-input test, and `signoff run --early` on the placed
-database. The design is flat, so there is no hierarchy to time flat.
+database. The design is flat, so there is no hierarchy to time flat. In a
+clean clone on this machine class (15 cores) the whole command takes about
+50 minutes, most of it synthesis and placement.
 
 Other targets: `make cases` regenerates tests/cases from the model,
 `make synth`, `floorplan`, `pdn`, `scan` and `place` run the flow stages
