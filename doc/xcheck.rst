@@ -1,0 +1,198 @@
+Four-state reset check
+======================
+
+The four-state reset check simulates ``nbrx`` on Icarus Verilog after a reset
+of minimum length and fails as soon as a control output is unknown (x or z).
+It runs the RTL of design.json with the SRAM models in macros/ and the kit
+cell views in sim/kit_cells.sv. Registers without a reset and every SRAM word
+start as x, which is the Icarus default, so an x that reaches a port has come
+from state that no reset defines. The testbench is tb/xcheck/nbrx_xcheck_tb.sv
+and the script is scripts/xcheck.sh.
+
+Stimulus
+--------
+
+The clocks start at time 0 and run for the whole simulation.
+
+=========  ==============  ===================
+clock      period          first rising edge
+=========  ==============  ===================
+clk_nb     1.000 ns        0.5 ns
+clk_uwb    1.001603 ns     0.25 ns
+pclk       5.000 ns        2.5 ns
+scan_clk   10.000 ns       0 ns
+=========  ==============  ===================
+
+The block is in functional mode (test_mode and scan_en low). All three resets
+are asserted together for exactly 20 ns, the minimum length in the
+Lukuga-NBRX specification (Resets, Minimum reset length), in one of two ways.
+
+=========  ==================================================================
+reset      timing
+=========  ==================================================================
+power-up   low from time 0 to 20 ns. The OCC and pclk multiplexer enables are
+           defined only a few cycles after their clocks start, so this reset
+           has less margin than the minimum length assumes.
+running    high at power-up, low from 40 ns to 60 ns, with every clock running
+           at the registers. Every reset edge is placed at least 0.12 ns away
+           from a rising edge of clk_nb, clk_uwb and pclk.
+=========  ==================================================================
+
+Until the release, dfe_strobe, frame_ready, epoch_ready and psel are low. An
+``if`` on an x condition takes its else branch in simulation, so a ready input
+held high could clear an unreset valid bit before the reset and hide it. The
+checks start at the release.
+
+After the release the testbench drives a little traffic for 10 us:
+
+* DFE samples on all eight channels at 16 MS/s with random I and Q.
+* APB accesses to pclk registers, unmapped addresses, NB and UWB registers and
+  both tables. Four hop entries and session entry 0 (slot length 1,024) are
+  written and read back, and every channel's timing engine is started, so hop
+  strobes follow about every microsecond.
+* PDET_THRESH set to 1, so the random samples give preamble decisions and
+  the decisions give epochs.
+* rst_nb_n alone and then rst_uwb_n alone, each for 20 ns in mid-traffic, each
+  with an access to its domain during the reset (completed with PSLVERR) and
+  one in the first pclk cycle after the synchronized release. Three channels
+  are restarted after the UWB reset.
+* frame_ready and epoch_ready random, high three cycles in four.
+
+uwb_time advances by one every clk_uwb cycle. No word of an SRAM is read by
+the testbench before it has been written.
+
+Runs
+----
+
+The script compiles once and runs four simulations, two at a time.
+
+===============  ====  ========  ==============================================
+run              seed  reset     inputs
+===============  ====  ========  ==============================================
+power_up_known   1     power-up  every input known at all times
+power_up_free    2     power-up  x on the free inputs
+running_known    3     running   every input known at all times
+running_free     4     running   x on the free inputs
+===============  ====  ========  ==============================================
+
+The free inputs are those that the block does not sample by the Lukuga-NBRX
+interface specification (Ports, APB): the dfe_i and dfe_q lanes of a channel
+without its strobe, paddr, pwrite and pwdata while psel is low, pwdata during
+a read, and scan_in in functional mode.
+
+Checks
+------
+
+Each output is sampled at the falling edge of its clock in every cycle from
+the end of the first reset to the end of the run, through the two later
+resets as well.
+
+==============  =========  =============================================
+output          clock      must be 0 or 1
+==============  =========  =============================================
+frame_valid     clk_nb     every cycle
+frame_data      clk_nb     while frame_valid is high
+epoch_valid     clk_uwb    every cycle
+epoch_data      clk_uwb    while epoch_valid is high
+hop_strobe      clk_uwb    every cycle, all eight bits
+hop_chan        clk_uwb    the six bits of channel c while hop_strobe[c] is high
+pready          pclk       every cycle
+pslverr         pclk       every cycle
+prdata          pclk       in the completing cycle of a read
+==============  =========  =============================================
+
+The first unknown output ends the run with a line such as::
+
+   XCHECK FAIL 62.850 ns: epoch_valid is unknown (x), 2.850 ns after the end of reset
+
+and vvp exits with status 1. A run also fails when an APB access gets no
+response within 400 pclk cycles, and when its traffic is too small to judge
+the outputs: fewer than 40 APB accesses or 2 PSLVERR responses, or no DFE
+sample, hop strobe or cycle with epoch_valid high. A run passes only when it
+ends with ``XCHECK PASS`` and status 0.
+
+scan_out is not checked. It is a data output of the scan chains with no
+qualifier, and the RTL ties it low.
+
+Running the check
+-----------------
+
+.. code-block:: sh
+
+   make xcheck
+   make xcheck XCHECK_OPTIONS=
+   bash scripts/xcheck.sh --rtl DIR --out DIR --icarus-compat
+
+=================  ==========================================================
+option             effect
+=================  ==========================================================
+--rtl DIR          takes the RTL files of design.json from DIR (default rtl)
+--out DIR          result folder (default build/xcheck/run)
+--icarus-compat    simulates a copy of the RTL with four arrays unpacked (below)
+=================  ==========================================================
+
+The check needs Icarus Verilog 13 or later as ``iverilog`` on the path and
+fails on an older version. The result folder holds compile.log and one log
+per run. A single run can be
+repeated with vvp on xcheck.vvp in that folder, with the plusargs +seed=N,
++power_on, +dont_care (x on the free inputs), +run_us=N (default 10) and
++verbose, which prints every APB access and hop strobe. The script prints
+the summary lines of every run and ends with ``xcheck: PASS`` or
+``xcheck: FAIL``. A missing tool or file, a compiler message other than the
+sensitivity note below, a time-out of 300 s and a run without ``XCHECK PASS``
+all fail. The four runs take about 20 s together.
+
+Icarus limits
+-------------
+
+Icarus Verilog 13 accepts a variable index only on the last dimension of a
+packed array (Icarus Verilog issue 521, Multi-dimensional packed array with
+for-loop index). The RTL indexes four packed per-channel arrays by channel and
+then selects inside the element, at eight lines. Icarus rejects seven of them
+and stops at an internal assertion before the eighth.
+
+===============  ================================  ===============================
+module           packed in the RTL                 unpacked in the copy
+===============  ================================  ===============================
+nbrx_demod       ``logic [7:0][9:0] prev``         ``logic [9:0] prev [8]``
+nbrx_demod_ring  ``logic [7:0][15:0][21:0] ring``  ``logic [21:0] ring [8][16]``
+nbrx_framer      ``logic [7:0][55:0] buf_data``    ``logic [55:0] buf_data [8]``
+nbrx_vit         ``logic [7:0][15:0] store_part``  ``logic [15:0] store_part [8]``
+===============  ================================  ===============================
+
+``make xcheck`` passes the option by default. Without it the check fails at
+compilation and lists each rejected line. With it, the four declarations are rewritten in a copy under the result
+folder and nothing else changes. The RTL never uses these arrays whole, only
+element by element with a channel index or a constant, so the copy gives the
+same values, and an x index reads x and writes nothing in both forms. The
+rewrite fails when a declaration is not found exactly once.
+
+Icarus also notes that an always_comb block with a constant select is made
+sensitive to the whole vector. That only adds evaluations, so the script
+accepts this note and no other. The testbench avoids ``$isunknown`` because
+Icarus 13 evaluates it over the whole vector when its argument is an indexed
+part-select.
+
+Damaged-input test
+------------------
+
+``make xcheck-bad`` runs scripts/xcheck_bad/run.sh. It copies rtl/ to
+build/xcheck/bad, deletes the reset of held_valid (the channel epoch
+registers' valid bits) in nbrx_te, and runs the check on the copy with the same
+options. It passes only when every run fails and names epoch_valid. The
+unreset bits make epoch_valid x from the first clk_uwb cycle after the
+synchronized release of rst_uwb_n.
+
+What the check does not cover
+-----------------------------
+
+* An ``if`` or ``case`` on an x condition takes one branch in RTL simulation,
+  so an x enable can be hidden from the outputs. For example, the frame FIFO
+  write pointer without its reset is not caught, because ``if (out_load)`` on
+  an x condition leaves frame_valid low. The SRAM models skip a cycle whose
+  chip enable is x for the same reason.
+* The run is 10 us long and makes no frame, because a preamble with its SFD
+  and PHR takes longer than that. frame_valid is checked in every cycle, but
+  frame_data is never qualified.
+* Only functional mode is simulated. Scan shift and capture are not.
+* Each reset alone is simulated once, in mid-traffic, after the first reset.

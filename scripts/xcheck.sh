@@ -1,0 +1,141 @@
+#!/bin/bash
+# four-state simulation on icarus: no control output of nbrx unknown after reset
+set -u
+cd "${PROJECT_DIR:-$(pwd)}"
+
+rtl=rtl
+out=build/xcheck/run
+compat=0
+while [ $# -gt 0 ]; do
+  case $1 in
+    --rtl) rtl=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    --icarus-compat) compat=1; shift ;;
+    *) echo "xcheck: FAIL, unknown option $1"; exit 1 ;;
+  esac
+done
+
+for tool in iverilog vvp python3; do
+  command -v $tool > /dev/null || { echo "xcheck: FAIL, $tool is not on the path"; exit 1; }
+done
+version=$(iverilog -V 2>/dev/null | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1/p' | head -1)
+if [ -z "$version" ] || [ "$version" -lt 13 ]; then
+  echo "xcheck: FAIL, $(command -v iverilog) is not Icarus Verilog 13 or later"
+  exit 1
+fi
+rm -rf "$out"
+mkdir -p "$out"
+
+# rtl files in the order of design.json, from the folder under test
+python3 - "$rtl" > "$out/files.txt" <<'EOF' || { echo "xcheck: FAIL, cannot read the file list of design.json"; exit 1; }
+import json, os, sys
+files = json.load(open("design.json"))["files"]
+for name in files:
+    if not name.startswith("rtl/"):
+        sys.exit("not an rtl file: " + name)
+    print(os.path.join(sys.argv[1], name[4:]))
+EOF
+for file in $(cat "$out/files.txt") tb/xcheck/nbrx_xcheck_tb.sv sim/kit_cells.sv; do
+  [ -f "$file" ] || { echo "xcheck: FAIL, $file is missing"; exit 1; }
+done
+ls macros/*.sv > /dev/null 2>&1 || { echo "xcheck: FAIL, no sram models in macros/"; exit 1; }
+
+# Icarus 13 takes a variable index only on the last dimension of a packed
+# array, so --icarus-compat declares these four arrays unpacked in a copy. The
+# rtl only ever selects one element of them, so the copy simulates the same.
+if [ $compat -eq 1 ]; then
+  mkdir -p "$out/rtl"
+  cp $(cat "$out/files.txt") "$out/rtl/"
+  python3 - "$out/rtl" <<'EOF' || { echo "xcheck: FAIL, the compatibility rewrite no longer matches the rtl"; exit 1; }
+import pathlib, sys
+folder = pathlib.Path(sys.argv[1])
+rewrites = [
+    ("nbrx_demod.sv", "logic [7:0][9:0]  prev;", "logic [9:0]  prev [8];"),
+    ("nbrx_demod_ring.sv", "logic [7:0][15:0][21:0] ring;", "logic [21:0] ring [8][16];"),
+    ("nbrx_framer.sv", "logic [7:0][55:0] buf_data;", "logic [55:0] buf_data [8];"),
+    ("nbrx_vit.sv", "logic [7:0][15:0] store_part;", "logic [15:0] store_part [8];"),
+]
+for name, old, new in rewrites:
+    path = folder / name
+    text = path.read_text()
+    if text.count(old) != 1:
+        sys.exit(f"{name}: '{old}' found {text.count(old)} times")
+    path.write_text(text.replace(old, new))
+    print(f"xcheck: {name}: '{old}' declared as '{new}' in the copy")
+EOF
+  sed -i "s|^.*/|$out/rtl/|" "$out/files.txt"
+fi
+
+# compile
+iverilog -g2012 -o "$out/xcheck.vvp" -s nbrx_xcheck_tb tb/xcheck/nbrx_xcheck_tb.sv \
+  $(cat "$out/files.txt") macros/*.sv sim/kit_cells.sv > "$out/compile.log" 2>&1
+status=$?
+
+# the only accepted diagnostic makes an always_comb block sensitive to a whole vector
+grep -v "sorry: constant selects in always_\* processes are not fully supported" "$out/compile.log" > "$out/compile_other.log"
+if [ $status -ne 0 ] || [ -s "$out/compile_other.log" ]; then
+  echo "xcheck: FAIL, Icarus does not elaborate the sources (exit $status), see $out/compile.log"
+
+  # icarus stops at its first internal assertion, so each module is also elaborated on its own
+  for file in $(cat "$out/files.txt"); do
+    iverilog -g2012 -o /dev/null -s "$(basename "$file" .sv)" $(cat "$out/files.txt") macros/*.sv sim/kit_cells.sv 2>&1 |
+      grep -v "sorry: constant selects in always_\* processes are not fully supported" >> "$out/compile_other.log"
+  done
+  python3 - "$out/compile_other.log" <<'EOF'
+import re, sys
+seen = set()
+for line in open(sys.argv[1]):
+    found = re.match(r"([^:\s]+):(\d+): (error|sorry|assert|warning): (.*)", line)
+    if not found:
+        continue
+    name, number, kind, text = found.groups()
+    if (name, number) in seen:
+        continue
+    seen.add((name, number))
+    try:
+        source = open(name).read().splitlines()[int(number) - 1].strip()
+    except (OSError, IndexError):
+        source = ""
+    print(f"  {name}:{number}: {source}")
+    print(f"      {kind}: {text}")
+EOF
+  if grep -q "assert:" "$out/compile_other.log"; then
+    echo "xcheck: Icarus gave up on a module at an internal assertion, so later lines of that module can be missing"
+  fi
+  if [ $compat -eq 0 ]; then
+    echo "xcheck: --icarus-compat runs a copy with the packed arrays above declared unpacked"
+  fi
+  exit 1
+fi
+echo "xcheck: compiled with $(grep -c "sorry: constant selects" "$out/compile.log") whole-vector sensitivity notes, see $out/compile.log"
+
+# each reset with known inputs and with x on the free inputs, two runs at a time
+simulate() {
+  timeout 300 vvp -n "$out/xcheck.vvp" $2 > "$out/$1.log" 2>&1
+  echo $? > "$out/$1.status"
+}
+
+simulate power_up_known "+seed=1 +power_on" &
+simulate power_up_free "+seed=2 +power_on +dont_care" &
+wait
+simulate running_known "+seed=3" &
+simulate running_free "+seed=4 +dont_care" &
+wait
+
+failed=0
+for run in power_up_known power_up_free running_known running_free; do
+  grep "^xcheck:\|^XCHECK" "$out/$run.log" | sed "s/^/$run: /"
+  status=$(cat "$out/$run.status")
+  if [ "$status" = 124 ]; then
+    echo "$run: timed out after 300 s"
+  fi
+  if [ "$status" != 0 ] || ! grep -q "^XCHECK PASS" "$out/$run.log"; then
+    failed=1
+  fi
+done
+
+if [ $failed -ne 0 ]; then
+  echo "xcheck: FAIL, see the run logs in $out"
+  exit 1
+fi
+echo "xcheck: PASS, in 4 runs no control output unknown after reset, data outputs known while valid"
