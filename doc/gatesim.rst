@@ -1,0 +1,223 @@
+Lukuga-NBRX gate-level simulations
+==================================
+
+Two zero-delay simulations run on the netlist of ``nbrx``. The scan shift
+simulation clocks all sixteen chains in shift mode and compares what leaves
+each scan_out with what entered its scan_in. The OCC simulation runs the
+testbench of the RTL OCC simulation on both OCCs and on the pclk test
+multiplexer as they stand in the netlist. Both read the routed netlist,
+``build/flow/results/asap7/nbrx/base/6_final.v``, unless the environment
+variable ``NETLIST`` names another file, and both fail when that file is
+missing. Every result is written under ``build/gatesim``.
+
+Cell models
+-----------
+
+ASAP7 has no Verilog views of its standard cells, so the models are generated
+at run time by ``tb/scan/gate_netlist.py cells``. Yosys reads the SS Liberty
+of the AO, INVBUF, OA, SEQ and SIMPLE groups in the LVT, RVT, SLVT and SRAM
+flavours with ``read_liberty -ignore_miss_func`` and writes them as Verilog
+without delays. Flip-flops and latches come from their ``ff`` and ``latch``
+groups. Yosys cannot read the statetable of the clock gates, so ICGx2_ASAP7_75t_SL
+comes from sim/kit_cells.sv, and every other cell defined there
+(AND2x2_ASAP7_75t_SL and OR2x2_ASAP7_75t_SL) replaces the generated view of
+the same name. The SRAM macros take their models from macros/. Cells without
+pins (TAPCELL_ASAP7_75t_R) get empty modules. A cell of the netlist that has
+none of these models stops the check with its name.
+
+The same step writes the pin directions of every model, from which the netlist
+is read as a graph of drivers and loads. A buffer is a model whose one output
+is its one input, and an inverter one whose only cell is a NOT of it.
+
+Both simulations are built with Verilator (``--binary --timing``), two-state,
+with every register and memory started from random values
+(``+verilator+rand+reset+2``).
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_sim.sh`` with the testbench ``tb/scan/nbrx_scan_tb.sv``.
+
+Chains from the netlist
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the simulation, ``tb/scan/gate_netlist.py chains`` follows each chain
+backwards from scan_out[i] through buffers and inverters to the QN pin of a
+scan flop (SDFH or SDFL), then from that flop's SI pin to the next, until it
+reaches scan_in[i]. It counts the flops and the inversions on the way (one for
+each flop, because the SDFH flops have only QN, and one for each inverter).
+These counts are the expected length and inversion of the chain. A chain that
+reaches another scan_in, a constant, a port or any other cell, or that meets
+a flop twice, is reported as broken. Every scan flop of the netlist must lie in
+exactly one chain. The chains are written in order to
+``build/gatesim/scan/chains.txt``.
+
+Stimulus
+~~~~~~~~
+
+The testbench holds test_mode and scan_en high from 4 ns and drives scan_clk
+with the tester waveform of the Lukuga-NBRX specification (Tester waveform):
+a 10 ns period rising at 0 ns, scan_in changing at 4 ns and scan_out sampled at
+9.5 ns. clk_nb, clk_uwb and pclk run at their own periods throughout, so the
+OCCs and the test multiplexer must keep them away from the chains. All other
+inputs are held at 0, and the resets are held inactive.
+
+After ten cycles with scan_in low, every chain receives 4L bits, where L is the
+longest chain of the netlist: L bits that alternate (with the phase shifted by
+one from chain to chain) and then 3L random bits, drawn independently for each
+chain. Every flop toggles in every cycle of the alternating bits, and at least
+2L random bits reach scan_out through every chain.
+
+Verdicts
+~~~~~~~~
+
+For each chain, the testbench finds the smallest delay d (0 to 2L cycles) and
+inversion under which scan_out[i] repeats scan_in[i] in every sampled cycle
+from d onwards. d is the chain's length as simulated. A chain passes when all
+of the following hold.
+
+=======================  ===========================================================
+verdict                  failing case
+=======================  ===========================================================
+broken in the netlist    the backward trace does not reach scan_in[i]
+stuck                    scan_out[i] holds one value after the first L cycles
+no delayed copy          no delay up to 2L fits (broken link, fed from another chain)
+length                   d differs from the flop count of the netlist
+inversion                the fitted inversion differs from the netlist's
+stream differs           any bit differs from scan_in[i] delayed by the netlist's count
+=======================  ===========================================================
+
+A scan flop outside every chain, or in more than one, fails the whole
+simulation. The script passes
+only when the simulation ends with ``TB PASS``. It prints each chain's length
+and the build and run times.
+
+Damaged copies
+~~~~~~~~~~~~~~
+
+``scripts/scan_sim_bad/run.sh`` writes two damaged copies of the netlist
+(``scripts/scan_sim_bad/damage.py``, each fault at the middle flop of its chain)
+and runs the scan simulation on each. It passes only when each fault is
+rejected with its own verdict and the undamaged chains still pass.
+
+=============  ================================================  ===========================================
+copy           fault                                             expected
+=============  ================================================  ===========================================
+linked         SI of a flop of chain 3 on a net of chain 8       chain 3: no delayed copy
+linked         SI of a flop of chain 10 tied low                 chain 10: stuck, the other 14 chains pass
+skipped        SI of a flop of chain 13 on the QN net two flops  chain 13 one flop shorter in the trace and in
+               up, so that one flop is left out                  the simulation, one scan flop in no chain
+=============  ================================================  ===========================================
+
+OCC simulation of the netlist
+-----------------------------
+
+``scripts/occ_sim_netlist.sh`` runs the checks of the RTL OCC simulation
+(``scripts/occ_sim.sh``, which stays on the RTL) on the blocks as they stand in
+the netlist.
+
+Cut
+~~~
+
+The flat netlist keeps the hierarchy in its instance names.
+``tb/scan/gate_netlist.py cut`` takes every instance whose name starts with
+the block's prefix and writes it into a module with the ports of the RTL
+module. From each input pin of these cells it walks back through buffers and
+inverters, and takes those cells in as well, until it reaches the net of a
+port, a cell of the block or a tie cell. A walk that ends anywhere else, a port
+net that reaches no cell of the block, and a net of the block that is read
+outside it without being a port all stop the check.
+
+===============  ===========  ==========================================
+block            module       ports and their nets
+===============  ===========  ==========================================
+``u_occ_nb/``    nbrx_occ     pll_clk clk_nb, scan_clk, scan_en,
+                              test_mode, mask occ_mask_nb, clk_out nb_clk
+``u_occ_uwb/``   nbrx_occ     pll_clk clk_uwb, scan_clk, scan_en,
+                              test_mode, mask occ_mask_uwb, clk_out uwb_clk
+``u_pclk_mux/``  nbrx_clkmux  pclk, scan_clk, test_mode, clk_out p_clk
+===============  ===========  ==========================================
+
+A copy of ``tb/occ/nbrx_occ_tb.sv`` instantiates the three cut modules in
+place of the RTL ones and is otherwise unchanged. It runs with scan_clk idle
+low and idle high, from three random starts each, and every run must end with
+``TB PASS``: the programmed pulses in each of the 1,600 capture patterns, no
+runt or merged pulse on any of the three outputs, scan_en falling and rising
+in every phase of scan_clk, and the return to the functional clocks.
+
+Damaged OCCs
+~~~~~~~~~~~~
+
+Two copies of the cut clk_nb OCC must fail the same runs. In the first, the
+flop that samples scan_en for the scan gate (``u_occ_nb/scan_open``) is
+replaced by the kit's rising-edge flop of the same drive, the netlist form of
+the RTL simulation's damaged case. In the second, the first and last inputs of
+the gate that drives the D pin of the PLL gate's enable flop
+(``u_occ_nb/pll_open``) are swapped.
+
+Targets
+-------
+
+===================  ===========================================================
+target               work
+===================  ===========================================================
+``scan-sim``         ``scripts/scan_sim.sh``, then ``scripts/scan_sim_bad/run.sh``
+``occ-sim-netlist``  ``scripts/occ_sim_netlist.sh`` with its two damaged copies
+===================  ===========================================================
+
+Neither target depends on a flow stage. Both use three build jobs unless
+``THREADS`` says otherwise, and one simulation thread. The C++ of the scan
+simulation is compiled without optimization, because ``-Os`` more than
+doubles its build (364 s against 157 s) to save about 30 s of the run.
+
+Results
+-------
+
+The routed netlist had not been written when these checks were last run. Both
+targets were run with ``NETLIST`` set to the placed and stitched netlist of the
+placement stage (116,081 instances, 20,099 scan flops), on the 15-core machine
+while other jobs shared it. Every chain shifted as traced.
+
+==============  =========  ======  ===============
+chains          clock      flops   inversion
+==============  =========  ======  ===============
+0, 3, 6, 9      clk_nb     1,343   inverting
+1, 2, 4, 5,     clk_nb     1,344   none
+7, 8, 10, 11
+12, 13          clk_uwb    1,922   none
+14              pclk       65      inverting
+15              pclk       66      none
+==============  =========  ======  ===============
+
+=========================================  =========  ==========  =========================
+run                                        build      run         result
+=========================================  =========  ==========  =========================
+scan shift, 7,688 cycles                   161 s      56 s        pass
+scan shift, linked copy                    168 s      63 s        chain 3 rejected (no
+                                                                  delayed copy), chain 10
+                                                                  rejected (stuck at 0),
+                                                                  the other 14 pass
+scan shift, skipped copy                   169 s      67 s        rejected (one scan flop
+                                                                  in no chain)
+OCC, 6 runs                                6 s        2 s each    pass
+OCC, rising-edge enable flop               7 s                    rejected
+OCC, swapped gate inputs                   5 s                    rejected
+=========================================  =========  ==========  =========================
+
+``make scan-sim`` took 731 s in all and ``make occ-sim-netlist`` 73 s. The cut
+OCCs gave the same figures as the RTL: 1,600 capture patterns, 4,800 pulses
+of each fast clock, the first pulse of mask bit 0 from 6.00 to 7.01 ns after
+the scan gate closed, and no runt or merged pulse.
+
+Limits
+------
+
+The simulations have no delays, so they show the function of the netlist and
+of its clock gating, and not glitches that the routed delays could cause. They
+are two-state, so an unknown value is seen only as one of its random starts.
+The scan shift simulation covers shift alone, and capture is covered only at
+the outputs of the OCCs and of the test multiplexer. The views of
+AND2x2_ASAP7_75t_SL and OR2x2_ASAP7_75t_SL are the hand-written ones, not
+those generated from the Liberty. Each chain's expected length is the count of
+its own trace, so a flop that is dropped from a chain is found by the count of
+scan flops outside every chain, and not by the chain's own verdict.

@@ -1,0 +1,125 @@
+#!/bin/bash
+# the occ simulation on both occs and the pclk test multiplexer as cut from the netlist
+set -u
+cd "${PROJECT_DIR:-$(pwd)}"
+netlist=${NETLIST:-build/flow/results/asap7/nbrx/base/6_final.v}
+out=${OCC_SIM_DIR:-build/gatesim/occ}
+if [ ! -f "$netlist" ]; then
+  echo "occ_sim_netlist: FAIL, netlist $netlist does not exist (set NETLIST)"
+  exit 1
+fi
+rm -rf "$out"
+mkdir -p "$out"
+echo "occ_sim_netlist: netlist $netlist"
+
+python3 tb/scan/gate_netlist.py cells --netlist "$netlist" --out "$out/cells" || { echo "occ_sim_netlist: FAIL, no cell models"; exit 1; }
+
+# each block's cells with the ports of its rtl module
+cut_block() {
+  local module=$1 prefix=$2
+  shift 2
+  python3 tb/scan/gate_netlist.py cut --netlist "$netlist" --cells "$out/cells/cells.json" \
+    --prefix "$prefix" --module "$module" "${@/#/--port=}" --out "$out/$module.v" \
+    || { echo "occ_sim_netlist: FAIL, $prefix cannot be cut from the netlist"; exit 1; }
+}
+cut_block nbrx_occ_nb_netlist u_occ_nb/ pll_clk=clk_nb scan_clk=scan_clk scan_en=scan_en test_mode=test_mode \
+  "mask[0]=occ_mask_nb[0]" "mask[1]=occ_mask_nb[1]" "mask[2]=occ_mask_nb[2]" "mask[3]=occ_mask_nb[3]" clk_out=nb_clk
+cut_block nbrx_occ_uwb_netlist u_occ_uwb/ pll_clk=clk_uwb scan_clk=scan_clk scan_en=scan_en test_mode=test_mode \
+  "mask[0]=occ_mask_uwb[0]" "mask[1]=occ_mask_uwb[1]" "mask[2]=occ_mask_uwb[2]" "mask[3]=occ_mask_uwb[3]" clk_out=uwb_clk
+cut_block nbrx_clkmux_netlist u_pclk_mux/ pclk=pclk scan_clk=scan_clk test_mode=test_mode clk_out=p_clk
+
+# the rtl testbench with the cut modules in place of the rtl ones
+sed -e 's/^\( *\)nbrx_occ u_occ_nb (/\1nbrx_occ_nb_netlist u_occ_nb (/' \
+    -e 's/^\( *\)nbrx_occ u_occ_uwb (/\1nbrx_occ_uwb_netlist u_occ_uwb (/' \
+    -e 's/^\( *\)nbrx_clkmux u_mux (/\1nbrx_clkmux_netlist u_mux (/' \
+    tb/occ/nbrx_occ_tb.sv > "$out/nbrx_occ_tb.sv"
+for module in nbrx_occ_nb_netlist nbrx_occ_uwb_netlist nbrx_clkmux_netlist; do
+  if [ "$(grep -c "^ *$module " "$out/nbrx_occ_tb.sv")" -ne 1 ]; then
+    echo "occ_sim_netlist: FAIL, the testbench no longer instantiates the block that $module replaces"
+    exit 1
+  fi
+done
+
+build() {
+  local name=$1 nb=$2
+  local start=$(date +%s)
+  verilator --binary --timing -j "${THREADS:-3}" --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs --top-module nbrx_occ_tb \
+    -Mdir "$out/$name" "$out/nbrx_occ_tb.sv" "$nb" "$out/nbrx_occ_uwb_netlist.v" "$out/nbrx_clkmux_netlist.v" \
+    "$out/cells/cells.v" sim/kit_cells.sv \
+    > "$out/$name.build.log" 2>&1 || { echo "occ_sim_netlist: $name does not build, see $out/$name.build.log"; exit 1; }
+  echo "occ_sim_netlist: $name built in $(( $(date +%s) - start )) s"
+}
+
+# scan_clk idle low and high, three random starts each
+run_all() {
+  local name=$1 failed=0
+  for idle in low high; do
+    for seed in 1 2 3; do
+      "$out/$name/Vnbrx_occ_tb" +idle=$idle +verilator+seed+$seed +verilator+rand+reset+2 > "$out/$name.$idle.$seed.log" 2>&1
+      if ! grep -q "^TB PASS" "$out/$name.$idle.$seed.log"; then
+        failed=1
+      fi
+    done
+  done
+  return $failed
+}
+
+# the blocks as cut
+build netlist "$out/nbrx_occ_nb_netlist.v"
+if ! run_all netlist; then
+  echo "occ_sim_netlist: FAIL, see $out/netlist.*.log"
+  exit 1
+fi
+grep -h -E "^(functional|shift|capture|runt)" "$out/netlist.low.1.log"
+echo "occ_sim_netlist: both occs and the test multiplexer of the netlist pass in every scan_en phase, scan_clk idle low and high"
+
+# damaged copies of the clk_nb occ that must fail
+damaged=0
+
+# the scan-gate enable flop clocked on the rising edge
+sed 's/^\( *\)DFFLQ\(N*x[0-9]*_ASAP7_75t_[A-Z]*\) \(\\u_occ_nb\/scan_open\)/\1DFFHQ\2 \3/' \
+  "$out/nbrx_occ_nb_netlist.v" > "$out/occ_nb_rising.v"
+if cmp -s "$out/nbrx_occ_nb_netlist.v" "$out/occ_nb_rising.v"; then
+  echo "occ_sim_netlist: FAIL, no falling-edge scan_open flop in u_occ_nb to damage"
+  exit 1
+fi
+build rising "$out/occ_nb_rising.v"
+if run_all rising; then
+  echo "occ_sim_netlist: FAIL, a rising-edge scan-gate enable flop passed"
+  damaged=1
+else
+  echo "occ_sim_netlist: a rising-edge scan-gate enable flop is rejected ($(grep -h -m 1 -E "^(FAIL|BAD)" "$out"/rising.*.log | head -n 1))"
+fi
+
+# the first and last inputs of the gate that drives the pll gate's enable flop swapped
+python3 - "$out/nbrx_occ_nb_netlist.v" "$out/occ_nb_swapped.v" <<'EOF' || { echo "occ_sim_netlist: FAIL, no gate to swap in u_occ_nb"; exit 1; }
+import re
+import sys
+lines = open(sys.argv[1]).read().split("\n")
+flop = next(line for line in lines if "u_occ_nb/pll_open" in line)
+data = re.search(r"\.D\((\w+)\)", flop).group(1)
+
+# buffers between the gate and the flop are passed
+while True:
+    index = next(i for i, line in enumerate(lines) if re.search(rf"\.Y\({data}\)", line))
+    pins = re.findall(r"\.(\w+)\((\w+)\)", lines[index])
+    inputs = [pin for pin in pins if pin[0] != "Y"]
+    if len(inputs) != 1:
+        break
+    data = inputs[0][1]
+if len(inputs) < 2:
+    sys.exit(1)
+first, last = inputs[0], inputs[-1]
+line = lines[index].replace(f".{first[0]}({first[1]})", ".FIRST").replace(f".{last[0]}({last[1]})", ".LAST")
+lines[index] = line.replace(".FIRST", f".{first[0]}({last[1]})").replace(".LAST", f".{last[0]}({first[1]})")
+print(f"occ_sim_netlist: swapped {first[0]} and {last[0]} of {lines[index].split()[1]}")
+open(sys.argv[2], "w").write("\n".join(lines))
+EOF
+build swapped "$out/occ_nb_swapped.v"
+if run_all swapped; then
+  echo "occ_sim_netlist: FAIL, a gate with swapped inputs passed"
+  damaged=1
+else
+  echo "occ_sim_netlist: a gate with swapped inputs is rejected ($(grep -h -m 1 -E "^(FAIL|BAD)" "$out"/swapped.*.log | head -n 1))"
+fi
+exit $damaged
