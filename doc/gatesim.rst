@@ -112,9 +112,9 @@ skipped        SI of a flop of chain 13 on the QN net two flops  chain 13 one fl
 OCC simulation of the netlist
 -----------------------------
 
-``scripts/occ_sim_netlist.sh`` runs the checks of the RTL OCC simulation
-(``scripts/occ_sim.sh``, which stays on the RTL) on the blocks as they stand in
-the netlist.
+``scripts/occ_sim_netlist.sh`` runs the testbench of the RTL OCC simulation
+(``scripts/occ_sim.sh``, run in CI by ``make occ-sim``) on the blocks as they
+stand in the netlist.
 
 Cut
 ~~~
@@ -138,22 +138,83 @@ block            module       ports and their nets
 ``u_pclk_mux/``  nbrx_clkmux  pclk, scan_clk, test_mode, clk_out p_clk
 ===============  ===========  ==========================================
 
+Testbench
+~~~~~~~~~
+
 A copy of ``tb/occ/nbrx_occ_tb.sv`` instantiates the three cut modules in
 place of the RTL ones and is otherwise unchanged. It runs with scan_clk idle
 low and idle high, from three random starts each, and every run must end with
-``TB PASS``: the programmed pulses in each of the 1,600 capture patterns, no
-runt or merged pulse on any of the three outputs, scan_en falling and rising
-in every phase of scan_clk, and the return to the functional clocks.
+``TB PASS``. Before capture, each output must follow its functional clock from
+power-up with scan_clk idle and then running, and shift must pass scan_clk
+alone to all three outputs, also with pclk stopped high or low. After capture
+the functional clocks must return.
+
+Each capture pattern follows the tester waveform of the Lukuga-NBRX
+specification (Tester waveform). scan_en falls in one of 20 phases of scan_clk,
+and scan_clk is either stopped low for 200 ns or kept running. Both OCCs
+receive a mask in every pattern (bit 3 on the left below).
+
+==============  ===============  ========  ===================================
+clk_nb mask     clk_uwb mask     patterns  scan_en phases
+==============  ===============  ========  ===================================
+0110            1111             800       20 falling, each with 20 rising
+1111            0110             800       20 falling, each with 20 rising
+0001            1000             40        20 falling, one rising each
+1000            0001             40        20 falling, one rising each
+0010            0100             40        20 falling, one rising each
+0100            0010             40        20 falling, one rising each
+1011            1101             40        20 falling, one rising each
+1101            1011             40        20 falling, one rising each
+0000            0111             40        20 falling, one rising each
+1110            0000             40        20 falling, one rising each
+random          random           40        20 falling, one rising each
+==============  ===============  ========  ===================================
+
+The random masks are drawn for each pattern from the simulation's seed, and
+the log lists them. Every pattern is checked on both OCC outputs, and the
+pclk output is checked for runts throughout.
+
+====================  =================================================================
+check                 failing case
+====================  =================================================================
+pulse count           the number of fast-clock pulses differs from the number of set
+                      mask bits
+pulse positions       a fast-clock pulse lies on any PLL edge other than 7 + i for a
+                      set mask bit i
+scan pulses           the scan_clk pulses differ from the testbench's model of the scan
+                      gate, which passes a pulse when scan_en was high at the previous
+                      falling edge of scan_clk
+first pulse           with mask bit 0 set, the first pulse comes more than 60 ns after
+                      the scan gate closes
+runt or merged pulse  a high or low phase on any output that is neither a fast-clock
+                      phase nor a scan_clk phase
+====================  =================================================================
+
+PLL edges are the rising edges of the OCC's own fast clock, numbered from 1
+after the falling edge of scan_clk at which the modelled scan gate closes. The
+sequencer of the specification (Clocks) gives mask bit i the pulse on edge
+7 + i: two edges through the synchronizer, four guard cycles, and one edge to
+load the enable register. Bit 0 is therefore the first pulse, and a mask that
+is applied in reverse order moves the pulses of every asymmetric mask. A PLL
+edge at the same instant as the closing edge may fall on either side, because
+a synchronizer can see or miss the change in that cycle, so the testbench
+accepts either numbering for such a pattern. The log counts these cases.
 
 Damaged OCCs
 ~~~~~~~~~~~~
 
-Two copies of the cut clk_nb OCC must fail the same runs. In the first, the
+Three copies of the cut clk_nb OCC must fail the same runs. In the first, the
 flop that samples scan_en for the scan gate (``u_occ_nb/scan_open``) is
-replaced by the kit's rising-edge flop of the same drive, the netlist form of
-the RTL simulation's damaged case. In the second, the first and last inputs of
-the gate that drives the D pin of the PLL gate's enable flop
-(``u_occ_nb/pll_open``) are swapped.
+replaced by the kit's rising-edge flop of the same drive. In the second, the
+first and last inputs of the gate that drives the D pin of the PLL gate's
+enable flop (``u_occ_nb/pll_open``) are swapped. In the third, the four mask
+pins are read in reverse order, mask[3] where mask[0] was read and so on.
+
+``scripts/occ_sim.sh`` rejects the RTL forms of the first and third copies in
+the same way: nbrx_occ with its scan-gate enable register on the rising edge of
+scan_clk, and with the sequencer's four mask steps reading bits 3 to 0 in place
+of 0 to 3. Both scripts stop a damaged copy at its first failing run and print
+its first failure.
 
 Targets
 -------
@@ -162,7 +223,7 @@ Targets
 target               work
 ===================  ===========================================================
 ``scan-sim``         ``scripts/scan_sim.sh``, then ``scripts/scan_sim_bad/run.sh``
-``occ-sim-netlist``  ``scripts/occ_sim_netlist.sh`` with its two damaged copies
+``occ-sim-netlist``  ``scripts/occ_sim_netlist.sh`` with its three damaged copies
 ===================  ===========================================================
 
 Neither target depends on a flow stage. Both use three build jobs unless
@@ -199,15 +260,28 @@ scan shift, linked copy                    168 s      63 s        chain 3 reject
                                                                   the other 14 pass
 scan shift, skipped copy                   169 s      67 s        rejected (one scan flop
                                                                   in no chain)
-OCC, 6 runs                                6 s        2 s each    pass
-OCC, rising-edge enable flop               7 s                    rejected
-OCC, swapped gate inputs                   5 s                    rejected
+OCC, 6 runs                                7-10 s     2 s each    pass
+OCC, rising-edge enable flop               7-10 s                 rejected in the first
+                                                                  run (mask 0110 pulsed
+                                                                  on edges 13 and 14)
+OCC, swapped gate inputs                   7-10 s                 rejected in the first
+                                                                  run (one pulse for mask
+                                                                  0110)
+OCC, reversed mask pins                    7-10 s                 rejected in the first
+                                                                  run (mask 0001 pulsed
+                                                                  on edge 10)
 =========================================  =========  ==========  =========================
 
-``make scan-sim`` took 731 s in all and ``make occ-sim-netlist`` 73 s. The cut
-OCCs gave the same figures as the RTL: 1,600 capture patterns, 4,800 pulses
-of each fast clock, the first pulse of mask bit 0 from 6.00 to 7.01 ns after
-the scan gate closed, and no runt or merged pulse.
+``make scan-sim`` took 731 s in all. ``make occ-sim-netlist`` took 63 s and
+77 s in two runs with two build jobs (``THREADS=2``). The cut OCCs gave the
+same figures as the RTL in every run: 1,960 capture patterns, every fast-clock
+pulse on the edge of its mask bit, two patterns whose closing edge met a PLL
+edge, the first pulse of mask bit 0 from 6.00 to 7.01 ns after the scan gate
+closed, and no runt or merged pulse. The run with scan_clk idle low and seed 1 gave 5,402 pulses of
+clk_nb and 5,404 of clk_uwb, and the totals of the other seeds differ with
+their random masks. ``make occ-sim`` on the RTL took 36 s to 38 s from an empty
+``build/occ_sim`` with two build jobs, and rejected its two damaged copies
+with the same first failures as the netlist.
 
 Limits
 ------
@@ -220,4 +294,6 @@ the outputs of the OCCs and of the test multiplexer. The views of
 AND2x2_ASAP7_75t_SL and OR2x2_ASAP7_75t_SL are the hand-written ones, not
 those generated from the Liberty. Each chain's expected length is the count of
 its own trace, so a flop that is dropped from a chain is found by the count of
-scan flops outside every chain, and not by the chain's own verdict.
+scan flops outside every chain, and not by the chain's own verdict. The random
+masks of the OCC simulation depend only on the seed, so every run of either
+target applies the same 120 random masks to each OCC.

@@ -50,18 +50,25 @@ build() {
   echo "occ_sim_netlist: $name built in $(( $(date +%s) - start )) s"
 }
 
-# scan_clk idle low and high, three random starts each
+# scan_clk idle low and high, three random starts each, up to the first failing run
 run_all() {
-  local name=$1 failed=0
+  local name=$1
+  rm -f "$out/$name".low.*.log "$out/$name".high.*.log
   for idle in low high; do
     for seed in 1 2 3; do
       "$out/$name/Vnbrx_occ_tb" +idle=$idle +verilator+seed+$seed +verilator+rand+reset+2 > "$out/$name.$idle.$seed.log" 2>&1
       if ! grep -q "^TB PASS" "$out/$name.$idle.$seed.log"; then
-        failed=1
+        return 1
       fi
     done
   done
-  return $failed
+  return 0
+}
+
+first_failure() {
+  local line
+  line=$(grep -h -m 1 -E "^(FAIL|BAD)" "$out/$1".low.*.log "$out/$1".high.*.log 2>/dev/null | head -n 1)
+  echo "${line:-no TB PASS}"
 }
 
 # the blocks as cut
@@ -70,7 +77,7 @@ if ! run_all netlist; then
   echo "occ_sim_netlist: FAIL, see $out/netlist.*.log"
   exit 1
 fi
-grep -h -E "^(functional|shift|capture|runt)" "$out/netlist.low.1.log"
+grep -h -E "^(functional|shift|capture|pulse positions|runt)" "$out/netlist.low.1.log"
 echo "occ_sim_netlist: both occs and the test multiplexer of the netlist pass in every scan_en phase, scan_clk idle low and high"
 
 # damaged copies of the clk_nb occ that must fail
@@ -88,7 +95,7 @@ if run_all rising; then
   echo "occ_sim_netlist: FAIL, a rising-edge scan-gate enable flop passed"
   damaged=1
 else
-  echo "occ_sim_netlist: a rising-edge scan-gate enable flop is rejected ($(grep -h -m 1 -E "^(FAIL|BAD)" "$out"/rising.*.log | head -n 1))"
+  echo "occ_sim_netlist: a rising-edge scan-gate enable flop is rejected ($(first_failure rising))"
 fi
 
 # the first and last inputs of the gate that drives the pll gate's enable flop swapped
@@ -120,6 +127,21 @@ if run_all swapped; then
   echo "occ_sim_netlist: FAIL, a gate with swapped inputs passed"
   damaged=1
 else
-  echo "occ_sim_netlist: a gate with swapped inputs is rejected ($(grep -h -m 1 -E "^(FAIL|BAD)" "$out"/swapped.*.log | head -n 1))"
+  echo "occ_sim_netlist: a gate with swapped inputs is rejected ($(first_failure swapped))"
+fi
+# the mask pins taken in reverse order
+sed -e 's/^\( *assign \w* = mask\[\)\([0-3]\)\];$/\1@\2];/' \
+    -e 's/mask\[@0\]/mask[3]/; s/mask\[@1\]/mask[2]/; s/mask\[@2\]/mask[1]/; s/mask\[@3\]/mask[0]/' \
+  "$out/nbrx_occ_nb_netlist.v" > "$out/occ_nb_reversed.v"
+if [ "$(diff "$out/nbrx_occ_nb_netlist.v" "$out/occ_nb_reversed.v" | grep -c '^> *assign .* = mask\[')" -ne 4 ]; then
+  echo "occ_sim_netlist: FAIL, the four mask pins of u_occ_nb were not found to reverse"
+  exit 1
+fi
+build reversed "$out/occ_nb_reversed.v"
+if run_all reversed; then
+  echo "occ_sim_netlist: FAIL, mask pins taken in reverse order passed"
+  damaged=1
+else
+  echo "occ_sim_netlist: mask pins taken in reverse order are rejected ($(first_failure reversed))"
 fi
 exit $damaged

@@ -3,7 +3,8 @@
 module pulse_mon #(
   parameter real FAST_HIGH = 0.5
 ) (
-  input logic clk
+  input logic clk,
+  input logic pll
 );
   realtime rise_t = -1000;
   realtime fall_t = -1000;
@@ -13,6 +14,10 @@ module pulse_mon #(
   realtime first_fast = -1;
   realtime last_fast = -1;
   realtime last_slow = -1;
+  realtime fast_rises[$];
+  realtime pll_edges[$];
+
+  always @(posedge pll) pll_edges.push_back($realtime);
 
   always @(posedge clk) begin
     if ($realtime - fall_t < FAST_HIGH - 0.02 && fall_t > 0) begin
@@ -30,6 +35,7 @@ module pulse_mon #(
       fast++;
       if (first_fast < 0) first_fast = rise_t;
       last_fast = rise_t;
+      fast_rises.push_back(rise_t);
     end else if (w > 4.98 && w < 5.02) begin
       slow++;
       last_slow = rise_t;
@@ -41,7 +47,40 @@ module pulse_mon #(
 
   task automatic clear();
     fast = 0; slow = 0; first_fast = -1;
+    fast_rises.delete();
+    pll_edges.delete();
   endtask
+
+  // pll edges after the scan gate closed, numbered from 1
+  function automatic int edge_number(realtime close_t, realtime t, bit count_close);
+    int n = 0;
+    foreach (pll_edges[e]) begin
+      if ((pll_edges[e] > close_t || (count_close && pll_edges[e] == close_t)) && pll_edges[e] <= t) n++;
+    end
+    return n;
+  endfunction
+
+  // A pll edge on the closing scan_clk edge may or may not see the gate
+  // closed, as in a real synchronizer, so either numbering is accepted.
+  function automatic bit positions_match(realtime close_t, logic [3:0] mask, int first_edge, output string where, output bit coincident);
+    bit matched = 0;
+    coincident = 0;
+    foreach (pll_edges[e]) if (pll_edges[e] == close_t) coincident = 1;
+    for (int count_close = 0; count_close <= int'(coincident); count_close++) begin
+      logic [3:0] seen = 0;
+      bit stray = 0;
+      string list = "";
+      foreach (fast_rises[p]) begin
+        int n = edge_number(close_t, fast_rises[p], count_close);
+        list = {list, $sformatf(" %0d", n)};
+        if (n >= first_edge && n < first_edge + 4 && !seen[n - first_edge]) seen[n - first_edge] = 1;
+        else stray = 1;
+      end
+      if (seen == mask && !stray) matched = 1;
+      if (count_close == 0) where = (list == "") ? " none" : list;
+    end
+    return matched;
+  endfunction
 endmodule
 
 module nbrx_occ_tb;
@@ -86,9 +125,9 @@ module nbrx_occ_tb;
   nbrx_occ u_occ_uwb (.pll_clk(clk_uwb), .scan_clk(scan_clk), .scan_en(scan_en), .test_mode(test_mode), .mask(mask_uwb), .clk_out(uwb_out));
   nbrx_clkmux u_mux (.pclk(pclk), .scan_clk(scan_clk), .test_mode(test_mode), .clk_out(p_out));
 
-  pulse_mon #(.FAST_HIGH(0.5)) m_nb (.clk(nb_out));
-  pulse_mon #(.FAST_HIGH(0.5008015)) m_uwb (.clk(uwb_out));
-  pulse_mon #(.FAST_HIGH(2.5)) m_p (.clk(p_out));
+  pulse_mon #(.FAST_HIGH(0.5)) m_nb (.clk(nb_out), .pll(clk_nb));
+  pulse_mon #(.FAST_HIGH(0.5008015)) m_uwb (.clk(uwb_out), .pll(clk_uwb));
+  pulse_mon #(.FAST_HIGH(2.5)) m_p (.clk(p_out), .pll(pclk));
 
   int errors = 0;
   task automatic fail(string msg);
@@ -132,6 +171,19 @@ module nbrx_occ_tb;
     end
   endtask
 
+  // Mask bit i passes pll edge 7 + i after the scan gate closes: two
+  // synchronizer edges, four guard cycles, and one to load the enable register.
+  localparam int FIRST_EDGE = 7;
+
+  function automatic string mask_edges(logic [3:0] mask);
+    string list = "";
+    for (int i = 0; i < 4; i++) if (mask[i]) list = {list, $sformatf(" %0d", FIRST_EDGE + i)};
+    return (list == "") ? " none" : list;
+  endfunction
+
+  int coincident_closes = 0;
+  int position_misses = 0;
+
   real delay_min = 1000;
   real delay_max = 0;
   int total_nb = 0;
@@ -169,6 +221,19 @@ module nbrx_occ_tb;
     scan_cycles(4);
     if (m_nb.fast != $countones(mask_nb)) fail($sformatf("nb pulses %0d mask %b phases %0.2f %0.2f stop %0d", m_nb.fast, mask_nb, fall_phase, rise_phase, stop_low));
     if (m_uwb.fast != $countones(mask_uwb)) fail($sformatf("uwb pulses %0d mask %b phases %0.2f %0.2f stop %0d", m_uwb.fast, mask_uwb, fall_phase, rise_phase, stop_low));
+    begin
+      string where;
+      bit coincident_nb, coincident_uwb;
+      if (!m_nb.positions_match(model_close_t, mask_nb, FIRST_EDGE, where, coincident_nb)) begin
+        position_misses++;
+        fail($sformatf("nb pulses on pll edges%s after closing, mask %b wants%s, phases %0.2f %0.2f stop %0d", where, mask_nb, mask_edges(mask_nb), fall_phase, rise_phase, stop_low));
+      end
+      if (!m_uwb.positions_match(model_close_t, mask_uwb, FIRST_EDGE, where, coincident_uwb)) begin
+        position_misses++;
+        fail($sformatf("uwb pulses on pll edges%s after closing, mask %b wants%s, phases %0.2f %0.2f stop %0d", where, mask_uwb, mask_edges(mask_uwb), fall_phase, rise_phase, stop_low));
+      end
+      coincident_closes += int'(coincident_nb) + int'(coincident_uwb);
+    end
     if (m_nb.slow - scan_before_nb != expected_scan - exp_before) fail("nb scan pulse count");
     if (m_uwb.slow - scan_before_uwb != expected_scan - exp_before) fail("uwb scan pulse count");
     if (mask_nb[0]) begin
@@ -256,8 +321,45 @@ module nbrx_occ_tb;
       cap_pulses_nb[m] = total_nb;
       cap_pulses_uwb[m] = total_uwb;
     end
+
+    // asymmetric and zero masks, every fall phase in both stop modes
+    begin
+      logic [3:0] pairs [8][2] = '{'{4'b0001, 4'b1000}, '{4'b0010, 4'b0100}, '{4'b1000, 4'b0001}, '{4'b0100, 4'b0010},
+                                   '{4'b1011, 4'b1101}, '{4'b1101, 4'b1011}, '{4'b0000, 4'b0111}, '{4'b1110, 4'b0000}};
+      for (int p = 0; p < 8; p++) begin
+        mask_nb = pairs[p][0];
+        mask_uwb = pairs[p][1];
+        for (int s = 0; s < 2; s++) begin
+          for (int f = 0; f < 20; f++) begin
+            capture(0.05 + 0.5 * f, 0.3 + 0.5 * ((f + 7 * p + 3 * s) % 20), s);
+            nb_shift = 1;
+          end
+        end
+      end
+    end
+
+    // random masks, drawn afresh for each pattern
+    begin
+      string drawn_nb = "";
+      string drawn_uwb = "";
+      for (int s = 0; s < 2; s++) begin
+        for (int f = 0; f < 20; f++) begin
+          mask_nb = 4'($urandom);
+          mask_uwb = 4'($urandom);
+          drawn_nb = {drawn_nb, $sformatf("%h", mask_nb)};
+          drawn_uwb = {drawn_uwb, $sformatf("%h", mask_uwb)};
+          capture(0.05 + 0.5 * f, 0.3 + 0.5 * ((3 * f + 11 * s) % 20), s);
+          nb_shift = 1;
+        end
+      end
+      $display("random masks, nb: %s", drawn_nb);
+      $display("random masks, uwb: %s", drawn_uwb);
+    end
+
     $display("capture: %0d patterns, nb pulses %0d, uwb pulses %0d, mask bit 0 pulse %0.2f to %0.2f ns after the scan gate closed",
              patterns, total_nb, total_uwb, delay_min, delay_max);
+    $display("pulse positions: %0d of %0d outputs off mask bit i on pll edge %0d + i after closing, %0d closes on a pll edge",
+             position_misses, 2 * patterns, FIRST_EDGE, coincident_closes);
     $display("runt or merged pulses: nb %0d, uwb %0d, pclk %0d", m_nb.bad, m_uwb.bad, m_p.bad);
     if (m_nb.bad + m_uwb.bad + m_p.bad != 0) fail("bad pulses");
 
