@@ -62,7 +62,7 @@ requirements.
      - high
      - scan_en falls 4 ns after a shift edge. A rising-edge enable register still holds 1, so the scan gate passes the edge at 10 ns, which merges with the PLL pulses or clocks every register after the capture.
      - The scan gate's enable samples scan_en on the falling edge of scan_clk, the PLL side waits for a synchronized acknowledge that the scan gate is closed, and the tester waveform is stated.
-     - Zero-delay simulation of both OCCs and the pclk test multiplexer with scan_en falling and rising in every phase of scan_clk, pulses counted and runts sought (scripts/occ_sim.sh, run in CI on the RTL; it rejects a rising-edge scan-gate enable). The routed OCC is not simulated yet.
+     - Zero-delay simulation of both OCCs and the pclk test multiplexer with scan_en falling and rising in every phase of scan_clk, pulses counted and runts sought (scripts/occ_sim.sh, run in CI on the RTL), with every pulse's edge checked against its mask bit; it rejects a rising-edge scan-gate enable and a reversed mask. scripts/occ_sim_netlist.sh runs the same testbench on each OCC cut from the netlist.
    * - R10
      - high
      - rst_nb_n alone while a record is in conversion clears the timebase, whose Gray copy then jumps many bits, so the record leaves as a valid epoch with a wrong time. rst_uwb_n alone also restarted the timebase.

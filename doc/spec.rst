@@ -79,7 +79,7 @@ before the next rising edge. A capture pattern proceeds as follows.
    the fast domains.
 #. The tester holds scan_clk stopped low, or keeps it running, for at least
    200 ns. In this window the OCC of the pattern's domain gives its masked
-   pulses 4 to 8 PLL cycles after the synchronized closed state arrives,
+   pulses 5 to 8 PLL cycles after the synchronized closed state arrives,
    which is at most 60 ns after the falling edge.
 #. scan_en rises at 4 ns after a rising edge of scan_clk, at least 200 ns
    after it fell. Shifting resumes with the next rising edge of scan_clk after
