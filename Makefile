@@ -20,9 +20,12 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all cases model-test lint occ-sim bench synth floorplan pdn scan place check-stage check-floorplan picture trial-cts early ci clean FORCE
+.PHONY: all cases model-test lint occ-sim bench synth floorplan pdn scan place cts grt route final gds signoff check-stage check-floorplan picture trial-cts early ci clean FORCE
 
 all: place
+
+# check and simulation targets, one file each
+include $(wildcard mk/*.mk)
 
 # reference model and test cases
 cases:
@@ -45,6 +48,8 @@ bench:
 # content stamps of each stage's sources
 $(STAMPS)/synth: FORCE
 	@$(HASH) $@ $(RTL) $(SDC) flow/config.mk design.json
+$(STAMPS)/cts $(STAMPS)/grt: FORCE
+	@$(HASH) $@ flow/common.tcl flow/$(notdir $@).tcl $(SDC)
 $(STAMPS)/%: FORCE
 	@$(HASH) $@ flow/common.tcl flow/$*.tcl
 
@@ -95,6 +100,42 @@ $(REPORTS)/5_place.png: $(STAGES)/5_place.odb flow/write_def.tcl flow/picture.py
 	mkdir -p $(REPORTS)
 	PICTURE_DEF=$(CURDIR)/$(STAGES)/picture.def $(OPENROAD) flow/write_def.tcl
 	klayout -zz -r flow/picture.py -rd def=$(STAGES)/picture.def -rd out=$@ 2>/dev/null
+
+# clock trees, global and detailed routing, fill and hand-off views
+cts: $(STAGES)/6_cts.odb
+grt: $(STAGES)/7_grt.odb
+route: $(STAGES)/8_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
+
+$(STAGES)/6_cts.odb: $(STAGES)/5_place.odb $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGES)/6_cts.log; test -f $@
+
+$(STAGES)/7_grt.odb: $(STAGES)/6_cts.odb $(STAMPS)/grt
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(STAGES)/7_grt.log; test -f $@
+
+$(STAGES)/8_route.odb: $(STAGES)/7_grt.odb $(STAMPS)/route
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(STAGES)/8_route.log; test -f $@
+
+$(RESULTS)/6_final.odb: $(STAGES)/8_route.odb $(STAMPS)/final
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGES)/9_final.log; test -f $@
+
+# the macros have no layout of their own in the kit, so the merge leaves them empty
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds GDS_ALLOW_EMPTY="fakeram.*"
+	test -f $@
+
+# the whole sign-off: every check of the signoff command on the final layout, then the project's own checks.
+# each runs even when one before it fails, and the target fails if any did
+OWN_CHECKS := xcheck occ-sim occ-sim-netlist scan-sim check-clock-tree check-cells
+
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/nbrx.toml --out build/signoff/nbrx -j $(THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 trial-cts: $(STAGES)/5_place.odb
 	$(OPENROAD) flow/trial_cts.tcl > $(STAGES)/trial_cts.log 2>&1; status=$$?; tail -20 $(STAGES)/trial_cts.log; exit $$status

@@ -1,0 +1,162 @@
+source $::env(PROJECT_DIR)/flow/common.tcl
+load_stage $stages_dir/5_place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# occ cells under their clock pins
+# the pin then drives only the pll-side clock gate and one buffer, which carries the occ's own control flops
+set core [$block getCoreArea]
+foreach {occ port} {u_occ_nb clk_nb u_occ_uwb clk_uwb} {
+  set bterm [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set port_net [$bterm getNet]
+  set control_net [odb::dbNet_create $block ${occ}_control_clk]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] ${occ}_control_buf]
+  foreach iterm [$port_net getITerms] {
+    if {[string match "*_gate/u_icg" [[$iterm getInst] getName]]} continue
+    $iterm disconnect
+    $iterm connect $control_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $control_net
+
+  set x [expr {min(max($pin_x, [$core xMin] + 2000), [$core xMax] - 2000)}]
+  set y [expr {min(max($pin_y, [$core yMin] + 2000), [$core yMax] - 2000)}]
+  foreach inst [$block getInsts] {
+    if {[string match "${occ}/*" [$inst getName]] || [$inst getName] eq "${occ}_control_buf"} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts "cts: $occ placed at [expr {$x / 1000.0}] [expr {$y / 1000.0}] under $port"
+
+  # the pll-side gate and the output or drive the trunk to the tree's root, so they get the strongest sizes
+  [$block findInst $occ/u_pll_gate/u_icg] swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
+  [$block findInst $occ/u_out_or] swapMaster [$db findMaster OR2x6_ASAP7_75t_SL]
+}
+detailed_placement
+
+# the occ stays where it is, so that the tree builder and later repairs start the trunk at the pin
+foreach inst [$block getInsts] {
+  if {[lindex [split [$inst getName] /] 0] in {u_occ_nb u_occ_uwb}} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# tree roots: the nets that leave each occ and the pclk test multiplexer, found back from every register and sram
+set roots {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set clock_pin [$inst findITerm clk]
+  } elseif {[string match *DF* [$master getName]]} {
+    set clock_pin [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL"} continue
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set source [$driver getInst]
+    set top [lindex [split [$source getName] /] 0]
+    if {$top in {u_occ_nb u_occ_uwb u_pclk_mux}} {
+      dict set roots [$net getName] $top
+      break
+    }
+    if {[string match BUF* [[$source getMaster] getName]]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+}
+dict for {net top} $roots {
+  puts "cts: tree root $net from $top"
+}
+
+# sram clock pins leave the tree while it is built, and are hung on it afterwards
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend macro_pins [list $inst [$pin getNet]]
+  $pin disconnect
+}
+
+# slvt buffers, clusters of 20 sinks within 40 um, wires estimated on m5
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -clk_nets [dict keys $roots] \
+  -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -balance_levels
+
+# each sram clock pin gets a buffer of its own beside the nearest leaf buffer of its tree, fed from the same net,
+# so that the pin's load stays off the leaf nets and the sram is clocked a little ahead of its registers
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match "clkbuf*" [$inst getName]]} continue
+    lappend found $inst
+    set out [[$inst findITerm Y] getNet]
+    lappend found {*}[tree_buffers $out]
+  }
+  return $found
+}
+foreach entry $macro_pins {
+  lassign $entry inst root_net
+  lassign [[$inst findITerm clk] getAvgXY] ok pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach buffer [tree_buffers $root_net] {
+    set out [[$buffer findITerm Y] getNet]
+    if {[llength [tree_buffers $out]]} continue
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $pin_x) + abs($by - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf buffer under [$root_net getName] for [$inst getName]"
+  }
+  set feed [[$best findITerm A] getNet]
+  set name [string map {/ _ \\ "" [ _ ] _ . _} [$inst getName]]_clkbuf
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] $name]
+  set macro_net [odb::dbNet_create $block ${name}_net]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $macro_net
+  [$inst findITerm clk] connect $macro_net
+  $buffer setLocation [expr {int($pin_x) - 4000}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName] clocked from [$feed getName] through $name"
+}
+detailed_placement
+
+# port budgets refer to the built tree, so the constraints are read again before repair
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/flow.sdc
+read_sdc $project_dir/constraints/flow_static.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 15.0
+detailed_placement
+check_placement -verbose
+write_db $stages_dir/6_cts.odb
+
+# skew, worst paths and area at both corners
+estimate_parasitics -placement
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area

@@ -1,0 +1,39 @@
+source $::env(PROJECT_DIR)/flow/common.tcl
+load_stage $stages_dir/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/flow.sdc
+read_sdc $project_dir/constraints/flow_static.sdc
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# signals on m2 to m7, clock trees from m4 up
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports_dir/7_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair with wires as routed, then reroute what moved
+repair_design
+repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 10.0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/7_congestion_repaired.rpt
+
+# antennas before the detailed router sees the wires
+repair_antennas -iterations 5
+check_placement -verbose
+write_guides $stages_dir/7_route.guide
+write_db $stages_dir/7_grt.odb
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded > $reports_dir/7_grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -corner fast -format full_clock_expanded > $reports_dir/7_grt_hold.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
