@@ -41,9 +41,9 @@ lint:
 occ-sim:
 	bash scripts/occ_sim.sh
 
-# signoff's function checks on the sources
+# signoff's function checks on the sources, coverage included
 bench:
-	signoff run signoff/nbrx.toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	signoff run signoff/nbrx.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
 
 # content stamps of each stage's sources
 $(STAMPS)/synth: FORCE
@@ -144,7 +144,7 @@ trial-cts: $(STAGES)/5_place.odb
 early: $(STAGES)/5_place.odb
 	signoff run signoff/nbrx.toml --early $(STAGES)/5_place.odb --out build/signoff/early
 
-ci: model-test occ-sim bench place check-stage check-floorplan early
+ci: model-test occ-sim xcheck bench reset-sweep-bad place check-stage check-floorplan early
 
 clean:
 	rm -rf $(FLOW_DIR)

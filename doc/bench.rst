@@ -6,7 +6,8 @@ instance of ``nbrx``, named ``dut``, with its default parameters. It drives
 only the ports and reads only the ports. Each run is chosen by ``+test=NAME``,
 reads its case files from tests/cases/NAME/ and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. A case file that the run needs and that is missing fails the
-run with a message that names it.
+run with a message that names it. ``+case_dir=PATH`` reads the case files from
+PATH in place of tests/cases/NAME/, for damaged copies of a case.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -111,6 +112,11 @@ run            checks beyond the common ones
 =============  ==============================================================
 workload       Frames against frames.hex with no frame missing, epochs, hop
                strobes, and CORR_UPDATES = 8 per accepted 4 MS/s sample.
+               40 us after the first strobe cycle, right after a hop strobe of
+               channel 5, TE_CH_CTRL5 is written with the enable clear.
+               TE_STATUS must then read the channel stopped, no hop strobe of
+               it may follow, and its decision at about 108 us must give no
+               epoch and is not expected among the delivered decisions.
                Prints ``FIGURE corr_update_mps`` (CORR_UPDATES * 1000 /
                CORR_BUSY), ``FIGURE corr_dropped`` (CORR_DROPS) and
                ``FIGURE epoch_latency_cycles`` (the worst uncontended latency).
@@ -125,11 +131,14 @@ frames         frame_ready is held low from the first strobe cycle until
                has not changed for 3.5 us (polls 2 us apart). A header may skip
                expected frames of its channel, an abort word ends a frame whose
                words so far matched, and FRAME_DROPS and FRAME_ABORTS must equal
-               the frames skipped and the abort words seen.
+               the frames skipped and the abort words seen. COUNT_CLEAR bit 3
+               must then clear FRAME_DROPS alone, and bit 4 FRAME_ABORTS.
 slot_boundary  Epochs, hop strobes, latency bound and the decision count.
 coded          As workload, without the figures.
 rate           CORR_DROPS = 0, CORR_UPDATES = 8 per sample, and at least 500
-               updates per microsecond of CORR_BUSY.
+               updates per microsecond of CORR_BUSY. COUNT_CLEAR bit 0 must
+               then clear CORR_UPDATES and leave CORR_BUSY, bit 1 clear
+               CORR_BUSY, and bits 5:2 the other counters.
 reset_nb       See below.
 reset_uwb      See below.
 reset_all      See below.
@@ -137,7 +146,12 @@ epoch_stall    epoch_ready low for 1.02 ms from the first strobe cycle.
                EPOCH_DROPS must be non-zero, the epochs released when
                epoch_ready rises leave lowest channel first after the first
                one, and per channel the delivered decisions of the stall are
-               the earliest ones.
+               the earliest ones. An EPOCH_CLEAR write with bit 0 clear must
+               leave EPOCH_DROPS, and one with bit 0 set must clear it. The
+               frames of the run include two whose chip clock is 0.15% off,
+               which only timing tracking receives whole, and a preamble
+               followed by twelve symbols without the SFD, which must give no
+               frame word and leave channel 1 free for its next frame.
 scan_clk_idle  scan_clk high from power-up and low from the middle of the
                stimulus, with the checks of workload, then a shift episode
                (below).
@@ -179,36 +193,51 @@ is low, because APB keeps the bus idle during its own reset.
 reset_nb relies on the NB side being deterministic after a reset. The first
 epoch of the stimulus gives the decision's channel, stamp S and latency, and
 LAST_STAMP and LAST_METRIC are read for it. After every later rst_nb_n the
-bench rewrites the NB registers of config.hex and replays dfe.hex from its
-start. The replay is moved earlier by D, the largest multiple of 256 cycles
-that leaves the first strobe at least 256 cycles after the release, because
-the replays need no time for the configuration. The same decision is then
-made at NB edge S - D + 5 of the new count. One reset is applied in
+bench rewrites the NB registers of config.hex (NCO_FREQ0 only) and replays
+dfe.hex from its start. The replay is moved earlier by D, the largest multiple
+of 256 cycles that leaves the first strobe at least 256 cycles after the
+release, because one register write needs far less time. The same decision is
+then made at NB edge S - D + 5 of the new count, with the same metric, only if
+the channel's NCO phase and every other NB state restart from their reset
+values. One reset is applied in
 mid-traffic. One is applied 3,000 cycles before the decision, in the
 preamble. After it, LAST_METRIC of the channel must still be clear 400 cycles
 before the decision and must then equal the first run's value, with
 LAST_STAMP reading S - D, so the interrupted preamble gave no decision of its
-own. Fourteen resets then follow the decision at offsets from 0.3 to 14.6 ns in
-steps of 1.1 ns, which places one in each clk_uwb cycle of the event
-transfer. The epoch must be delivered when the reset
+own. Fourteen resets then follow the decision, the k-th aimed at the middle of
+clk_uwb cycle k after the decision edge (k = 0 to 13), and each prints the
+cycle that it reached. The run fails unless every clk_uwb cycle from the
+decision edge to the take of the epoch (11 cycles) has received a reset, and
+it prints the count. The epoch must be delivered when the reset
 comes more than its latency plus 2 clk_uwb periods after the decision, and
 must not appear after the reset has reached the UWB side. An epoch taken in
 the first cycles after rst_nb_n falls carries a stamp of the count before the
 reset, and is resolved against that count.
 
-reset_uwb uses decisions.hex. The first epoch gives the delay from a
-decision's strobe cycle to its decision edge, and later decisions are
-predicted from it. rst_uwb_n is applied once in mid-traffic and then at
-offsets from 3 ns before to about 14 ns after later predicted decisions, at
-least 4 us apart. The delay differs between decisions by some tens of cycles,
-so the offset actually reached is printed for each reset. After each release the UWB part of config.hex is written
-again with TE_START moved 3 us ahead, and LAST_STAMP gives the real
-decision instant for the same rule as in reset_nb. Frames are compared with
-frames.hex throughout, because the NB side must not notice.
+reset_uwb uses decisions.hex, whose decisions come in three rounds with one
+decision per channel and round. The delay from a decision's strobe cycle to its
+decision edge depends on the channel, because the correlator serves the
+channels of one sample period in turn (40 cycles for channel 0 and 9 more for
+each later channel), and it is the same in every round. The epochs of the
+first round therefore give each channel's delay, and the decision edges of the
+later rounds are predicted from it to the cycle. rst_uwb_n is applied once in
+mid-traffic after the first round, and then once for each later decision,
+aimed at the middle of clk_uwb cycle k - 1 after the predicted edge for the
+k-th of them, so that cycles -1 to 13 are swept. After each release the UWB
+part of config.hex is written again with TE_START moved 3 us ahead, and
+LAST_STAMP gives the real decision instant, from which the clk_uwb cycle
+reached is printed with each reset. The run fails unless every clk_uwb cycle
+from the decision edge to the take of the epoch (the largest calibration
+latency, 11 cycles) has received a reset, and it prints the count
+(``15 resets swept, 11 of the 11 clk_uwb cycles from decision to epoch hit``).
+An epoch taken more than its latency plus 2 clk_uwb periods before the reset
+must have been delivered. Frames are compared with frames.hex throughout,
+because the NB side must not notice.
 
 reset_all releases the power-up resets at random instants (rst_nb_n between
 20 and 21 ns, the others up to 5 ns later, from a seeded ``$urandom``).
-presetn is then applied alone in mid-traffic: ID must give PSLVERR during it,
+OCC_MASK is written with a random non-zero value and read back. presetn is
+then applied alone in mid-traffic: ID must give PSLVERR during it,
 OCC_MASK must read 0 afterwards, every NB and UWB register written by
 config.hex must read back unchanged, and epochs and hop strobes continue to
 match the schedule. Frames are checked for their structure only, and epoch
@@ -245,3 +274,46 @@ applied together as in reset_all. The NB and UWB registers and OCC_MASK must
 then read their reset values, config.hex is written again with TE_START
 4 us ahead, every register it wrote must read back, and a hop strobe must
 follow within 4 us.
+
+Simulation time
+~~~~~~~~~~~~~~~
+
+Verilator inlines every task at each of its calls, and it evaluates every
+dynamic trigger (a ``wait`` on an expression) in every time step, whether or
+not a process waits on it. A ``wait`` inside the APB task therefore became one
+trigger per call site, about 150 in all, and the runs spent some 60% of their
+time in Verilator's trigger scheduler. The bench waits only on edges, on plain
+variables and with delays. An access timed to a pclk edge waits with a delay
+to that edge, a reset pulse task signals its end through a flag that the caller
+polls at falling edges of pclk, and a wait for NB cycle n is a delay to the
+falling edge after edge n, repeated while a reset restarts the count.
+
+The bench uses no ``fork ... join`` either. Once coverage counters lengthen a
+task body, Verilator 5.046 splits the body into several C++ functions and
+leaves the join counter of a fork in only one of them, so the coverage build
+did not compile. A reset pulse that must overlap an APB access runs in a
+``fork ... join_none``.
+
+The wall times below are from ``signoff run --only bench`` with three runs at
+a time on the shared 15-core machine, first with the earlier bench, which
+waited on expressions inside tasks, and then with the present one. The
+simulated time of each run is unchanged except reset_uwb, whose stimulus grew
+from 116 to 252 us for its three rounds of decisions.
+
+==============  ==============  ===========  ==========
+run             simulated (us)  before (s)   after (s)
+==============  ==============  ===========  ==========
+workload        226             4.41         1.54
+lag0            68              1.27         0.84
+frames          253             4.41         2.70
+slot_boundary   45              1.14         0.61
+coded           243             4.21         3.91
+rate            37              0.63         0.52
+reset_nb        307             6.76         4.10
+reset_uwb       123, then 259   3.31         2.64
+reset_all       63              1.15         0.73
+epoch_stall     1,024           18.99        7.19
+scan_clk_idle   62              1.31         0.44
+tables          55              1.37         0.49
+all twelve                      48.96        25.71
+==============  ==============  ===========  ==========

@@ -20,33 +20,39 @@ run                 content
 ==================  ===================================================================
 workload            All eight channels at 16 MS/s for the whole run, O-QPSK and coded
                     frames on several channels, UWB time running with every channel's
-                    timing engine enabled, frames and epochs consumed. Prints
-                    ``FIGURE corr_update_mps N``, ``FIGURE corr_dropped N`` and
-                    ``FIGURE epoch_latency_cycles N``.
+                    timing engine enabled, frames and epochs consumed. One channel's
+                    timing engine is stopped in mid-run, and its later decision must
+                    give no epoch. Prints ``FIGURE corr_update_mps N``,
+                    ``FIGURE corr_dropped N`` and ``FIGURE epoch_latency_cycles N``.
 lag0                Full-scale preambles in every bin and inputs that saturate the
                     rotator. Every lag-0 value of the monitored word is compared with
                     the model through LAG0_DATA, for several words in turn.
 frames              Frames overlapping on several channels, with frame_ready held low
                     until frames are dropped and aborted. Checks word structure,
                     payloads of complete frames, abort words, FRAME_DROPS and
-                    FRAME_ABORTS.
+                    FRAME_ABORTS, and their clear through COUNT_CLEAR.
 slot_boundary       All channels hopping, decisions placed at many offsets around slot
                     boundaries. Checks each epoch, each hop strobe and number, and the
                     latency bound.
 coded               Coded frames overlapping on two and then on eight channels,
                     compared with the model.
 rate                Sample arrivals on both cycle parities and in bursts. Checks the
-                    update rate and that no sample is dropped at the rated load.
+                    update rate, that no sample is dropped at the rated load, and
+                    that each COUNT_CLEAR bit clears its own counter only.
 reset_nb            rst_nb_n alone at its minimum length, in mid-traffic and in each
                     cycle of an event transfer. Checks that no epoch comes from a
                     discarded record, that partial sums from before the reset give no
                     decision, PSLVERR during the reset, and an access in the first
                     cycle after it ends.
-reset_uwb           rst_uwb_n alone, as for reset_nb.
+reset_uwb           rst_uwb_n alone, as for reset_nb, with a reset in each clk_uwb
+                    cycle from a decision to its epoch. Frames continue unchanged.
 reset_all           presetn alone, then all resets together, at minimum length, from a
-                    random start state.
+                    random start state. OCC_MASK is written before presetn and must
+                    read 0 after it.
 epoch_stall         epoch_ready low for more than 1 ms while decisions arrive. Epochs
-                    compared with the model, EPOCH_DROPS read back.
+                    compared with the model, EPOCH_DROPS read back and cleared. Also
+                    carries frames whose chip clock is 0.15% fast or slow (timing
+                    tracking) and a decision that ends in the SFD timeout.
 scan_clk_idle       Functional mode with scan_clk held high and then held low from
                     power-up.
 tables              Session entries rewritten on live channels and table accesses
@@ -88,8 +94,8 @@ uwb.hex         48      the uwb_time value at UWB edge 1 (the first rising edge 
 
 Some runs have further files. The testbench reads rewrite.hex and
 slots_new.hex in the tables run. resets.hex and restart.hex record the reset
-windows around which the model built the stimulus of reset_uwb and reset_all.
-The testbench times the resets of those runs itself and does not read them.
+window around which the model built the stimulus of reset_all. The testbench
+times the resets of that run itself and does not read them.
 
 ==============  ======  ============================================================
 file            width   word
@@ -124,3 +130,76 @@ neighbouring boundary is accepted.
 
 The model writes every case with ``make cases``, which runs
 ``python3 model/gen_cases.py``.
+
+Coverage
+--------
+
+``signoff run signoff/nbrx.toml --only coverage`` merges the line and branch
+coverage of all twelve runs over the RTL (every arm of each if and ``?:``, and
+each case item), and requires 90% of each. The last run reached the figures
+below.
+
+=========  =======================  ========
+measure    covered                  share
+=========  =======================  ========
+lines      1,689 of 1,695           99.6%
+branches   705 of 710               99.3%
+=========  =======================  ========
+
+Two of the branches that are not reached cannot be reached, and each is
+proposed as a ``[[coverage.exclude]]`` entry of the sign-off configuration.
+
+=============  ==========================  ==============================================
+module         branch                      reason
+=============  ==========================  ==============================================
+nbrx_te        ``step_up ? s4_sign_up``    The low half of T - prev is the low half of
+                                           uwb_time - prev minus the age plus the scale
+                                           term, which is at most 0.0016 times the age,
+                                           so it stays below 2^24 and never carries.
+nbrx_framer    ``default`` of the state    States 5 to 7 are never written, and no
+               case                        symbol reaches an idle channel, because
+                                           fr_done cancels the channel's demodulator work
+                                           and one channel's symbols are 64 samples
+                                           apart.
+=============  ==========================  ==============================================
+
+No run reaches the other three, and none is proposed for exclusion.
+
+* nbrx_demod, two branches of the sample stage: a channel's frame ends, or a
+  decision on it arrives, while a sample of that channel is queued or being
+  worked on. The unit's bounds (a sample leaves within 160 cycles, and the
+  samples of one channel are at least 192 cycles apart) suggest that no legal
+  stimulus reaches them, but this has not been shown.
+* nbrx_demod, the saturation of the frequency correction at 15 steps, which
+  needs a residual offset above about 29 kHz after the bin rotator, more than
+  half the bin spacing at the default BIN_STEP.
+
+Mutants
+-------
+
+``signoff run signoff/nbrx.toml --only mutants`` draws 30 mutants over all
+modules and 20 more in control logic, and every run of the testbench must
+pass without them. The last run gave the results below.
+
+=============  ===========  ========  =====
+draw           caught       share     bar
+=============  ===========  ========  =====
+all modules    26 of 30     86.7%     85%
+control logic  17 of 20     85.0%     70%
+=============  ===========  ========  =====
+
+The survivors of the draw over all modules are a carry bit of the timestamp
+conversion whose effect stays inside the bench's tolerance of 8 clk_uwb cycles
+around a boundary, bit 11 of the decision metric, which no stimulus sets (the
+largest lag-0 metric of the full-scale lag0 run is 1,794), the bin of a record
+held in the pending register of the event crossing, which no decision uses
+because the correlator completes at most one sample in 16 cycles and a record
+crosses in fewer, and a correlator macro write enable whose stale write is
+always overwritten. Those of the control draw are the load condition of the
+sign of the winner's real part in the symbol picker, which feeds only the angle
+of offset tracking (noise-free frames are still received whole), a constant in
+the decision branch of the framer's coded flag, which has not been analysed,
+and the load condition of the table request registers, which then reload the
+values that the register file holds stable anyway. The reset_nb case writes a
+channel 0 NCO step, so a phase accumulator that misses its reset changes the
+replayed decision and is caught.

@@ -10,7 +10,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import nbrx_model as nm  # noqa: E402
-from waveforms import Frame, idle_carrier, place_frames  # noqa: E402
+from waveforms import SAMPLES_PER_CHIP, SAMPLES_PER_SYMBOL, Frame, idle_carrier, place_frames  # noqa: E402
 
 NB_PERIOD = 1.000
 UWB_PERIOD = 1.001603
@@ -71,6 +71,31 @@ class Spec:
         self.notes = []
 
 
+class DriftFrame(Frame):
+    """uncoded frame whose chip clock runs at rate times its nominal speed against the DFE samples"""
+
+    def __init__(self, payload, rate, **options):
+        super().__init__(payload, **options)
+        self.rate = rate
+
+    def oqpsk_length(self):
+        return int(math.ceil(SAMPLES_PER_SYMBOL * len(self.symbols()) / self.rate))
+
+    def baseband(self):
+        chips = np.concatenate([nm.symbol_chips(s) for s in self.symbols()]) * 2 - 1
+        rail_i = chips[0::2]
+        rail_q = chips[1::2]
+        n = np.arange(self.length())
+        index_i = np.floor(n * self.rate / SAMPLES_PER_CHIP).astype(np.int64)
+        index_q = np.floor((n - SAMPLES_PER_CHIP // 2) * self.rate / SAMPLES_PER_CHIP).astype(np.int64)
+        out = np.zeros(len(n), dtype=complex)
+        on_i = index_i < len(rail_i)
+        on_q = (index_q >= 0) & (index_q < len(rail_q))
+        out[on_i] += rail_i[index_i[on_i]]
+        out[on_q] += 1j * rail_q[index_q[on_q]]
+        return out * self.amplitude
+
+
 class Placed:
     def __init__(self, channel, frame, segment, decided):
         self.channel = channel
@@ -116,7 +141,7 @@ def config_words(spec, start, b0):
     if spec.nb_writes:
         words += [(RX_CTRL, spec.rx_ctrl), (PDET_THRESH, spec.thresh), (PDET_HOLDOFF, spec.holdoff),
                   (BIN_STEP, spec.bin_step)]
-        words += [(NCO_FREQ + 4 * c, spec.nco[c]) for c in range(8) if spec.nco[c]]
+    words += [(NCO_FREQ + 4 * c, spec.nco[c]) for c in range(8) if spec.nco[c]]
     words += [(HOP + 4 * i, spec.hops[i]) for i in sorted(spec.hops)]
     for entry in sorted(spec.sessions):
         low, high = spec.sessions[entry].words()
@@ -297,14 +322,19 @@ def build(spec):
     else:
         raise ValueError("%s: frames cannot be placed" % spec.name)
 
-    # the frames must also demodulate from the model's own rotator output
+    # the frames must also demodulate from the model's own rotator output, which has no timing tracking
     for item in placed:
         if item.truncated or item.channel not in enabled or not item.options.get("decide", True):
             continue
+        if item.options.get("tracked"):
+            continue
         result, _ = results[(item.channel, item.segment)]
         got = nm.demodulate(result.i_bin, result.q_bin, item.decided, item.frame.bin_index)
-        if got != (item.frame.phr, item.frame.payload, item.end_sample()):
-            raise ValueError("%s: frame on channel %d does not demodulate: %r" % (spec.name, item.channel, got))
+        want = (item.frame.phr, item.frame.payload, item.end_sample())
+        if item.frame.raw is not None:
+            want = None
+        if got != want:
+            raise ValueError("%s: frame on channel %d does not demodulate: %r, not %r" % (spec.name, item.channel, got, want))
 
     # timing engine
     te = build_slots(spec, start, end, cycles, placed, streams, bounds)
@@ -667,6 +697,9 @@ def run_reset_nb():
     spec.nb_writes = False
     add_simple_sessions(spec, hop_counts=(1, 2))
 
+    # a channel 0 NCO, so that the replayed decision also needs the NCO phase to restart at 0
+    spec.nco[0] = 0x0300
+
     # the decision that every replay repeats, and a preamble that the first reset cuts
     spec.frames.append((0, 0.5, random_frame(spec, 0), {}))
     spec.frames.append((1, 2.5, random_frame(spec, 0), {}))
@@ -675,17 +708,18 @@ def run_reset_nb():
 
 def run_reset_uwb():
     spec = Spec("reset_uwb")
-    spec.duration_us = 116
+    spec.duration_us = 252
     spec.thresh = 0x440
     spec.holdoff = 0x40
     add_simple_sessions(spec, hop_counts=(1, 2))
 
-    # decisions 6.5 us apart, so that a restart fits between two of them, and a frame across them all
-    plan = [(0, 0.5, 1)] + [(c, 0.5 + 6.5 * c, 0) for c in range(1, 8)] + [(1, 88, 0), (2, 94.5, 0)]
+    # decisions 6.5 us apart in three rounds, and a frame on channel 0 across the second; the first round
+    # gives each channel's decision delay, which stays the same in later rounds
+    plan = [(c, 0.5 + 6.5 * c, 2 if c == 0 else 0) for c in range(8)]
+    plan += [(c, 86 + 6.5 * c, 0) for c in range(1, 8)]
+    plan += [(c, 172 + 6.5 * c, 0) for c in range(8)]
     for c, t, size in plan:
         spec.frames.append((c, t, random_frame(spec, size), {}))
-    for index in (2, 8):
-        spec.windows.append({"after": (index, 256), "length": 3000, "mask": WINDOW_UWB, "decision": True})
     return spec
 
 
@@ -704,7 +738,7 @@ def run_reset_all():
 
 def run_epoch_stall():
     spec = Spec("epoch_stall")
-    spec.duration_us = 432
+    spec.duration_us = 860
     spec.rx_ctrl = 0x7F
     add_simple_sessions(spec)
 
@@ -715,6 +749,17 @@ def run_epoch_stall():
             (5, 101, 2, True), (6, 13, 0, True), (6, 103, 0, True), (7, 15, 0, True), (7, 105, 1, False)]
     for c, t, size, coded in plan:
         spec.frames.append((c, t, random_frame(spec, size, coded), {}))
+
+    # chip clocks 0.15% fast and slow, so that timing tracking moves the window both ways
+    for c, t, rate in ((4, 200, 1.0015), (6, 220, 0.9985)):
+        payload = [int(v) for v in spec.rng.integers(0, 256, 8)]
+        frame = DriftFrame(payload, rate, preamble=1, phase=float(spec.rng.random()), bin_index=int(spec.rng.integers(0, 8)))
+        spec.frames.append((c, t, frame, {"tracked": True}))
+
+    # a preamble symbol and twelve symbols without the SFD, then a frame that needs the channel idle again
+    search = [0, 5, 9, 12, 3, 14, 6, 1, 11, 8, 2, 13, 4]
+    spec.frames.append((1, 450, Frame([], raw=search, phase=float(spec.rng.random()), bin_index=2), {}))
+    spec.frames.append((1, 680, random_frame(spec, 2), {}))
     return spec
 
 
@@ -860,10 +905,11 @@ Additional files
 
 resets.hex, restart.hex, rewrite.hex and slots_new.hex are described in the
 Lukuga-NBRX verification plan (Case files). The testbench places the resets of
-its reset runs itself and reads neither resets.hex nor restart.hex. reset_uwb
-has two windows that follow a decision, and reset_all has one presetn window.
-reset_nb has none, because the bench replays the start of its stimulus after
-every reset. The expectations of a run with windows assume that the named
+its reset runs itself and reads neither resets.hex nor restart.hex. reset_all
+has one presetn window. reset_nb has none, because the bench replays the start
+of its stimulus after every reset, and reset_uwb has none, because rst_uwb_n
+alone changes nothing on the NB side, so its decisions and frames are those of
+an undisturbed run. The expectations of a run with windows assume that the named
 resets are asserted once inside each window and released, and that the
 restart writes complete before the window's last cycle.
 
@@ -887,9 +933,11 @@ Runs
 
 {table}
 
-Thresholds, hold-offs and NCO settings are in each run's config.hex. reset_nb
-and reset_all write no NB register, so their NB configuration is the reset
-value and a rst_nb_n does not change it.
+Thresholds, hold-offs and NCO settings are in each run's config.hex. reset_all
+writes no NB register, and reset_nb only NCO_FREQ0, so their NB configuration
+is otherwise the reset value. The bench writes NCO_FREQ0 again after every
+rst_nb_n of reset_nb, and the replayed decision on channel 0 repeats only if
+the NCO phase restarts at 0.
 
 In the frames run the bench holds frame_ready low against 17 places in the
 output FIFO and register. Five one-byte frames on channels 0 to 4 take 10
@@ -900,15 +948,25 @@ reads 7, and every channel but 7 gives an abort word once frame_ready rises.
 
 epoch_stall carries the long frames of the case set (8 and 7 bytes uncoded, 7
 bytes coded), because the run lasts more than 1 ms in any case. Its stimulus
-ends after 432 us. Channel 7 is disabled (RX_CTRL 0x7F) and still receives two
+ends after 860 us. Channel 7 is disabled (RX_CTRL 0x7F) and still receives two
 frames, which must give no decision. With epoch_ready held low from before
 the first decision until after the last, the first epoch waits in the output
 register and every channel keeps one more, so EPOCH_DROPS reads {stall}.
 
+Two 8-byte frames of epoch_stall (channels 4 and 6) have a chip clock 0.15%
+fast and 0.15% slow, so the frame slips by 8 input samples, two 4 MS/s samples,
+from its decision to its end. The model has no timing tracking and misreads the
+last byte of the slow one, so the generator does not demodulate these two, and
+their expected words are the transmitted bytes. Channel 1 then carries one
+preamble symbol followed by twelve symbols that contain no SFD. The decision
+must end in the SFD timeout with no frame word, and the frame that follows on
+channel 1 must be received.
+
 slot_boundary places one decision on each channel, at an offset from -130 to
-+25 clk_uwb cycles from a slot boundary. reset_uwb has ten decisions at least
-6.5 us apart and a one-byte frame across the resets. rate has bursts of
-strobes and no frames with a payload.
++25 clk_uwb cycles from a slot boundary. reset_uwb has 23 decisions 6.5 us
+apart in three rounds, one per channel and round (channel 0 has none in the
+second), and a two-byte frame on channel 0 across the second round. rate has
+bursts of strobes and no frames with a payload.
 
 The lag0 run has two full-scale preamble symbols on each channel (127 per
 rail, which saturates the rotator and drives many inputs to -128), each in a

@@ -195,7 +195,8 @@ module nbrx_tb;
     wait (clocks_on);
     if (scan_mode != 0) begin
       scan_clk = 1'b1;
-      wait (scan_drop_at > 0.0 && $realtime >= scan_drop_at);
+      wait (scan_drop_at > 0.0);
+      #((scan_drop_at > $realtime) ? scan_drop_at - $realtime : 0.0);
       scan_clk = 1'b0;
       wait (scan_run);
       for (longint k = longint'($ceil($realtime / 10.0)) + 1; scan_run; k++) begin
@@ -272,6 +273,8 @@ module nbrx_tb;
       nb_period = 1.0;
     if (!$value$plusargs("test=%s", test))
       test = "";
+    if (!$value$plusargs("case_dir=%s", case_dir))
+      case_dir = "";
     run_main();
   end
 

@@ -58,7 +58,7 @@
       if (pclk_abs >= at_edge)
         fail($sformatf("timed apb access to 0x%03h missed pclk edge %0d", addr, at_edge));
       else
-        wait (pclk_abs == at_edge);
+        #(pclk_edge_time(at_edge) - $realtime);
     end
     @(negedge pclk);
     t_start = $realtime;

@@ -31,8 +31,13 @@
   bit have_slots;
   longint cyc_offset;
 
+  // +case_dir=PATH replaces tests/cases/RUN, for damaged copies of a case
+  string case_dir = "";
+
   function automatic string case_path(string name);
-    return $sformatf("tests/cases/%s/%s.hex", test, name);
+    if (case_dir == "")
+      return $sformatf("tests/cases/%s/%s.hex", test, name);
+    return $sformatf("%s/%s.hex", case_dir, name);
   endfunction
 
   function automatic bit case_exists(string name);

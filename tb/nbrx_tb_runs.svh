@@ -67,6 +67,7 @@
     logic [11:0] addr;
     logic [31:0] mask;
     logic [31:0] value;
+    bit pulse_done;
     go_safe(ResetMin);
     at = $realtime;
     if (p) begin
@@ -76,15 +77,22 @@
     end else begin
       addr = nb ? RegThresh : RegTeStatus;
     end
+    // join_none and a polled flag in place of join, which Verilator 5.046 miscompiles once coverage splits the task
+    pulse_done = 1'b0;
     fork
-      reset_pulse(nb, uwb, p, ResetMin);
-      if (p)
-        ;
-      else if (addr == RegStatus)
-        timed_access(at, RegStatus, 1'b0, {30'h0, uwb, nb}, {30'h0, uwb, nb}, "STATUS during reset");
-      else
-        timed_access(at, addr, 1'b1, '0, '0, "access during reset");
-    join
+      begin
+        reset_pulse(nb, uwb, p, ResetMin);
+        pulse_done = 1'b1;
+      end
+    join_none
+    if (p)
+      ;
+    else if (addr == RegStatus)
+      timed_access(at, RegStatus, 1'b0, {30'h0, uwb, nb}, {30'h0, uwb, nb}, "STATUS during reset");
+    else
+      timed_access(at, addr, 1'b1, '0, '0, "access during reset");
+    while (!pulse_done)
+      @(negedge pclk);
     if (p) begin
       addr = RegId;
       mask = '1;
@@ -134,23 +142,22 @@
   endtask
 
   task automatic power_up();
-    fork
-      begin
-        #(rel_nb);
-        rst_nb_n = 1'b1;
-        nb_rel_at = $realtime;
-      end
-      begin
-        #(rel_uwb);
-        rst_uwb_n = 1'b1;
-        uwb_rel_at = $realtime;
-      end
-      begin
-        #(rel_p);
-        presetn = 1'b1;
-        p_rel_at = $realtime;
-      end
-    join
+    #(rel_nb - $realtime);
+    rst_nb_n = 1'b1;
+    nb_rel_at = $realtime;
+    if (rel_uwb <= rel_p) begin
+      #(rel_uwb - $realtime);
+      rst_uwb_n = 1'b1;
+      uwb_rel_at = $realtime;
+    end
+    #(rel_p - $realtime);
+    presetn = 1'b1;
+    p_rel_at = $realtime;
+    if (rel_uwb > rel_p) begin
+      #(rel_uwb - $realtime);
+      rst_uwb_n = 1'b1;
+      uwb_rel_at = $realtime;
+    end
     $display("resets released at %0.3f (nb), %0.3f (uwb), %0.3f (apb) ns", rel_nb, rel_uwb, rel_p);
     #20.0;
     armed = 1'b1;
@@ -171,9 +178,18 @@
     frames_index();
   endtask
 
+  // a delay to the falling edge after the target edge, resumed per cycle only while rst_nb_n holds the count
   task automatic wait_cycle(longint cycle);
-    while (tb_edge < cycle + cyc_offset)
-      @(negedge clk_nb);
+    longint target;
+    real gap;
+    target = cycle + cyc_offset;
+    while (tb_edge < target) begin
+      gap = nb_edge_time(tb1_abs + target - 1) + 0.5 * nb_period - $realtime;
+      if (tb_edge >= 1 && rst_nb_n === 1'b1 && gap > 0.0)
+        #(gap);
+      else
+        @(negedge clk_nb);
+    end
   endtask
 
   task automatic wait_frames_idle(real limit);
@@ -210,6 +226,7 @@
 
   // every expected decision on a running channel is delivered once or counted as dropped
   task automatic decisions_final();
+    int c;
     int expected;
     int delivered;
     logic [31:0] event_drops;
@@ -219,7 +236,10 @@
     expected = 0;
     delivered = 0;
     for (int i = 1; i <= dec_count; i++) begin
-      if (!ch_ever[int'(dec_mem[i][39:37])])
+      c = int'(dec_mem[i][39:37]);
+      if (!ch_ever[c])
+        continue;
+      if (stop_at[c] > 0.0 && nb_edge_time(tb1_abs + longint'(dec_mem[i][63:40]) + cyc_offset) + 300.0 > seg_at[c])
         continue;
       expected++;
       if (dec_hit[i] > 1)
@@ -282,12 +302,32 @@
       fail("CORR_BUSY is 0 after traffic");
   endtask
 
+  // TE_CH_CTRL with the enable clear, written right after a hop strobe so that no boundary meets the write
+  task automatic stop_channel(int c);
+    logic [7:0] running;
+    wait_strobe(c);
+    apb_write(RegChCtrl + 12'(4 * c), 32'(c));
+    running = '0;
+    for (int k = 0; k < 8; k++)
+      running[k] = ch_run[k];
+    apb_expect(RegTeStatus, 32'hFF, {24'h0, running});
+    $display("channel %0d stopped at %0.1f ns, TE_STATUS 0x%02h", c, $realtime, running);
+  endtask
+
   // runs
   task automatic run_workload();
     logic [31:0] updates;
     logic [31:0] busy;
     logic [31:0] drops;
     frame_cmp = 1;
+
+    // channel 5 decides again at about 108 us, and that decision must give no epoch
+    fork
+      begin
+        wait_cycle(first_dfe_cycle() + 40000);
+        stop_channel(5);
+      end
+    join_none
     run_traffic();
     frames_final(1'b1);
     epochs_final(1'b1);
@@ -414,6 +454,11 @@
       fail($sformatf("FRAME_ABORTS %0d, but %0d abort words were seen", aborts, frames_aborted));
     if (drops == 0 || aborts == 0)
       fail("backpressure produced no dropped or no aborted frame");
+    apb_write(RegCountClear, 32'h08);
+    apb_expect(RegFrameDrops, '1, 32'h0);
+    apb_expect(RegFrameAborts, '1, aborts);
+    apb_write(RegCountClear, 32'h10);
+    apb_expect(RegFrameAborts, '1, 32'h0);
     epochs_final(1'b0);
   endtask
 
@@ -442,6 +487,16 @@
       fail($sformatf("CORR_DROPS is %0d at the rated load", drops));
     if (rate < 500)
       fail($sformatf("update rate %0d per us while busy, below 500", rate));
+
+    // COUNT_CLEAR clears only the counters of its set bits
+    apb_write(RegCountClear, 32'h1);
+    apb_expect(RegCorrUpdates, '1, 32'h0);
+    apb_expect(RegCorrBusy, '1, busy);
+    apb_write(RegCountClear, 32'h2);
+    apb_expect(RegCorrBusy, '1, 32'h0);
+    apb_write(RegCountClear, 32'h3C);
+    for (int k = 0; k < 6; k++)
+      apb_expect(RegCorrUpdates + 12'(4 * k), '1, 32'h0);
   endtask
 
   task automatic run_scan_idle();
@@ -552,6 +607,10 @@
     apb_read(RegEpochDrops, epoch_drops);
     if (epoch_drops == 0)
       fail("EPOCH_DROPS is 0 after the stall");
+    apb_write(RegEpochClear, 32'hFFFF_FFFE);
+    apb_expect(RegEpochDrops, '1, epoch_drops);
+    apb_write(RegEpochClear, 32'h1);
+    apb_expect(RegEpochDrops, '1, 32'h0);
 
     // the held epochs leave lowest channel first after the oldest one
     held = 0;
@@ -605,6 +664,8 @@
     logic [31:0] metric1;
     logic [31:0] data;
     int iterations;
+    int hit_count [int];
+    int cycles_hit;
     bit got;
     bit restart_done;
     frame_cmp = have_frames ? 1 : 0;
@@ -656,9 +717,10 @@
       wait_cycle(s1 + 4);
       t_dec = nb_edge_time(tb1_abs + s1_replay + 4);
       taken_before = ep_stamp.size();
-      #(t_dec + 0.3 + k * 1.1 - $realtime);
+      #(t_dec + (k + 0.5) * UwbPeriod - $realtime);
       go_safe(ResetMin);
       t_reset = $realtime;
+      hit_count[int'($floor((t_reset - t_dec) / UwbPeriod))]++;
       restart_done = 1'b0;
       fork
         begin
@@ -671,11 +733,22 @@
       for (int i = taken_before; i < ep_stamp.size(); i++)
         if (ep_chan[i] == c1 && ep_stamp[i] == s1_replay)
           got = 1'b1;
-      $display("reset_nb: reset %0.2f ns after the decision, epoch %s", t_reset - t_dec, got ? "delivered" : "discarded");
+      $display("reset_nb: reset %0.2f ns after the decision (clk_uwb cycle %0d), epoch %s", t_reset - t_dec,
+               int'($floor((t_reset - t_dec) / UwbPeriod)), got ? "delivered" : "discarded");
       if (!got && t_dec + (lat_cal + 2) * UwbPeriod < t_reset)
         fail($sformatf("epoch taken before the reset at %0.2f ns after the decision is missing", t_reset - t_dec));
-      wait (restart_done);
+      while (!restart_done)
+        @(negedge pclk);
     end
+
+    // every clk_uwb cycle from the decision edge to the take of its epoch must have seen a reset
+    cycles_hit = 0;
+    for (int j = 0; j < lat_cal; j++)
+      if (hit_count.exists(j))
+        cycles_hit++;
+    $display("reset_nb: %0d resets swept, %0d of the %0d clk_uwb cycles from decision to epoch hit", iterations, cycles_hit, lat_cal);
+    if (cycles_hit != lat_cal)
+      fail($sformatf("reset_nb: resets landed in %0d of the %0d clk_uwb cycles of the event transfer", cycles_hit, lat_cal));
     wait_cycle(s1 + 5 + 2000);
     epochs_final(1'b1);
   endtask
@@ -690,9 +763,14 @@
   endtask
 
   task automatic run_reset_uwb();
-    longint delay;
+    longint delay [8];
+    bit known [8];
     int c;
+    int k;
     int sweep;
+    int cycle;
+    int cycles_hit;
+    int hit_count [int];
     int taken_before;
     longint stamp_now;
     real t_pred;
@@ -701,34 +779,56 @@
     real last_reset;
     logic [31:0] data;
     bit got;
+    bit mid_done;
     int lat_cal;
     frame_cmp = have_frames ? 1 : 0;
     stamp_by_decisions = 1'b1;
     dfe_start(0);
-    while (epochs_taken == 0 && tb_edge < last_dfe_cycle() + 3000)
-      @(posedge clk_uwb);
-    if (ep_stamp.size() == 0 || ep_dec_index[0] == 0) begin
-      fail("reset_uwb: the stimulus gives no epoch to aim the resets at");
-      return;
-    end
-    delay = ep_stamp[0] + 5 - longint'(dec_mem[ep_dec_index[0]][63:40]);
-    lat_cal = int'($ceil((ep_take_t[0] - ep_dec_t[0]) / UwbPeriod - 1.0e-6));
-    $display("reset_uwb: decisions load %0d cycles after the strobe cycle, epochs taken %0d clk_uwb cycles later", delay, lat_cal);
-
-    // mid-traffic reset
-    #777.0;
-    uwb_restart(0);
-    last_reset = $realtime;
+    lat_cal = 0;
+    mid_done = 1'b0;
+    last_reset = -1.0e9;
     sweep = 0;
-    for (int i = ep_dec_index[0] + 1; i <= dec_count; i++) begin
-      t_pred = nb_edge_time(tb1_abs + longint'(dec_mem[i][63:40]) + delay - 1);
-      if (t_pred < last_reset + 4000.0 || t_pred < $realtime + 100.0)
-        continue;
-      if (i == dec_count)
-        break;
+    for (int i = 1; i <= dec_count; i++) begin
       c = int'(dec_mem[i][39:37]);
+
+      // first decision of a channel: its epoch gives the delay from strobe cycle to decision edge
+      if (!known[c]) begin
+        while (dec_hit[i] == 0 && tb_edge < longint'(dec_mem[i][63:40]) + 3000)
+          #100.0;
+        k = -1;
+        foreach (ep_dec_index[e])
+          if (ep_dec_index[e] == i)
+            k = e;
+        if (k < 0) begin
+          fail($sformatf("reset_uwb: decision %0d on channel %0d gives no epoch to calibrate the sweep", i, c));
+          return;
+        end
+        delay[c] = ep_stamp[k] + 5 - longint'(dec_mem[i][63:40]);
+        known[c] = 1'b1;
+        cycle = int'($ceil((ep_take_t[k] - ep_dec_t[k]) / UwbPeriod - 1.0e-6));
+        if (cycle > lat_cal)
+          lat_cal = cycle;
+        $display("reset_uwb: channel %0d decisions load %0d cycles after the strobe cycle, epoch taken %0d clk_uwb cycles later",
+                 c, delay[c], cycle);
+        continue;
+      end
+
+      // mid-traffic reset once every channel is calibrated
+      t_pred = nb_edge_time(tb1_abs + longint'(dec_mem[i][63:40]) + delay[c] - 1);
+      if (!mid_done) begin
+        #777.0;
+        uwb_restart(0);
+        last_reset = $realtime;
+        mid_done = 1'b1;
+      end
+      if (t_pred < last_reset + 4000.0 || t_pred < $realtime + 100.0) begin
+        note($sformatf("decision %0d on channel %0d too close to the last restart, no reset aimed at it", i, c));
+        continue;
+      end
+
+      // reset in the middle of clk_uwb cycle sweep - 1 after the predicted decision edge
       taken_before = ep_stamp.size();
-      #(t_pred - 3.0 + sweep * 1.21 - $realtime);
+      #(t_pred + (sweep - 0.5) * UwbPeriod - $realtime);
       go_safe(ResetMin);
       t_reset = $realtime;
       uwb_restart(sweep % 2);
@@ -736,24 +836,31 @@
       apb_read(RegLastStamp + 12'(4 * c), data);
       stamp_now = longint'(data);
       t_dec = nb_edge_time(tb1_abs + stamp_now + 4);
-      if (t_dec < t_pred - 300.0 || t_dec > t_pred + 300.0) begin
-        note($sformatf("decision on channel %0d not near its predicted instant, reset %0d not judged", c, sweep));
-        sweep++;
+      sweep++;
+      if (t_dec < t_pred - 0.5 || t_dec > t_pred + 0.5)
+        note($sformatf("decision on channel %0d at %0.3f ns, predicted at %0.3f ns", c, t_dec, t_pred));
+      if (t_dec < t_pred - 300.0 || t_dec > t_pred + 300.0)
         continue;
-      end
+      cycle = int'($floor((t_reset - t_dec) / UwbPeriod));
+      hit_count[cycle]++;
       got = 1'b0;
-      for (int k = taken_before; k < ep_stamp.size(); k++)
-        if (ep_chan[k] == c && ep_stamp[k] == stamp_now)
+      for (int e = taken_before; e < ep_stamp.size(); e++)
+        if (ep_chan[e] == c && ep_stamp[e] == stamp_now)
           got = 1'b1;
-      $display("reset_uwb: reset %0.2f ns after the decision on channel %0d, epoch %s", t_reset - t_dec, c, got ? "delivered" : "discarded");
+      $display("reset_uwb: reset %0.2f ns after the decision on channel %0d (clk_uwb cycle %0d), epoch %s",
+               t_reset - t_dec, c, cycle, got ? "delivered" : "discarded");
       if (!got && t_dec + (lat_cal + 2) * UwbPeriod < t_reset)
         fail($sformatf("epoch taken before the uwb reset at %0.2f ns after the decision is missing", t_reset - t_dec));
-      sweep++;
-      if (sweep >= 14)
-        break;
     end
-    if (sweep < 3)
-      fail($sformatf("reset_uwb: only %0d decisions far enough apart for the reset sweep", sweep));
+
+    // every clk_uwb cycle from the decision edge to the epoch's take must have seen a reset
+    cycles_hit = 0;
+    for (int j = 0; j < lat_cal; j++)
+      if (hit_count.exists(j))
+        cycles_hit++;
+    $display("reset_uwb: %0d resets swept, %0d of the %0d clk_uwb cycles from decision to epoch hit", sweep, cycles_hit, lat_cal);
+    if (lat_cal == 0 || cycles_hit != lat_cal)
+      fail($sformatf("reset_uwb: resets landed in %0d of the %0d clk_uwb cycles of the event transfer", cycles_hit, lat_cal));
     wait_cycle(last_dfe_cycle() + 3000);
     wait_frames_idle(20000.0);
     #500.0;
@@ -764,6 +871,7 @@
 
   // reset_all: random release phases at power-up, presetn alone, then all three together
   task automatic run_reset_all();
+    logic [7:0] mask;
     logic [47:0] whole;
     real frac;
     int hops_before;
@@ -771,6 +879,9 @@
     stamp_by_decisions = 1'b0;
     dfe_start(0);
     wait_cycle(first_dfe_cycle() + (last_dfe_cycle() - first_dfe_cycle()) * 2 / 5);
+    mask = 8'($urandom_range(255, 1));
+    apb_write(RegOccMask, {24'h0, mask});
+    apb_expect(RegOccMask, 32'hFF, {24'h0, mask});
     #(real'($urandom_range(9999)) / 1000.0);
     reset_checked(1'b0, 1'b0, 1'b1, 0);
     apb_expect(RegOccMask, 32'hFF, 32'h0);

@@ -12,6 +12,7 @@
   int          ch_taken [8];
   logic [47:0] ch_next [8];
   real         seg_at [8];
+  real         stop_at [8];
   logic [47:0] bq [8][$];
   logic [5:0]  hq [8][$];
   logic [47:0] old_bq [8][$];
@@ -82,6 +83,7 @@
     hq[c].delete();
     seg_at[c] = t_start;
     ch_run[c] = 1'b0;
+    stop_at[c] = data[8] ? 0.0 : t_done;
     if (!data[8])
       return;
     if (!sched_ok[data[7:0]]) begin
@@ -325,6 +327,12 @@
                        c, stamp, t_dec, rw_at[r]));
         return;
       end
+    end
+
+    if (stop_at[c] > 0.0 && t_dec > stop_at[c]) begin
+      fail($sformatf("epoch on channel %0d for a decision at %0.3f ns, after TE_CH_CTRL stopped the channel at %0.3f ns",
+                     c, t_dec, stop_at[c]));
+      return;
     end
 
     latency_add(t_dec, t_raise, t_take);
