@@ -67,15 +67,19 @@ place: $(STAGES)/5_place.odb
 
 $(STAGES)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	mkdir -p $(STAGES)
+	rm -f $@
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(STAGES)/2_floorplan.log; test -f $@
 
 $(STAGES)/3_pdn.odb: $(STAGES)/2_floorplan.odb $(STAMPS)/pdn
+	rm -f $@
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(STAGES)/3_pdn.log; test -f $@
 
 $(STAGES)/4_scan.odb: $(STAGES)/3_pdn.odb $(STAMPS)/scan_swap
+	rm -f $@
 	$(OPENROAD) flow/scan_swap.tcl 2>&1 | tee $(STAGES)/4_scan.log; test -f $@
 
 $(STAGES)/5_place.odb: $(STAGES)/4_scan.odb $(STAMPS)/place
+	rm -f $@
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGES)/5_place.log; test -f $@
 
 # the placed stage's own checks: constraints that match nothing, unconstrained endpoints, supplies, legality
@@ -109,15 +113,19 @@ final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
 $(STAGES)/6_cts.odb: $(STAGES)/5_place.odb $(STAMPS)/cts
+	rm -f $@
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGES)/6_cts.log; test -f $@
 
 $(STAGES)/7_grt.odb: $(STAGES)/6_cts.odb $(STAMPS)/grt
+	rm -f $@
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(STAGES)/7_grt.log; test -f $@
 
 $(STAGES)/8_route.odb: $(STAGES)/7_grt.odb $(STAMPS)/route
+	rm -f $@
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(STAGES)/8_route.log; test -f $@
 
 $(RESULTS)/6_final.odb: $(STAGES)/8_route.odb $(STAMPS)/final
+	rm -f $@
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGES)/9_final.log; test -f $@
 
 # the macros have no layout of their own in the kit, so the merge leaves them empty
@@ -128,10 +136,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # the whole sign-off: every check of the signoff command on the final layout, then the project's own checks.
 # each runs even when one before it fails, and the target fails if any did
 OWN_CHECKS := xcheck occ-sim occ-sim-netlist scan-sim check-clock-tree check-cells
+# --record renews runs/signoff.csv, the figures that later runs are held to
+SIGNOFF_FLAGS ?=
 
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/nbrx.toml --out build/signoff/nbrx -j $(THREADS) || status=1; \
+	signoff run signoff/nbrx.toml --out build/signoff/nbrx -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

@@ -19,12 +19,70 @@ floorplan   flow/floorplan.tcl      stages/2_floorplan.odb                outlin
 pdn         flow/pdn.tcl            stages/3_pdn.odb                      M1 to M9 grid, SRAM straps
 scan        flow/scan_swap.tcl      stages/4_scan.odb                     flops become SDFH/SDFL, except in OCCs and test mux
 place       flow/place.tcl          stages/5_place.odb                    placement, chain stitching, repair
+cts         flow/cts.tcl            stages/6_cts.odb                      clock trees, SRAM clock buffers, setup and hold repair
+grt         flow/grt.tcl            stages/7_grt.odb                      global routing, repair, antenna check
+route       flow/route.tcl          stages/8_route.odb                    detailed routing
+final       flow/final.tcl          results/asap7/nbrx/base/6_final.odb   fillers and decaps, DEF and netlists
+gds         ORFS do-gds             results/asap7/nbrx/base/6_final.gds   GDS merged with the kit's cell layouts
 trial-cts   flow/trial_cts.tcl      stages/trial_cts.odb                  trial clock tree, insertion delay and skew
 ==========  ======================  ====================================  ===================================================
 
 Paths in the table are relative to ``build/flow``. Every stage writes its log
 next to its database. ``FLOW_DIR`` moves the whole tree, for example to run the
 stages on a stand-in netlist.
+
+Clock trees
+-----------
+
+The clock tree stage first moves the cells of each OCC under its clock pin
+and marks them FIRM, so that neither the tree builder nor later legalization
+moves the start of the trunk. The OCC's own control registers run on the
+free PLL clock. They are moved off the port net onto a BUFx4 SLVT buffer, so
+that the pin drives only the PLL-side clock gate and that buffer. The PLL-side
+gate is sized up to ICGx5 and the output OR to OR2x6, because together they
+drive the trunk to the tree's root near the middle of the die.
+
+The roots are the output nets of u_occ_nb, u_occ_uwb and u_pclk_mux, found
+back from every register and SRAM clock pin. The SRAM clock pins are taken
+off their nets while the trees are built. TritonCTS then builds H-trees of
+SLVT buffers (BUFx24 at the root, BUFx12f to BUFx24 below) over clusters of
+at most 20 sinks within 40 um, with wire parasitics estimated on M5. Each SRAM
+then gets a BUFx12f of its own beside its clock pin, fed from the net that
+drives the leaf buffer nearest to the pin. The SRAM is so clocked at about the
+level of its registers, a little ahead of them, and its pin load stays off
+the leaf nets.
+
+After the trees, ``::clock_tree_built`` is set and ``constraints/flow.sdc``
+is read again, so that the port budgets refer to the built trees.
+``constraints/flow_static.sdc`` follows. It is read only by the flow and
+removes the clock-gating hold checks of test_mode against scan_clk, which the
+sign-off modes never see because they hold test_mode by case analysis.
+Design, setup (margin 0) and hold (margin 15 ps) are then repaired at both
+corners.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the clock trees on M4 to M7, with a global
+routing adjustment of 0.25 on every layer. The global routing stage repairs
+design, setup and hold (margin 10 ps) on the routed parasitics, reroutes what
+moved and runs antenna repair. The kit has no antenna diode cell, so that
+step only reports. Detailed routing runs up to 64 iterations and writes its
+violations to ``reports/stages/8_route_drc.rpt``. The final stage fills every
+gap with DECAP and FILLER cells of the three flavours, and writes the
+database, the DEF and the netlists with and without supplies. The GDS is
+merged by ORFS's ``do-gds`` from the DEF. The SRAM macros have no layout in
+the kit, so ``GDS_ALLOW_EMPTY`` lets them stay empty in the merge.
+
+Sign-off
+--------
+
+``make signoff`` builds the GDS if needed, runs ``signoff run
+signoff/nbrx.toml`` into ``build/signoff/nbrx``, and then every project check
+that the command does not make: the four-state reset check, the OCC
+simulation on the RTL and on the netlist, the scan shift simulation, the
+clock tree check and the cell, outline and utilization check. Each runs even
+after one before it fails, and the target fails if any did.
 
 Stage check
 -----------

@@ -71,6 +71,8 @@ for instance in top.each_inst():
     box = instance.bbox()
     if box.empty() or name.startswith("VIA"):
         continue
+    if name.startswith(("FILLER", "DECAP")):
+        continue
     if name.startswith("fakeram"):
         picture.shapes(macro_layer).insert(box)
     elif name.startswith("TAPCELL"):

@@ -3,13 +3,20 @@ set odb [expr {[info exists ::env(REPORT_ODB)] ? $::env(REPORT_ODB) : "$stages_d
 set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
 read_db $odb
 source $platform_dir/setRC.tcl
+
+# once the trees are built, port budgets refer to them and clocks are propagated
+set ::clock_tree_built [expr {[[ord::get_db_block] findInst clkbuf_0_nb_clk] ne "NULL"}]
 read_sdc $project_dir/constraints/$mode.sdc
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
+estimate_parasitics -$parasitics
 set report $reports_dir/[file rootname [file tail $odb]]_$mode.rpt
 
 # worst paths per clock at the slow corner, hold at the fast one
 set out [open $report w]
-puts $out "mode $mode, [file tail $odb], placement parasitics"
+puts $out "mode $mode, [file tail $odb], $parasitics parasitics"
 close $out
 foreach clock {clk_nb clk_uwb pclk scan_clk} {
   report_checks -path_delay max -to [get_clocks $clock] -corner slow -group_path_count 10 -endpoint_path_count 1 -format end >> $report
