@@ -46,6 +46,125 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan enable tree
+# placement repair strings the scan enable pins of all scan flops on one chain of about 45 buffers (4.4 ns at the slow
+# corner), so the chain is taken out and replaced by a tree of two levels: one buffer per 20 um tile, and one per 4 x 4 tiles
+set enable_root [$block findInst scan_en_root]
+set enable_net [[$enable_root findITerm Y] getNet]
+set enable_buffers {}
+set enable_pins {}
+set pending [list $enable_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend enable_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend enable_pins $iterm
+    }
+  }
+}
+foreach iterm $enable_pins {
+  $iterm disconnect
+}
+foreach inst $enable_buffers {
+  set out [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+if {![llength $enable_pins]} {
+  error "cts: scan_en_root drives no scan enable pin"
+}
+puts "cts: scan enable chain of [llength $enable_buffers] buffers removed, [llength $enable_pins] pins"
+
+# a buffer at the centroid of the pins that it drives
+proc drive_pins {name master pins} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($sum_x / [llength $pins])}] [expr {int($sum_y / [llength $pins])}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set tile [ord::microns_to_dbu 20.0]
+set tiles [dict create]
+foreach iterm $enable_pins {
+  lassign [$iterm getAvgXY] ok x y
+  dict lappend tiles [list [expr {int($x / $tile)}] [expr {int($y / $tile)}]] $iterm
+}
+set regions [dict create]
+dict for {key pins} $tiles {
+  lassign $key column row
+  set leaf [drive_pins scan_en_tile_${column}_${row} BUFx12f_ASAP7_75t_R $pins]
+  dict lappend regions [list [expr {$column / 4}] [expr {$row / 4}]] [$leaf findITerm A]
+}
+dict for {region inputs} $regions {
+  lassign $region column row
+  set buffer [drive_pins scan_en_region_${column}_${row} BUFx16f_ASAP7_75t_R $inputs]
+  [$buffer findITerm A] connect $enable_net
+}
+puts "cts: scan enable tree of [dict size $regions] region and [dict size $tiles] tile buffers"
+
+# scan_clk buffers
+# the pin on the west edge feeds both occ scan gates and the pclk test multiplexer, up to 320 um apart, and the tree builder
+# cannot take this net in a second call. so the net is split by hand: a buffer at the pin, one in the middle, one at each occ
+proc split_clock {name input loads {x ""} {y ""}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {$x eq ""} {
+    set x [expr {int($sum_x / [llength $loads])}]
+    set y [expr {int($sum_y / [llength $loads])}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+set scan_clock_net [$block findNet scan_clk]
+set scan_clock_loads [dict create]
+foreach iterm [$scan_clock_net getITerms] {
+  dict lappend scan_clock_loads [lindex [split [[$iterm getInst] getName] /] 0] $iterm
+}
+foreach top {u_occ_nb u_occ_uwb u_pclk_mux} {
+  if {![dict exists $scan_clock_loads $top]} {
+    error "cts: scan_clk reaches no cell of $top"
+  }
+}
+set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set west_net [split_clock scan_clk_west_buf $scan_clock_net [concat {*}[dict values $scan_clock_loads]] \
+  [expr {[$core xMin] + 2000}] [$pin_box yMin]]
+set mux_net [split_clock scan_clk_mux_buf $west_net [concat {*}[dict values $scan_clock_loads]]]
+split_clock scan_clk_nb_buf $mux_net [dict get $scan_clock_loads u_occ_nb]
+split_clock scan_clk_uwb_buf $mux_net [dict get $scan_clock_loads u_occ_uwb]
+
 # tree roots: the nets that leave each occ and the pclk test multiplexer, found back from every register and sram
 set roots {}
 foreach inst [$block getInsts] {
