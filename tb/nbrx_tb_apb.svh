@@ -175,7 +175,7 @@
   // unmapped space and the identifier
   task automatic apb_smoke();
     apb_expect(RegId, '1, IdValue);
-    apb_expect(12'hFFC, '1, 32'h0);
+    apb_expect(12'h3FC, '1, 32'h0);
     apb_expect(12'h00C, '1, 32'h0);
     apb_write(RegId, 32'h1234_5678);
     apb_expect(RegId, '1, IdValue);
