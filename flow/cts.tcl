@@ -165,6 +165,35 @@ set mux_net [split_clock scan_clk_mux_buf $west_net [concat {*}[dict values $sca
 split_clock scan_clk_nb_buf $mux_net [dict get $scan_clock_loads u_occ_nb]
 split_clock scan_clk_uwb_buf $mux_net [dict get $scan_clock_loads u_occ_uwb]
 
+# every data, reset and test input gets a buffer of its own at the pin where it meets logic directly,
+# so the integrator's driver sees one known load. the clock pins feed only clock gates, registers and buffers
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_nb clk_uwb pclk scan_clk}} continue
+  set net [$bterm getNet]
+  set logic {}
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend logic $iterm
+    }
+  }
+  if {![llength $logic]} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] ${name}_port_buf]
+  set inner [odb::dbNet_create $block ${name}_port_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  foreach iterm $logic {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$bterm getName] buffered at its pin"
+}
+
 # tree roots: the nets that leave each occ and the pclk test multiplexer, found back from every register and sram
 set roots {}
 foreach inst [$block getInsts] {
@@ -264,7 +293,7 @@ read_sdc $project_dir/constraints/flow.sdc
 read_sdc $project_dir/constraints/flow_static.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 15.0
 detailed_placement

@@ -17,7 +17,7 @@ report_worst_slack -min
 report_tns
 
 # repair with wires as routed, then reroute what moved
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 10.0
 global_route -start_incremental
