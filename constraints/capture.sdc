@@ -10,11 +10,18 @@ set_case_analysis 0 [get_ports scan_en]
 # edge reaches the fast domains. the timer cannot carry the constant through the negative-edge enable register
 set_case_analysis 0 [get_pins {u_occ_nb/u_scan_gate/u_icg/ENA u_occ_uwb/u_scan_gate/u_icg/ENA}]
 
-# with test_mode high the pclk test multiplexer passes only scan_clk, so pclk clocks no register and the apb pins are held by the tester
-set_clock_groups -physically_exclusive -group [get_clocks pclk] -group [get_clocks scan_clk]
-
 source $constraints_dir/ports.sdc
 source $constraints_dir/crossings.sdc
+
+# the tester holds the apb inputs through scan test, and pclk reaches no register behind the test multiplexer, so the inputs
+# are bounded by one scan_clk period and have no hold relation to it
+set_max_delay -ignore_clock_latency 10000.0 -from [get_ports {paddr[*] psel penable pwrite pwdata[*]}] -to [get_clocks scan_clk]
+# held by the tester, as above
+set_false_path -hold -from [get_ports {paddr[*] psel penable pwrite pwdata[*]}] -to [get_clocks scan_clk]
+# the tester does not sample the apb outputs in scan test, so they get the same bound
+set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks scan_clk] -to [get_ports {prdata[*] pready pslverr}]
+# not sampled, as above
+set_false_path -hold -from [get_clocks scan_clk] -to [get_ports {prdata[*] pready pslverr}]
 
 # a capture pattern pulses only one of the two occs, so no path between the fast domains is exercised; -allow_paths keeps the crossings' own bounds
 set_clock_groups -asynchronous -allow_paths -group [get_clocks clk_nb] -group [get_clocks clk_uwb]
