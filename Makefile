@@ -20,7 +20,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)",\{0,1\}$$/\1/p' design.json)
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all cases model-test lint occ-sim bench synth floorplan pdn scan place cts grt route final gds signoff check-stage check-floorplan picture trial-cts early ci clean FORCE
+.PHONY: all cases model-test lint occ-sim bench bench-checks synth floorplan pdn scan place cts grt route final gds signoff check-stage check-floorplan picture trial-cts early ci clean FORCE
 
 all: place
 
@@ -154,7 +154,11 @@ trial-cts: $(STAGES)/5_place.odb
 early: $(STAGES)/5_place.odb
 	signoff run signoff/nbrx.toml --early $(STAGES)/5_place.odb --out build/signoff/early
 
-ci: model-test occ-sim xcheck bench reset-sweep-bad place check-stage check-floorplan early
+# the reset sweep's damaged case runs the bench binary that the function checks build
+bench-checks: bench
+	$(MAKE) --no-print-directory reset-sweep-bad
+
+ci: model-test occ-sim xcheck bench-checks place check-stage check-floorplan early
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -42,6 +42,17 @@ that the pin drives only the PLL-side clock gate and that buffer. The PLL-side
 gate is sized up to ICGx5 and the output OR to OR2x6, because together they
 drive the trunk to the tree's root near the middle of the die.
 
+Three nets that placement leaves in poor shape are rebuilt next. Repair in
+the placement stage strings the 20,099 scan enable pins on one chain of about
+360 buffers (4.4 ns at the slow corner), so the chain is removed and replaced
+by a tree of BUFx12f buffers, one per 20 um tile, driven by one BUFx16f per
+4 x 4 tiles. scan_clk runs from the west pin to both OCC scan gates and the
+pclk test multiplexer, up to 320 um apart. The tree builder crashes while
+placing dummy loads on it and cannot take it in a second call, so four SLVT
+buffers split it (at the pin, in the middle and at each OCC). Every data,
+reset and test input that meets logic directly gets a BUFx4 at its pin, so
+that the integrator's driver sees one known load.
+
 The roots are the output nets of u_occ_nb, u_occ_uwb and u_pclk_mux, found
 back from every register and SRAM clock pin. The SRAM clock pins are taken
 off their nets while the trees are built. TritonCTS then builds H-trees of
@@ -57,15 +68,15 @@ is read again, so that the port budgets refer to the built trees.
 ``constraints/flow_static.sdc`` follows. It is read only by the flow and
 removes the clock-gating hold checks of test_mode against scan_clk, which the
 sign-off modes never see because they hold test_mode by case analysis.
-Design, setup (margin 0) and hold (margin 15 ps) are then repaired at both
-corners.
+Design (10% slew and capacitance margin), setup (margin 0) and hold (margin
+15 ps) are then repaired at both corners.
 
 Routing
 -------
 
 Signals route on M2 to M7 and the clock trees on M4 to M7, with a global
 routing adjustment of 0.25 on every layer. The global routing stage repairs
-design, setup and hold (margin 10 ps) on the routed parasitics, reroutes what
+design (10% margin), setup and hold (margin 10 ps) on the routed parasitics, reroutes what
 moved and runs antenna repair. The kit has no antenna diode cell, so that
 step only reports. Detailed routing runs up to 64 iterations and writes its
 violations to ``reports/stages/8_route_drc.rpt``. The final stage fills every

@@ -165,6 +165,10 @@ set mux_net [split_clock scan_clk_mux_buf $west_net [concat {*}[dict values $sca
 split_clock scan_clk_nb_buf $mux_net [dict get $scan_clock_loads u_occ_nb]
 split_clock scan_clk_uwb_buf $mux_net [dict get $scan_clock_loads u_occ_uwb]
 
+# pclk reaches the test multiplexer's clock gate and synchronizer straight from the pin, so it gets a buffer of its own
+set pclk_net [$block findNet pclk]
+split_clock pclk_buf $pclk_net [$pclk_net getITerms]
+
 # every data, reset and test input gets a buffer of its own at the pin where it meets logic directly,
 # so the integrator's driver sees one known load. the clock pins feed only clock gates, registers and buffers
 foreach bterm [$block getBTerms] {
