@@ -5,7 +5,10 @@ Each row is one run of the flow that decided something. The record of each
 run gives the tool's own lines, the diagnosis, the change that followed and
 the figures before and after. WNS and TNS are setup figures in the functional
 mode at the slow corner, hold at the fast corner, all with the placement
-estimate of parasitics unless the stage says otherwise.
+estimate of parasitics unless the stage says otherwise. Run 04's come from
+the sign-off run on extracted parasitics, hold being the worst of every mode
+and corner. runs/signoff.csv is written by the signoff command (``--record``)
+and holds the figures that later sign-off runs are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +53,13 @@ estimate of parasitics unless the stage says otherwise.
      - not routed
      - 26,852
      - run03_place.rst
+   * - 04
+     - 6471a53
+     - GDS, whole sign-off run
+     - -28.3
+     - -0.15
+     - +4.1
+     - 0
+     - 0
+     - 28,219 (cells, taps and macros)
+     - run04_route.rst

@@ -10,89 +10,123 @@ where a timing engine turns it into a slot epoch and drives the radio's hop
 control. The block is one flat level, `nbrx`, in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C), with nine SRAM macros.
 
-![placed layout, run 03](runs/img/run03_place.png)
+![routed layout, run 04](runs/img/run04_final.png)
 
 ## Targets and results
 
-Figures come from the runs named in the table (records in runs/), made from
-commit 8f77863 and its constraints as amended in commit 62bdede. Nothing is
-signed off: the design has been placed, not routed, and the README's
-figures are placement estimates. Timing through the SRAMs rests on their
-typical-only Liberty, so it is an estimate too.
+Figures come from run 04 (runs/run04_route.rst): the routed database built
+by the flow of commit 6471a53 on the placement of commit 49e5cae, and the
+whole `signoff run signoff/nbrx.toml` on it with the constraints of commit
+ca640a2. Nothing is signed off: the run ended SIGNOFF FAIL, and every miss
+stands in signoff/pending. Timing through the SRAMs rests on their
+typical-only Liberty, so it is an estimate.
 
-| target | limit | measured | run |
+| target | limit | measured, run 04 | source |
 |---|---|---|---|
-| correlator update rate (bench) | at least 500 M/s | 500 M/s | bench, workload run |
-| correlator samples dropped (bench) | 0 | 0 | bench, workload run |
-| decision to slot epoch (bench) | at most 14 clk_uwb cycles | 10 | bench, workload run |
-| size, first synthesis | about 50,000 placed instances | 106,172 cells at CORR_TAPS = 64 | run 01 |
-| CORR_TAPS | 32 to 64, nearest 50,000 instances | 64 (every setting is far above; below 54 macros drop out) | run 01 |
-| placed instances | about 50,000 | 116,081 (110,046 cells, 6,026 taps, 9 macros) | run 03 |
-| setup, func, slow corner, placed | WNS no worse than -50 ps | clk_nb +130 ps, clk_uwb +0.8 ps, TNS 0 | run 03 |
-| setup, capture and shift, placed | met | met; scan_en to the OCC enables +519 ps | run 03 |
-| clk_nb insertion from the port (trial tree) | 350 ps | 436 ps mean, 492 ps max; 374 ps mean, 441 ps max with the OCC under its pin | runs 02 and 03 (trial C) |
-| clk_uwb insertion from the port (trial tree) | 350 ps | 424 ps mean, 434 ps max; 302 ps mean, 311 ps max with the OCC under its pin | runs 02 and 03 (trial C) |
-| skew, trial tree | 80 ps | 406 ps (clk_nb), 277 to 327 ps (clk_uwb), macros on a tree of their own | runs 02 and 03 |
-| outline and utilization | 2:1, long side south, 53% | 322.92 x 161.46 um, 52.6% | run 03 |
-| SLVT share | at most 35% of cells | 19.5% of placed cells | run 03 |
-| signal routing | M1 to M7 | M2 to M7 set for routing; not routed | run 03 |
-| static IR drop | 2% per rail | not measured | |
-| hold, fast corner, placed | met | -12.4 ps at the correlator macros' data inputs (before the tree) | run 03 |
+| correlator update rate | at least 500 M/s | 500 M/s | bench, workload run |
+| correlator samples dropped | 0 | 0 | bench, workload run |
+| decision to slot epoch | at most 14 clk_uwb cycles | 10 | bench, workload run |
+| size | about 50,000 placed instances | 115,590 cells synthesized (CORR_TAPS = 64); 119,377 placed cells without fill, decap and taps, 6,026 taps, 9 macros | signoff size and placement |
+| setup, slow corner | met in func, shift, capture | -28.3 ps in all three modes, 9 endpoints of the timing engine, TNS -0.15 ns | signoff slack |
+| hold, fast and slow corners | met | met, worst +4.1 ps | signoff slack |
+| clk_nb insertion from the port, OCC included | 350 ps | 280 to 328 ps (mean 295) | scripts/check_clock_tree.tcl, extracted |
+| clk_uwb insertion from the port, OCC included | 350 ps | 191 to 229 ps (mean 221) | same |
+| skew over every sink, SRAMs included | 80 ps | 47.6 ps (clk_nb), 38.5 ps (clk_uwb) | same |
+| clock pin slew, typical corner | 60 ps (sign-off) | 676 ps at 3 pins of the unbuffered scan_clk net, met elsewhere | signoff clocks |
+| OCC gate enables | clock-gating checks met in every mode | met | signoff slack (gating) |
+| power, workload at 1 GHz, SS | none given | 104.8 mW (46.8 mW in the SRAMs) | signoff power |
+| SLVT share | at most 35% of cells | 19.0% | scripts/check_cells.tcl |
+| outline and utilization | 2:1, long side south, 53% | 322.92 x 161.46 um, 55.2% | same |
+| signal routing | M1 to M7 | M2 to M7, nothing above; 753,857 um, no router violation | signoff routing |
+| static IR drop | 2% per rail | 4.26% (VDD), 4.55% (VSS) | signoff ir |
+| DRC and LVS | clean | clean | signoff drc, lvs |
+| OCC simulation, routed netlist | programmed pulses, no runt | passes | scripts/occ_sim_netlist.sh |
+| scan shift, routed netlist | every chain shifts | 16 chains, 20,099 flops | scripts/scan_sim.sh |
+| coverage | 90% of lines and branches | 99.6% and 99.3% | signoff coverage |
+| gate-level bench | every run passes on both netlists | 24 of 24 after the testbench fix of commit a71c04d | signoff gatesim, rerun |
+| mutants | 85% (all), 70% (control) | 26 of 30, 17 of 20 | signoff mutants |
 
 ## Status
 
-Closed: the specification, interface, review and verification documents;
-the reference model and its generated cases; the whole RTL at full size; the
-self-checking testbench, whose twelve runs pass in `signoff run --only
-lock,design,bench,mutants`, with the mutant bars met (26 of 30 over all
-modules, 16 of 20 in control logic); the constraints of the three modes; and
-the flow through placement, with setup met in every mode at the slow corner.
+The design went through every stage to GDS once (run 04). Of the sign-off
+command's checks, lock, design, bench, coverage, mutants, size, equiv,
+placement, macros, grid, routing, power, drc, lvs, corners, parasitics,
+sdc, exceptions and goals passed. After that run, fixes to the testbench, the
+constraints and the sign-off configuration made gatesim (24 of 24), structure,
+crossings and constrained pass on the same layout, each rerun alone. The project's own checks (four-state reset
+check, OCC simulation on the RTL and on the netlist, scan shift simulation,
+clock tree check, SLVT, outline and utilization) passed on the final
+database.
 
-Open:
-- The design is 2.3 times the planned 50,000 placed instances (run 01 gives
-  the reasons). CORR_TAPS stays at 64.
-- The trial clock trees miss the 350 ps insertion limit on clk_nb (374 ps
-  mean with the OCC under its pin) and the skew limit by far (runs 02 and 03). Clock trees, routing, GDS and a whole
-  sign-off run are the next work.
-- Coverage, gate-level simulation, the OCC simulation of the routed netlist
-  (it runs on the RTL today), and the skew, insertion, SLVT and drop scripts
-  are not written yet.
-- The testbench runs take about 45 to 60 s together against a guide of 40 s.
-- The reset_uwb run's sweep does not land a reset in each cycle of an event
-  transfer (its decisions come later than the bench predicts), so that run
-  shows discarding but not delivery across the sweep. No mutant is caught by
-  that gap today; it is a weakness of the test.
-- Four mutants survive: a conversion carry bit whose effect lies inside the
-  bench's tolerance of 8 cycles, a metric bit that the design can never set,
-  the evx pending path that the rated clocks never reach, and a macro write
-  enable whose stale write is always overwritten.
+Open, each in signoff/pending with its figure:
+- Setup misses by 28.3 ps on nine paths of the timing engine in every mode
+  at the slow corner.
+- IR drop is 4.3% and 4.6% against 2%: the supplies are fed over 15 pin
+  shapes each on M9, and the grid needs more.
+- The scan_clk net ran unbuffered from the west pin to both OCCs (676 ps
+  clock slew), pclk and scan_clk reach five registers with no buffer, the
+  scan enable ran as a chain of 358 buffers, and 13 inputs met logic without
+  a port buffer. The clock tree stage now splits scan_clk and pclk, builds a
+  scan enable tree and buffers the inputs (commits 3900f04 and 3a82440), so far
+  tried through global routing only.
+- The sign-off's comparison of the routed netlist with the RTL leaves 563
+  RTL registers without a partner and finds 2,837 next-state differences,
+  while synthesis to final netlist is proved equal and all twelve bench runs
+  pass on both netlists from four starts each. The cause is not found yet.
+- The design is 2.3 times the planned 50,000 instances (run 01 gives the
+  reasons). CORR_TAPS stays at 64.
+- Surviving mutants: the conversion carry bit 28 within the bench's 8-cycle
+  tolerance, dec_metric[11] which the design cannot set, the evx pending bin
+  that the rated clocks never reach, an SRAM write enable whose stale write is
+  always overwritten, and three in control logic (a symbol picker condition
+  that feeds only offset tracking, a framer constant, and the table access
+  condition).
+
+The design is flat, so there is no hierarchy to time flat.
+
+RTL freeze: the RTL is frozen at commit 0bab432, its last change. The first
+full run (run 04) asked for no RTL change so far. From here an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Building and testing
 
 The project needs these tools on the path: `signoff` (the sign-off command,
 version 1.6), OpenROAD and OpenROAD-flow-scripts (in `$FLOW_HOME`, with the
-ASAP7 platform), Yosys with `read_slang`, Verilator 5, KLayout, Python 3.11
-with NumPy and pytest, and GNU make.
+ASAP7 platform), Yosys with `read_slang`, Verilator 5, Icarus Verilog 13,
+KLayout, Python 3.11 with NumPy and pytest, and GNU make.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make -j3 ci
 
 It runs the model's self-test, the zero-delay simulation of the OCCs and the
-pclk test multiplexer (scripts/occ_sim.sh, on the RTL), `signoff run
-signoff/nbrx.toml --only lock,design,bench,mutants`, the flow through placement, the stage check
+pclk test multiplexer on the RTL, the four-state reset check, `signoff run
+signoff/nbrx.toml --only lock,design,bench,mutants,coverage`, the reset
+sweep's damaged case, the flow through placement, the stage check
 (constraints that match nothing, unconstrained endpoints, supplies, legal
 placement) in every mode with its damaged-input test, the floorplan and scan
 check with its damaged-input test, and `signoff run --early` on the placed
-database. The design is flat, so there is no hierarchy to time flat. In a
-clean clone on this machine class (15 cores) the whole command takes about
-50 minutes, most of it synthesis and placement.
+database. In a clean clone on this machine class (15 cores) the command took
+about 50 minutes before coverage and the four-state check joined it, most of
+it synthesis and placement; it has not been timed since.
 
-Other targets: `make cases` regenerates tests/cases from the model,
-`make synth`, `floorplan`, `pdn`, `scan` and `place` run the flow stages
-(each rebuilt when its inputs' content changes), `make trial-cts` measures a
-trial clock tree and `make picture` draws the placed layout. `build/` holds
-every result and may be a link to a cache folder.
+`make signoff` rebuilds everything from a clean checkout to GDS, runs
+`signoff run signoff/nbrx.toml` and then every own check (four-state reset
+check, OCC simulation on the RTL and on the netlist, scan shift simulation,
+clock tree check, cell, outline and utilization check), and fails if any of
+them fails. The flow to GDS took about two and a half hours in run 04 and the
+sign-off run about an hour. `make signoff SIGNOFF_FLAGS=--record` renews
+runs/signoff.csv, which the command writes and later runs are held to.
+
+Other targets: `make cases` regenerates tests/cases from the model; `make
+synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `final`
+and `gds` run the flow stages (each rebuilt when its inputs' content
+changes); `make views` writes the hand-off views (doc/integration.rst);
+`make check-layout-bad`, `xcheck-bad` and the scan simulation's own damaged
+cases show the own checks failing on bad input; `make picture` draws the
+placed layout. `build/` holds every result and may be a link to a cache
+folder.
 
 ## Layout of the repository
 
@@ -100,12 +134,13 @@ every result and may be a link to a cache folder.
 |---|---|
 | rtl/ | the SystemVerilog of `nbrx`, one module per file |
 | macros/ | simulation models of the four SRAM macros |
-| tb/ | the top-level testbench |
+| tb/ | the top-level testbench, the OCC, scan and four-state testbenches |
 | model/ | the Python reference model and the case generator |
 | tests/cases/ | generated stimulus and expected results |
 | constraints/ | SDC by mode: func, shift, capture, and the flow's |
-| flow/ | ORFS synthesis settings and the own floorplan, grid, scan and placement stages |
-| scripts/ | checks and small tools of the flow |
+| flow/ | ORFS synthesis settings and the own stages from floorplan to GDS, and the hand-off views |
+| scripts/ | the own checks, each with its damaged-input test |
+| mk/ | make targets of the own checks and views |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, verification plan, flow |
 | runs/ | the run table and a record of each run that decided something |
