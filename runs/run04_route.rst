@@ -198,3 +198,12 @@ Not run in this pass: a second detailed route with those changes, and an ECO
 for the nine setup paths.
 The IR drop needs a denser supply feed on M9 and the rtl comparison needs its
 cause found; neither has a fix yet.
+
+RTL freeze
+----------
+
+No report of this run asked for an RTL change: the setup paths, slews, port
+buffers, clock buffers and IR drop are matters of the flow, and the gate-level
+bench passes on both netlists. The RTL is therefore frozen at commit 0bab432,
+its last change. Should the rtl comparison turn out to need an RTL change,
+that change will name the report line that asks for it.
