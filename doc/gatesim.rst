@@ -234,10 +234,15 @@ doubles its build (364 s against 157 s) to save about 30 s of the run.
 Results
 -------
 
-The routed netlist had not been written when these checks were last run. Both
-targets were run with ``NETLIST`` set to the placed and stitched netlist of the
-placement stage (116,081 instances, 20,099 scan flops), on the 15-core machine
-while other jobs shared it. Every chain shifted as traced.
+On the routed netlist of run 04 both checks pass: every chain shifts as
+traced (the lengths below, 55 s of simulation), both OCCs and the pclk test
+multiplexer give their programmed pulses in every scan_en phase with scan_clk
+idle low and high, and each check rejects its damaged copies.
+
+The figures below come from the earlier runs, with ``NETLIST`` set to the
+placed and stitched netlist of the placement stage (116,081 instances, 20,099
+scan flops), on the 15-core machine while other jobs shared it. Every chain
+shifted as traced, with the same lengths as on the routed netlist.
 
 ==============  =========  ======  ===============
 chains          clock      flops   inversion

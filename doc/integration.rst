@@ -217,24 +217,22 @@ slow_in_fast   nbrx_fast.lib replaced by the slow model under the fast name     
 Figures so far
 --------------
 
-The final database does not exist yet. The views were built from the
-clock-tree stage (``6_cts.odb``) with ``VIEWS_PARASITICS=placement``, so the
-SPEF and both models rest on placement estimates and are not the hand-off
-views. The extraction step has not yet run on a routed ``nbrx`` database.
-``make -j2 views`` took 3.5 minutes there, of which the check and its
-damaged copies took about 50 s. The models state these clock tree paths:
+The views of run 04 were written from its final database with extracted
+parasitics (``make views VIEWS_ODB=`` a copy of that database) in about six
+minutes, and their check passed. The models state these clock tree paths,
+without the driving cell at the port:
 
 =========  ======  ==========  ==========
 clock      corner  min ps      max ps
 =========  ======  ==========  ==========
-clk_nb     slow    23.3        445.5
-clk_uwb    slow    23.0        248.6
-pclk       slow    6.7         476.6
-scan_clk   slow    254.9       340.4
-clk_nb     fast    15.2        371.3
-clk_uwb    fast    15.0        186.0
-pclk       fast    7.3         376.6
-scan_clk   fast    260.1       347.9
+clk_nb     slow    23.4        300.8
+clk_uwb    slow    22.8        206.4
+pclk       slow    4.5         379.3
+scan_clk   slow    131.9       182.8
+clk_nb     fast    15.2        227.0
+clk_uwb    fast    14.8        145.3
+pclk       fast    5.0         281.0
+scan_clk   fast    135.0       187.1
 =========  ======  ==========  ==========
 
 The minimum of clk_nb and clk_uwb is the OCC's own control register

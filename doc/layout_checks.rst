@@ -192,9 +192,22 @@ crowded      core cut by its top fifth                                    ``outs
 Runs so far
 -----------
 
-The final database does not exist yet, so neither check has run on it. The
-runs below used the development databases with placement parasitics, so
-their figures are estimates. ``trial_cts.odb`` holds the trial tree of run
+On the final database of run 04, with parasitics extracted by OpenRCX, both
+checks pass:
+
+=========  ========  =======  ======  ========  =========  ========  ========
+database   clock     sinks    macros  min ps    mean ps    max ps    skew ps
+=========  ========  =======  ======  ========  =========  ========  ========
+run 04     clk_nb    16,131   7       280.3     294.8      328.0     47.6
+run 04     clk_uwb   3,846    2       190.5     220.8      229.0     38.5
+=========  ========  =======  ======  ========  =========  ========  ========
+
+SLVT 19.0%, die 322.92 x 161.46 um, utilization 55.2%. The extraction and
+the check took about 5 minutes. The damaged-input tests were not rerun on
+that database.
+
+The runs below came before it and used the development databases with
+placement parasitics, so their figures are estimates. ``trial_cts.odb`` holds the trial tree of run
 02, which was built without the OCC under its pin, and ``5_place.odb`` holds
 no tree.
 
