@@ -390,12 +390,15 @@ detailed_placement
 source $project_dir/flow/scan_order.tcl
 detailed_placement
 
-# port budgets refer to the built tree, so the constraints are read again before repair
+# port budgets refer to the built tree, so the constraints are read again before repair. the
+# parasitics come first: the reference register is chosen when the file is read, and without wires
+# it was one whose clock arrives 14 ps after the mean at FF, so hold at the scan inputs went
+# unrepaired (run 08)
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/flow.sdc
 read_sdc $project_dir/constraints/flow_static.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 15.0

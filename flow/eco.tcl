@@ -1,8 +1,5 @@
 source $::env(PROJECT_DIR)/flow/common.tcl
-set ::clock_tree_built 1
 load_stage $stages_dir/8_route.odb
-read_sdc $project_dir/constraints/flow_static.sdc
-set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -12,6 +9,14 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
   read_spef -corner $corner $stages_dir/8_route.spef
 }
+
+# port budgets refer to the built tree. the reference register is chosen when the file is read, so it
+# is read after the parasitics: before them the scan inputs' reference arrived 13 ps late at FF, and
+# this stage read +11.2 ps at a hold endpoint that sign-off read at -1.9 ps (run 08)
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/flow.sdc
+read_sdc $project_dir/constraints/flow_static.sdc
+set_propagated_clock [all_clocks]
 
 # with no parasitics source the resizer drops the extracted parasitics for wire-load models (EST-0027)
 # and read -0.1 ps where extraction gives -28.3 ps (run 04); as detailed routing it keeps them

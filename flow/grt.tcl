@@ -1,9 +1,5 @@
 source $::env(PROJECT_DIR)/flow/common.tcl
 load_stage $stages_dir/6_cts.odb
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/flow.sdc
-read_sdc $project_dir/constraints/flow_static.sdc
-set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # detailed routing threads the sinks of wide nets one after another on m2 and m3, so the resistance to
@@ -19,6 +15,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports_dir/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# port budgets refer to the built tree, read once the wires are known, because the reference register is chosen then
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/flow.sdc
+read_sdc $project_dir/constraints/flow_static.sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -4,14 +4,16 @@ set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}
 read_db $odb
 source $platform_dir/setRC.tcl
 
-# once the trees are built, port budgets refer to them and clocks are propagated
+set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
+estimate_parasitics -$parasitics
+
+# once the trees are built, port budgets refer to them and clocks are propagated. the parasitics come
+# first, because the reference register is chosen when the constraints are read
 set ::clock_tree_built [expr {[[ord::get_db_block] findInst clkbuf_0_nb_clk] ne "NULL"}]
 read_sdc $project_dir/constraints/$mode.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
-estimate_parasitics -$parasitics
 set report $reports_dir/[file rootname [file tail $odb]]_$mode.rpt
 
 # worst paths per clock at the slow corner, hold at the fast one
