@@ -98,8 +98,15 @@ pin through a BUFx4 at the pin, so that every port has a buffer (run 05
 left scan_out[0] and scan_out[1] driven by flops alone). Buffers that fed
 only old links are removed.
 
-After the trees, ``::clock_tree_built`` is set and ``constraints/flow.sdc``
-is read again, so that the port budgets refer to the built trees.
+After the trees, the parasitics are estimated from the placement,
+``::clock_tree_built`` is set and ``constraints/flow.sdc`` is read again, so
+that the port budgets refer to the built trees. The order matters, because
+the reference register of each port budget is chosen when the file is read.
+Read before the parasitics, the choice ignored every wire. In run 08 the flow
+then referred the scan ports to a register whose clock arrives 13 ps after
+the one that sign-off chooses at FF, and the flow's stages saw 13 ps more
+hold margin at the scan inputs than sign-off did. The global routing and ECO
+stages likewise read the constraints after their parasitics.
 ``constraints/flow_static.sdc`` follows. It is read only by the flow and
 removes the clock-gating hold checks of test_mode against scan_clk, which the
 sign-off modes never see because they hold test_mode by case analysis.
