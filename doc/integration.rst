@@ -6,28 +6,27 @@ Lukuga-NBRX integration notes
 and M5 at its edges. It is implemented and checked at SS, 0.63 V and 100 C, with clk_nb at
 1.000 GHz and clk_uwb at 998.4 MHz. This manual states what the chip must
 provide at the pins and what it can expect there. Every figure names the run
-that produced it. Run 08 is the last routed run (see the run records), and
-the figures come from its sign-off run, its own checks and the hand-off that
-``make views`` built from its final database. The few figures that run 08
-did not produce again name the earlier run or database that did.
+that produced it. Run 09 is the release run (see the run records). It was
+built from an empty build folder, and the figures come from its sign-off
+run, its release run, its own checks and the hand-off that ``make views``
+built from its final database. The few figures that run 09 did not produce
+again name the earlier run or database that did.
 
-Run 08's sign-off run ended SIGNOFF FAIL, so the block is not signed off. Of
-its checks 28 passed, five did not apply (frozen, antenna, levels, faults
-and record) and one failed (slack). The one failure is a hold miss of
-1.9 ps in the shift mode at FF, from scan_in[3] into
-u_binrot/g_bin[3].u_rotate/is_low[11], the only failing endpoint of 62,178
-(see Timing margins). Every setup, pulse width and minimum period item of
-run 08 passed, and so did every other hold item. The electrical check
-passed in every mode and corner, so the two clock trunk pins that exceeded
-the 320 ps slew limit in run 07 now meet it (see Clocks). The clocks check
-passed too, with its slew at the register clock pins (37.7 ps at TT against
-60 ps) and its port skew items. Every one of run 08's own checks passed:
-the four-state reset check, the OCC simulation on the RTL and on the
-netlist, the scan shift simulation, the clock tree check and the cell,
-outline and utilization check. A second sign-off run of run 08 with the
-release bars failed on the same hold miss::
+On run 09's database, ``signoff run signoff/nbrx.toml --release`` passed
+every check and met the release bars::
 
-    SIGNOFF FAIL nbrx (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS nbrx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every setup, hold, pulse width and minimum period item passed in every mode
+and corner, as did the electrical check (no pin over the 320 ps slew limit)
+and the clocks check, with its slew at the register clock pins (37.7 ps at
+TT against 60 ps) and its port skew items. Every own check passed: the
+four-state reset check, the OCC simulation on the RTL and on the netlist,
+the scan shift simulation, the clock tree check and the cell, outline and
+utilization check. The sign-off run of ``make signoff`` on the same
+database failed one check, rtl, which did not pair 1,636 registers with the
+RTL, while the release run's rtl check proved every register, output and
+macro input equal (see the README, section Status).
 
 Hand-off
 --------
@@ -73,7 +72,7 @@ The kit has no layout for these macros, so they are empty in the GDS.
 The parasitics are extracted by OpenRCX with the kit's ``rcx_patterns.rules``
 and the via resistances held in the database, which is how the sign-off run
 extracts them. The rules hold a single process corner, so the three files are
-equal. For run 08 each equals the sign-off run's SS, TT and FF parasitics
+equal. For run 09 each equals the sign-off run's SS, TT and FF parasitics
 apart from the date line. The block is flat and its instance names contain
 ``/``, so the files use ``|`` as the hierarchy divider.
 
@@ -82,7 +81,7 @@ Ports
 
 In every mode each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output
 is loaded with 4 fF. Delays are in ps, counted from the clock's mean arrival
-at the block's registers (see Port budgets). Run 08's sign-off run found no
+at the block's registers (see Port budgets). Run 09's sign-off run found no
 port that meets logic without a buffer between, and each scan_out pin is
 driven by a BUFx4.
 
@@ -125,7 +124,7 @@ fails sign-off until the copy is renewed (``make pin-order``).
 
 The south edge carries the radio subsystem's buses in the order of the
 interface specification (section Ports), each bus from bit 0 at its west end.
-The positions below are those of run 08.
+The positions below are those of run 09.
 
 ===========  =====  =========  ===============
 bus          bits   order      x (um)
@@ -156,17 +155,17 @@ Clocks
 ==========  ==========  ===========  =====  =====================  ===================
 port        period      edge         layer  centre (um)            capacitance, slow
 ==========  ==========  ===========  =====  =====================  ===================
-clk_nb      1.000 ns    north        M5     x = 121.260            3.3 fF
+clk_nb      1.000 ns    north        M5     x = 121.260            3.4 fF
 clk_uwb     1.0016 ns   east         M4     y = 80.220             3.0 fF
 pclk        5.000 ns    west         M4     y = 2.268              6.8 fF
 scan_clk    10.000 ns   west         M4     y = 43.932             2.6 fF
 ==========  ==========  ===========  =====  =====================  ===================
 
-The capacitance is that of the run 08 models. clk_nb and clk_uwb each enter
+The capacitance is that of the run 09 models. clk_nb and clk_uwb each enter
 their OCC, which stands directly under the pin, and the block's own tree
 starts at the OCC output. pclk and scan_clk meet at the pclk test
 multiplexer. The four clocks are asynchronous to one another, and every
-crossing is bounded in the constraints. In run 08 scan_clk passes seven SLVT
+crossing is bounded in the constraints. In run 09 scan_clk passes seven SLVT
 buffers (BUFx16f): one at the pin, two repeaters on the trunk, one where the
 net forks, one at each OCC and one at the scan side of the test multiplexer.
 Its pin therefore carries 2.6 fF, where run 04's unbuffered net carried
@@ -179,41 +178,41 @@ other is the pclk branch of the test multiplexer, which an AND2x2 at the
 west edge drives to the multiplexer's output OR beside the root of the pclk
 tree, about 230 um east. The tree stage places a BUFx16f repeater about
 every 90 um on each, two per trunk. Without them, in run 07, the far ends
-read 330 ps and 440 ps of slew at SS against the 320 ps limit. Run 08's
+read 330 ps and 440 ps of slew at SS against the 320 ps limit. Run 09's
 sign-off run finds no pin over that limit in any mode or corner, and its
-worst slew on any pin is 270.8 ps at SS, on a signal net.
+worst slew on any pin is 266.6 ps at SS, on a signal net.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The insertion delay is the time from the clock's edge at the pin to a
 register's clock pin, OCC and tree included. The mean is the sign-off run's
-mean arrival over the registers of each clock (run 08, func mode, scan_clk
+mean arrival over the registers of each clock (run 09, func mode, scan_clk
 in shift mode). The minimum and maximum are the clock tree paths that the
-run 08 timing models state (``min_clock_tree_path`` and
+run 09 timing models state (``min_clock_tree_path`` and
 ``max_clock_tree_path``). Neither contains a derate.
 
 ==========  ========  ======  =======  ======
 clock       corner    min ps  mean ps  max ps
 ==========  ========  ======  =======  ======
-clk_nb      slow      23.2    277.2    296.1
-clk_nb      typical   18.0    223.5    243.7
-clk_nb      fast      15.0    196.6    218.0
-clk_uwb     slow      23.2    181.8    189.5
-clk_uwb     typical   18.0    144.2    154.3
-clk_uwb     fast      15.1    125.4    137.4
-pclk        slow      19.1    289.2    281.5
-pclk        typical   16.4    225.4    223.4
-pclk        fast      15.0    192.2    192.9
-scan_clk    slow      157.9   461.1    191.5
-scan_clk    typical   131.1   377.8    162.8
-scan_clk    fast      117.3   335.5    147.8
+clk_nb      slow      23.3    277.7    298.0
+clk_nb      typical   18.0    223.9    245.8
+clk_nb      fast      15.1    197.0    220.3
+clk_uwb     slow      23.1    181.6    189.3
+clk_uwb     typical   17.9    144.0    154.3
+clk_uwb     fast      15.0    125.3    137.3
+pclk        slow      19.2    289.3    282.2
+pclk        typical   16.4    225.4    224.0
+pclk        fast      15.0    192.1    193.5
+scan_clk    slow      156.9   460.1    189.5
+scan_clk    typical   130.1   376.8    160.9
+scan_clk    fast      116.3   334.6    146.0
 ==========  ========  ======  =======  ======
 
 The minimum of clk_nb and clk_uwb is at the OCC's own control registers
 (``pll_open``, ``step`` and the synchronizers), which hang on a BUFx4
-beside the pin and lie within 0.3 ps of one another at SS in the sign-off
-run. That of pclk is the first synchronizer stage in the test multiplexer. None
+beside the pin. Run 09's clock tree check reads the latest of them at
+38.5 ps (clk_nb) and 37.1 ps (clk_uwb) with the SS parasitics. That of pclk is the first synchronizer stage in the test multiplexer. None
 of these is a port register. The models take scan_clk in the functional
 mode, where it reaches only the scan-gate registers of the OCCs and of the
 test multiplexer. Its mean in shift, where it clocks every register, is far
@@ -223,23 +222,23 @@ the two columns are not strictly comparable. For pclk, whose registers are
 closely balanced, the mean even lies above the model's maximum at the slow
 and typical corners.
 
-With OCV derates and late arrivals at SS, run 08's own clock tree check
-read 281.6 to 322.9 ps for clk_nb (41.3 ps skew over 16,119 sinks) and 169.3
-to 210.2 ps for clk_uwb (40.8 ps skew over 3,903 sinks), against the
+With OCV derates and late arrivals at SS, run 09's own clock tree check
+read 281.4 to 325.2 ps for clk_nb (43.8 ps skew over 16,119 sinks) and 169.3
+to 210.1 ps for clk_uwb (40.8 ps skew over 3,903 sinks), against the
 specification's 350 ps and 80 ps, in the functional and capture modes. The
 registers on port paths lie closer to the mean. In the functional and
-capture modes of the run 08 sign-off none was more than 7.9 ps (clk_nb),
-11.8 ps (clk_uwb) or 5.8 ps (pclk) from it at SS, and none more than 9.8,
-12.7 and 5.8 ps at any corner. In shift the sign-off run counts 16,112 clk_nb
-registers as port registers, and these lie up to 22.6 ps from the mean.
+capture modes of the run 09 sign-off none was more than 7.9 ps (clk_nb),
+11.9 ps (clk_uwb) or 6.3 ps (pclk) from it at SS, and none more than 9.6,
+12.8 and 6.3 ps at any corner. In shift the sign-off run counts 16,112 clk_nb
+registers as port registers, and these lie up to 24.1 ps from the mean.
 
 The chip's tree must treat each clock pin as a sink whose registers see the
 edge one mean insertion delay after the pin, and balance its own registers
-that exchange data with the block to that point. In run 08 the insertion
+that exchange data with the block to that point. In run 09 the insertion
 shrinks from SS to FF by 81 ps for clk_nb and 56 ps for clk_uwb. Any part of
 that change that the chip's own tree does not follow appears as skew at the
-interface and must fit in the port margins below, which at FF are 12.4 ps
-for hold into the block and 35.8 ps out of it.
+interface and must fit in the port margins below, which at FF are 13.2 ps
+for hold into the block and 36.1 ps out of it on the functional ports.
 
 Port budgets
 ------------
@@ -254,21 +253,22 @@ insertion delay rather than at the clock port. The hand-off constraints do
 not need that procedure, because each mode is written out by ``write_sdc`` from
 the final database with its parasitics loaded, and every delay carries the
 reference pin that it chose at the slow corner. The sign-off run
-chooses again at each corner, but in run 08 every port register of the
-functional and capture modes lies within 9.8 ps (clk_nb), 12.7 ps (clk_uwb)
-and 5.8 ps (pclk) of the mean at every corner, so the choice moves a budget
-by less than that.
+chooses again at each corner, but in run 09 every port register of the
+functional and capture modes lies within 9.6 ps (clk_nb), 12.8 ps (clk_uwb)
+and 6.3 ps (pclk) of the mean at every corner, so the choice moves a budget
+by less than that. The flow's stages choose the reference pins in the same
+way, once the parasitics of their stage are loaded.
 
 =========  ========  ==========================================================
-clock      modes     reference pin (run 08)
+clock      modes     reference pin (run 09)
 =========  ========  ==========================================================
-clk_nb     all       ``u_demod/u_ring/ring[309]$_DFF_P_/CLK``
-clk_uwb    all       ``u_te/g_chan[3].u_chan/next_after[25]$_DFFE_PP_/CLK``
+clk_nb     all       ``u_corr/u_slice[2].u_update/wdata[140]$_DFF_P_/CLK``
+clk_uwb    all       ``u_te/s1_next[34]$_DFF_P_/CLK``
 pclk       func      ``u_apb/hold_word[8]$_DFFE_PP_/CLK``
 pclk       shift,    ``u_pclk_mux/u_pclk_open/meta$_DFF_P_/CLK``
            capture
 scan_clk   func      ``u_occ_uwb/scan_open$_DFF_N_/CLK``
-scan_clk   shift     ``u_demod/u_ring/ring[1548]$_DFF_P_/CLK``
+scan_clk   shift     ``u_demod/u_ring/ring[1575]$_DFF_P_/CLK``
 scan_clk   capture   ``u_apb/hold_word[8]$_DFFE_PP_/CLK``
 =========  ========  ==========================================================
 
@@ -291,16 +291,16 @@ the block's parasitics. Read each file after the netlist and
 ``nbrx_slow.spef`` (or the corner's own file). With ideal clocks every
 reference pin has no latency and the budgets count from the clock port.
 ``make views`` reads each file back in a session that holds only the kit's
-libraries, ``nbrx.v`` and ``nbrx_slow.spef``. For run 08 every query matched,
+libraries, ``nbrx.v`` and ``nbrx_slow.spef``. For run 09 every query matched,
 the parasitics annotated the same drivers as on the database, and the worst
 slack at the slow corner equalled the sign-off run's at SS.
 
 =========  ============  ===========
 mode       setup SS ps   hold SS ps
 =========  ============  ===========
-func       22.7          31.3
-shift      22.7          8.0
-capture    22.7          31.3
+func       19.9          31.1
+shift      19.9          31.1
+capture    19.9          31.1
 =========  ============  ===========
 
 Timing models
@@ -331,23 +331,22 @@ The models assume the following about clocks and ports:
   hides hold misses at the chip. On an unrouted clock-tree database that
   preceded run 04's routed one, the ``BUFx4_ASAP7_75t_R`` of the constraints
   added 10 to 23 ps to every clock-to-output arc at SS. This was not measured
-  again on run 08. The session therefore removes that driver from every
-  input and stops if any input still has a slew. In run 08 the session's
-  worst hold slack without the driver is 31.2 ps (slow), 17.7 ps (typical)
-  and 3.0 ps (fast). At typical and fast this equals the sign-off run's in
-  the functional mode, because these paths run between registers
+  again on run 09. The session therefore removes that driver from every
+  input and stops if any input still has a slew. In run 09 the session's
+  worst hold slack without the driver is 31.1 ps (slow), 17.6 ps (typical)
+  and 3.6 ps (fast). At every corner this equals the sign-off run's in the
+  functional mode, because these paths run between registers
   (u_demod/u_ring/ring[1185] to ring[1207], and at fast
   u_corr/u_slice[1].u_update/wdata[244] into the write data of its SRAM).
-  At slow the worst path without the driver is an input path, uwb_time[4]
-  into u_te/time_now[4], which has 33.9 ps with the driver and 31.2 ps
-  without it (run 04: uwb_time[13], 38.1 and 16.2 ps). It lies 0.1 ps below
-  the sign-off run's worst, the register path ring[1185] to ring[1207] at
-  31.3 ps. The chip's own driver and wire into the pin take the removed
-  driver's place and must supply that delay.
+  The worst input path without the driver is uwb_time[4] into
+  u_te/time_now[4], which has 34.8 ps with the driver and 32.1 ps without it
+  at slow (run 04: uwb_time[13], 38.1 and 16.2 ps). The chip's own driver
+  and wire into the pin take the removed driver's place and must supply
+  that delay.
 * Each input arc starts from an ideal edge at the pin. With a 20 ps edge at
   every input instead, the setup arcs moved by -3.7 to +5.6 ps and the hold
   arcs by -5.7 to +3.6 ps at SS on that same earlier database, which was not
-  measured again on run 08. A chip path into the block can therefore be off
+  measured again on run 09. A chip path into the block can therefore be off
   by about 6 ps either way.
 * The arcs contain no clock uncertainty and no OCV derate. The chip applies
   its own, as the block's constraints do (5% on cells and nets, 10% on the
@@ -357,65 +356,66 @@ The models assume the following about clocks and ports:
 Timing margins
 --------------
 
-The run 08 sign-off run met setup in every mode and corner, and hold in
-every mode and corner but shift at FF. The worst setup slack is 22.7 ps at
-SS (epoch_ready into u_te/epoch_data[9]), 145.5 ps at TT and 201.8 ps at FF
+The run 09 sign-off run met setup and hold in every mode and corner. The
+worst setup slack is 19.9 ps at SS (epoch_ready into u_te/epoch_data[56]),
+149.8 ps at TT (epoch_ready into u_te/held_stamp[0][15]) and 212.0 ps at FF
 (epoch_ready into u_te/held_stamp[6][15]), in every mode. The worst hold
-slack is 8.0 ps at SS and 3.8 ps at TT, both in shift at scan_in[3]. At FF
-the same path, scan_in[3] into u_binrot/g_bin[3].u_rotate/is_low[11], misses
-hold by 1.9 ps in shift, the only one of 62,178 endpoints that fails. The
-functional and capture modes hold 3.0 ps at FF, from
-u_corr/u_slice[1].u_update/wdata[244] into the write data of its SRAM, which
-is an estimate (see below). The ECO stage of run 08 read +26.3 ps setup and
-+3.0 ps hold on the extracted parasitics before repair, with the flow's
-constraints, so it changed no cell and routed nothing again.
+slack is 31.1 ps at SS and 17.6 ps at TT (u_demod/u_ring/ring[1185] into
+ring[1207]) and 3.6 ps at FF, from u_corr/u_slice[1].u_update/wdata[244]
+into the write data of its SRAM, which is an estimate (see below), in every
+mode. The ECO stage of run 09 read +19.8 ps setup and -3.5 ps hold on the
+extracted parasitics before repair, with the flow's constraints. It put one
+hold buffer on the failing path, scan_in[3] into
+u_binrot/g_bin[3].u_rotate/is_low[11], and routed its two nets again.
 
 The port registers' margins below are the worst slack of the paths from or
 to each interface's ports in the functional mode, with the committed
 constraints, the BUFx4 drivers and the extracted parasitics. ``make views``
-prints them for run 08 in the log of each corner's model session, before
-the drivers are removed. The scan ports are taken from the sign-off run in
-shift and capture at every corner, the lower of the two modes.
+prints them for run 09 in the log of each corner's model session, before
+the drivers are removed. The scan ports were read in shift and capture at
+every corner in OpenROAD sessions that load the sign-off run's layout,
+parasitics and libraries and read each mode's constraints after them, as
+sign-off does, and the table gives the lower of the two modes.
 
 ====================  =========  =========  =========  =========
 interface             hold SS    hold TT    hold FF    setup SS
 ====================  =========  =========  =========  =========
-dfe_i, dfe_q,         60.7       33.7       15.7       152.8
+dfe_i, dfe_q,         63.3       35.1       16.7       154.6
 dfe_strobe
-frame_ready           149.9      96.6       61.3       74.4
-uwb_time              33.9       22.0       12.4       232.8
-epoch_ready           89.4       55.8       32.5       22.7
-APB inputs            120.5      92.1       72.4       2163.8
-frame_data,           110.6      76.1       56.4       307.6
+frame_ready           145.7      95.0       60.5       79.2
+uwb_time              34.8       22.6       13.2       234.9
+epoch_ready           91.8       59.6       36.3       19.9
+APB inputs            119.6      91.1       71.8       2163.1
+frame_data,           108.7      75.7       55.9       307.6
 frame_valid
-epoch_data,           90.7       60.2       42.9       276.6
+epoch_data,           90.8       60.1       42.4       276.6
 epoch_valid
-hop_chan, hop_strobe  78.6       51.4       35.8       431.6
-APB outputs           214.5      161.6      124.6      2481.2
-scan_in, scan_en      8.0        3.8        -1.9       155.0
-scan_out              138.5      74.6       34.7       5291.0
+hop_chan, hop_strobe  79.3       51.9       36.1       432.8
+APB outputs           211.4      160.4      123.8      2479.2
+scan_in, scan_en      36.5       23.3       7.9        151.8
+scan_out              105.4      53.1       20.3       5288.8
 ====================  =========  =========  =========  =========
 
-All figures are in ps. The hold of scan_in is the shift mode's (scan_in[3]
-into u_binrot/g_bin[3].u_rotate/is_low[11]), which lies below the capture
-mode's (scan_in[14] into u_apb/prdata[3], 37.8, 28.9 and 21.1 ps) at every
-corner. The setup of scan_en is the shift mode's, into the scan-gate
-register of u_occ_nb. The hold of scan_out is the shift mode's at
-scan_out[15], and its setup the shift mode's at scan_out[7]. The hold of
-scan_in at FF is the sign-off miss above, so scan_in has no hold margin at
-FF in run 08. The thinnest margins that pass are scan_in's hold at TT (3.8 ps),
-uwb_time's hold at FF (12.4 ps into u_te/time_now[4]), dfe_strobe's hold at
-FF (15.7 ps into u_fe/held_q) and epoch_ready's setup at SS (22.7 ps into
-u_te/epoch_data). The chip's clock skew between its own registers and the
-block's must stay within these margins at each corner.
+All figures are in ps. The hold of scan_in is the shift mode's, into the
+first flop of a chain (u_corr/u_slice[4].u_update/wdata[189] at SS,
+u_binrot/g_bin[3].u_rotate/is_low[11] at TT and FF), which lies below the
+capture mode's (scan_in[14] into u_apb/prdata[3], 36.8, 27.9 and 20.0 ps)
+at every corner. The setup of scan_en is the shift mode's, into the
+scan-gate register of u_occ_nb. The hold of scan_out is the shift mode's at
+scan_out[15], and its setup the shift mode's at scan_out[7]. The thinnest
+margins are scan_in's hold at FF (7.9 ps), uwb_time's hold at FF (13.2 ps
+into u_te/time_now[4]), dfe_strobe's hold at FF (16.7 ps into u_fe/held_q)
+and epoch_ready's setup at SS (19.9 ps into u_te/epoch_data). The chip's
+clock skew between its own registers and the block's must stay within
+these margins at each corner.
 
 The SRAM Liberty of the kit is typical only and is read at every corner, so
 every figure that rests on an SRAM arc is an estimate: any path into or out
 of an SRAM in any corner, the minimum period check at the SRAM clock pins
 (0.157 ns against the 1 ns period, so 0.843 ns of slack at every corner in
-run 08), the insertion delay of the SRAM clock pins (in run 08 the
+run 09), the insertion delay of the SRAM clock pins (in run 09 the
 timing engine's two SRAMs are the earliest clk_uwb sinks, at 169.3 and
-171.3 ps, ahead of the earliest register at 183.8 ps), every
+171.2 ps, ahead of the earliest register at 183.6 ps), every
 arc of the models that passes through an SRAM, and the SRAMs' share of the
 power and therefore of the IR drop. The constraints give the SRAMs twice the
 derate of the other cells for this reason. No port path in the tables above
@@ -448,11 +448,11 @@ to 4 ns). The tester waveform of the specification changes scan_en and
 scan_in 4 ns after a rising edge and samples scan_out before the next one. Each OCC samples
 scan_en on the falling edge of scan_clk, so a fall of scan_en at 4 ns shuts
 both scan gates at 5 ns, before the next rising edge. The shift mode leaves
-scan_en free so that these paths are timed. In run 08 the worst scan_en path,
-into the scan-gate register of u_occ_nb, met setup with 155.0 ps at SS, and
+scan_en free so that these paths are timed. In run 09 the worst scan_en path,
+into the scan-gate register of u_occ_nb, met setup with 151.8 ps at SS, and
 the shift mode met setup at every corner.
 
-The scan enables are buffered from the scan_en pin. In run 08 the clock tree
+The scan enables are buffered from the scan_en pin. In run 09 the clock tree
 stage removed the chain of 831 buffers that placement had strung along the
 20,144 enable pins and built a tree of 10 region and 122 tile buffers in its
 place.
@@ -460,7 +460,7 @@ place.
 Chains
 ~~~~~~
 
-Chain i runs from scan_in[i] to scan_out[i]. Lengths are those of run 08's
+Chain i runs from scan_in[i] to scan_out[i]. Lengths are those of run 09's
 final netlist, in which the clock tree stage stitched the chains again along
 the trees and each chain's last flop drives its scan_out pin through a
 BUFx4. An inverting chain delivers each bit inverted at scan_out.
@@ -491,7 +491,7 @@ Pulse masks and capture window
 
 OCC_MASK (offset 0x008, pclk domain) holds the NB pulse mask in bits 3:0 and
 the UWB mask in bits 7:4. Its eight flops are the last of chain 15, the
-second pclk chain, in run 08. Each pattern therefore loads the masks by
+second pclk chain, in run 09. Each pattern therefore loads the masks by
 shift. They keep their value through capture, because APB is idle during
 test, and presetn clears them to 0. Mask bit i lets PLL edge 7 + i after the
 scan gate closes through, counted from the first PLL edge after the closing
@@ -512,7 +512,7 @@ A capture pattern proceeds as the specification's tester waveform states:
 #. scan_en rises 4 ns after a rising edge, at least 200 ns after it fell, and
    shifting resumes with the first rising edge after the next falling edge.
 
-The zero-delay OCC simulation of run 08's own checks ran 1,960 patterns over
+The zero-delay OCC simulation of run 09's own checks ran 1,960 patterns over
 every scan_en phase with scan_clk idle low and high, once on the RTL
 (``make occ-sim``) and once on both OCCs and the test multiplexer as cut
 from the final netlist (``make occ-sim-netlist``). In both, mask bit 0's
@@ -575,7 +575,7 @@ workload at the sign-off periods in the functional mode. TT and FF were
 not measured.
 
 ==============================  ========
-run 08, SS, workload            mW
+run 09, SS, workload            mW
 ==============================  ========
 total                           104.5
 SRAMs                           46.8
@@ -597,19 +597,19 @@ ideal supplies at its 30 M9 pin shapes per net, at the SS power above.
 =====  =========  =========  ======================  =========================
 net    drop       of 0.63 V  worst point             limit
 =====  =========  =========  ======================  =========================
-VDD    8.42 mV    1.34%      clkbuf_leaf_170_nb_clk  12.6 mV (2%), met
-VSS    11.8 mV    1.88%      clkbuf_6_24_0_nb_clk    12.6 mV (2%), met
+VDD    8.55 mV    1.36%      clkbuf_leaf_170_nb_clk  12.6 mV (2%), met
+VSS    11.9 mV    1.89%      clkbuf_6_24_0_nb_clk    12.6 mV (2%), met
 =====  =========  =========  ======================  =========================
 
 The chip's own drop from its supply to the block's M9 pins adds to these,
 on each rail. The supply left to a cell inside the block is 0.63 V less the
 chip's VDD drop, the block's VDD drop, the chip's VSS rise and the block's
 VSS rise. Whatever static budget the chip sets per rail, its grid has that
-budget less 8.42 mV (VDD) and 11.8 mV (VSS) at run 08's layout. Run 04, whose
+budget less 8.55 mV (VDD) and 11.9 mV (VSS) at run 09's layout. Run 04, whose
 M8 and M9 straps repeated every 21.6 um and which had 15 M9 pin shapes per
 net, dropped 26.8 mV and 28.7 mV and missed the limit.
 
-The grid of run 08 has M1 and M2 rails, M5, M6 and M7 straps at a 5.4 um
+The grid of run 09 has M1 and M2 rails, M5, M6 and M7 straps at a 5.4 um
 pitch (M7 every 2.7 um over the survivor SRAM), and an M8 and M9 mesh of
 1.6 um straps at a 10.8 um pitch, with VSS and VDD 3.2 um apart from centre
 to centre.
@@ -696,7 +696,7 @@ read_*.log      nothing printed while the file was read, the same unannotated dr
                 of the database session with the committed constraints
 ==============  ==============================================================================
 
-Some drivers stay unannotated on the database too (121 in run 08). The 115
+Some drivers stay unannotated on the database too (121 in run 09). The 115
 of run 04 drove no load and were mostly the dummy clock loads. The check
 also prints each clock's tree path range at each corner as the models state
 it.
@@ -726,6 +726,6 @@ swapped_pins    dfe_i[3] and dfe_i[4] exchanged in pin_order.csv              ``
                                                                               dfe_i[3] is due``
 ==============  ============================================================  ================================================
 
-For run 08, ``make views`` on the final database and GDS passed its check
+For run 09, ``make views`` on the final database and GDS passed its check
 (502 ports, 242 clock-to-output arcs compared at each step from slow to
 fast) and rejected all 13 damaged copies.

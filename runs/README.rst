@@ -6,7 +6,7 @@ run gives the tool's own lines, the diagnosis, the change that followed and
 the figures before and after. WNS and TNS are setup figures in the functional
 mode at the slow corner, hold at the fast corner, all with the placement
 estimate of parasitics unless the stage says otherwise. The figures of runs
-04, 05, 07 and 08 come from the sign-off run on extracted parasitics, hold being the
+04, 05, 07, 08 and 09 come from the sign-off run on extracted parasitics, hold being the
 worst of every mode and corner. runs/signoff.csv is written by the signoff command (``--record``)
 and holds the figures that later sign-off runs are compared with.
 
@@ -103,3 +103,13 @@ and holds the figures that later sign-off runs are compared with.
      - 0
      - 27,786 (cell and macro area)
      - run08_release.rst
+   * - 09
+     - 50b0970 (every stage, from an empty build folder), f2826c1 (sign-off)
+     - GDS, whole sign-off run, release run, hand-off views, release 1.0
+     - +19.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 27,786 (cell and macro area)
+     - run09_release.rst

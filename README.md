@@ -10,44 +10,47 @@ where a timing engine turns it into a slot epoch and drives the radio's hop
 control. The block is one flat level, `nbrx`, in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C), with nine SRAM macros.
 
-Release 1.0. The design is not signed off: sign-off of the release
-database fails on one hold endpoint, by 1.9 ps in shift mode at FF.
+Release 1.0. The release database is run 09's, built from an empty build
+folder at commit 50b0970. On it `signoff run signoff/nbrx.toml --release`
+ended SIGNOFF PASS at commit f2826c1, and every own check of `make signoff`
+passed. The sign-off run of that same `make signoff` ended SIGNOFF FAIL on
+one check, rtl, which passed in the release run on the same files (see
+Status), so the plain sign-off run's verdict is not a pass.
 
-![routed layout, run 08, release 1.0](runs/img/run08_final.png)
+![routed layout, run 09, release 1.0](runs/img/run09_final.png)
 
 ## Targets and results
 
-Figures come from run 08 (runs/run08_release.rst), the release database:
-commit b4dc0e1, with synthesis and placement of run 07 (built in a clean
-clone at commit d338774, unchanged since) and every stage from the clock
-tree on rebuilt by one `make signoff SIGNOFF_FLAGS=--record`, and the whole
-`signoff run signoff/nbrx.toml` on it. It ended SIGNOFF FAIL, 28 checks
-passed and one failed (slack). Timing and power through the SRAMs rest on
-their typical-only Liberty and the configured macro power, so they are
-estimates.
+Figures come from run 09 (runs/run09_release.rst). In a fresh clone with an
+empty build folder, one `make signoff SIGNOFF_FLAGS=--record` built every
+stage from synthesis to GDS at commit 50b0970 and ran the sign-off command
+and the own checks at commit f2826c1, which only empties signoff/pending.
+`signoff run signoff/nbrx.toml --release` ran beside it on the same
+database. Timing and power through the SRAMs rest on their typical-only
+Liberty and the configured macro power, so they are estimates.
 
-| target | limit | measured, run 08 | source |
+| target | limit | measured, run 09 | source |
 |---|---|---|---|
 | correlator update rate | at least 500 M/s | 500 M/s | bench, workload run |
 | correlator samples dropped | 0 | 0 | bench, workload run |
 | decision to slot epoch | at most 14 clk_uwb cycles | 10 | bench, workload run |
-| size | about 50,000 placed instances | 116,920 cells synthesized (CORR_TAPS = 64), 117,473 placed cells, 20,167 registers, 9 macros | signoff size and placement |
-| setup, slow corner | met in func, shift, capture | met, +22.7 ps in all three modes (epoch_ready to the epoch output register) | signoff slack |
-| hold, every corner | met | not met: -1.9 ps at 1 of 62,178 endpoints (shift, FF, scan_in[3] into chain 3's first flop); func and capture +3.0 ps (FF, an estimate through an SRAM) | signoff slack |
-| clk_nb insertion from the port, OCC included | 350 ps | 281.6 to 322.9 ps (mean 298.7) | scripts/check_clock_tree.tcl, extracted |
-| clk_uwb insertion from the port, OCC included | 350 ps | 169.3 to 210.2 ps (mean 197.2), the schedule SRAM earliest | same |
-| skew over every sink, SRAMs included | 80 ps | 41.3 ps (clk_nb), 40.8 ps (clk_uwb) | same |
-| port register skew | 50 ps (fast clocks) | at most 22.6 ps (clk_nb, shift) | signoff clocks |
+| size | about 50,000 placed instances | 116,920 cells synthesized (CORR_TAPS = 64), 117,472 placed cells, 20,167 registers, 9 macros | signoff size and placement |
+| setup, slow corner | met in func, shift, capture | met, +19.9 ps in all three modes (epoch_ready to the epoch output register) | signoff slack |
+| hold, every corner | met | met, +3.6 ps at FF in all three modes (correlator write register into its SRAM, an estimate); +17.6 ps at TT, +31.1 ps at SS | signoff slack |
+| clk_nb insertion from the port, OCC included | 350 ps | 281.4 to 325.2 ps (mean 299.2) | scripts/check_clock_tree.tcl, extracted |
+| clk_uwb insertion from the port, OCC included | 350 ps | 169.3 to 210.1 ps (mean 197.0), the schedule SRAM earliest | same |
+| skew over every sink, SRAMs included | 80 ps | 43.8 ps (clk_nb), 40.8 ps (clk_uwb) | same |
+| port register skew | 50 ps (fast clocks) | at most 24.1 ps (clk_nb, shift) | signoff clocks |
 | clock pin slew, typical corner | 60 ps (sign-off) | 37.7 ps | signoff clocks |
-| slew, every pin | 320 ps (sign-off) | met | signoff electrical |
+| slew, every pin | 320 ps (sign-off) | met, at most 266.6 ps | signoff electrical |
 | OCC gate enables | clock-gating checks met in every mode | met | signoff slack (gating) |
 | power, workload at 1 GHz, SS | none given | 104.5 mW (46.8 mW in the SRAMs) | signoff power |
 | SLVT share | at most 35% of cells | 20.0% | scripts/check_cells.tcl |
 | outline and utilization | 2:1, long side south, 53% | 322.92 x 161.46 um (52,139 um2, frozen), 54.7% | signoff placement, goals |
-| signal routing | M1 to M7 | M2 to M7; 656,792 um, no router violation | signoff routing |
-| static IR drop | 2% per rail | 1.34% (VDD), 1.88% (VSS) | signoff ir |
+| signal routing | M1 to M7 | M2 to M7; 656,854 um, no router violation | signoff routing |
+| static IR drop | 2% per rail | 1.36% (VDD), 1.89% (VSS) | signoff ir |
 | DRC and LVS | clean | clean | signoff drc, lvs |
-| RTL against the final netlist | proved | every register, output and macro input proved equal | signoff rtl |
+| RTL against the final netlist | proved | every register, output and macro input proved equal in the release run; not proved in the sign-off run (see Status) | signoff rtl |
 | OCC simulation, routed netlist | programmed pulses, no runt | passes: 1,960 capture patterns, every pulse on its mask bit's PLL edge, no runt or merged pulse | scripts/occ_sim_netlist.sh |
 | scan shift, routed netlist | every chain shifts | 16 chains, 20,144 scan flops | scripts/scan_sim.sh |
 | coverage | 90% of lines and branches | 99.6% and 99.3% | signoff coverage |
@@ -56,61 +59,62 @@ estimates.
 
 ## Status
 
-Release 1.0 is run 08's database with the hand-off views that `make views`
-built from it (doc/integration.rst).
-`signoff run signoff/nbrx.toml --release` ran on the same database beside
-the sign-off run and ended:
+Release 1.0 is run 09's database with the hand-off views that `make views`
+built from it (doc/integration.rst). It replaces run 08's database, which
+the earlier release commit named 1.0 and which was not signed off.
 
-    SIGNOFF FAIL nbrx (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, faults
+The verdicts of run 09, all on the same database and the same commit:
 
-Run 07 was the first run of every stage, ECO included, in a clean clone
-with an empty build folder, and the first whose sign-off met setup and hold
-in every mode and corner. Its only layout miss was slew on two clock trunk
-pins ahead of the trees (440 and 330 ps against 320). Run 08 put repeaters
-on both trunks (commit 2a45f46) and rebuilt the stages from the clock tree
-on. Of the sign-off command's checks on run 08, lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, power, ir, drc, lvs, corners,
-parasitics, clocks, electrical, sdc, constrained, exceptions, rebuilt and
-goals passed, and slack failed on one endpoint.
-Every own check passed (four-state reset check, OCC simulation on the RTL
-and on the routed netlist, scan shift simulation, clock tree check, cell,
-outline and utilization check), each also rejecting its damaged inputs.
+    make signoff, sign-off run:   SIGNOFF FAIL nbrx (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
+    make signoff, own checks:     every own check passed
+    signoff run --release:        SIGNOFF PASS nbrx: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Closed since run 05:
-- Setup (-32.6 ps in run 05): every stage limits fanout to 32, which split
-  the 70-load placement buffer on the epoch_ready paths.
-- Slew: the fanout limit split the scan enable tile nets, and repeaters on
-  the scan_clk and pclk trunks took the last two pins under 320 ps.
-- A buffer at every scan_out pin, and clock pin slew at TT through a
-  scan_clk buffer at the pclk test multiplexer.
-- The clock trees: TritonCTS had left clk_nb branch buffers at the edge of
-  the west correlator SRAMs, up to 100 um from their leaves. The tree stage
-  moves each branch buffer with three loads or more to the median of its
-  loads (design review R20), and clk_nb's correlator SRAM buffers hang at
-  the leaf level again. Sign-off's port skew in shift mode followed.
-- The ECO stage runs in every `make signoff`; it repairs by threshold swaps
-  and sizing on extracted parasitics, and in runs 07 and 08 found nothing
-  to repair under the flow's constraints.
-- runs/signoff.csv holds run 08's figures.
+The rtl check of the sign-off run could not pair 1,636 registers with the
+RTL, and left 8 registers different and 23 undecided. After its first
+reading of the RTL it had read it a second time in another form, which the
+release run's rtl check did not do. The release run's rtl check proved
+every register, output and macro input equal to the RTL, as runs 07 and 08
+did on a netlist from the same synthesis, and in both runs the equiv check
+proved the final netlist equal to the synthesized one. The likely cause is
+load. For the last 33 of the rtl check's 59 minutes, two timing sessions
+of the project's own ran beside the sign-off run's eight jobs and the
+release run's six, at about five cores together. They hung because
+they traced paths from scan_en, which gates the clock through the OCCs
+('signoff help closing' warns of this), and were stopped. The command's log
+names no time-out, so the cause is not shown. The own checks that
+`make signoff` ran are the four-state reset check, the OCC simulation on
+the RTL and on the netlist, the scan shift simulation, the clock tree check
+and the cell, outline and utilization check.
+
+Closed since run 08:
+- Hold in shift mode at FF (-1.9 ps at scan_in[3] in run 08). The tree,
+  global routing and ECO stages read their constraints before their
+  parasitics, so the port budgets referred to a register chosen without
+  wires, 13 ps later than sign-off's at FF. They now read them after the
+  parasitics (commit 50b0970). The ECO stage of run 09 then saw the miss at
+  -3.5 ps and put one hold buffer on the path, and sign-off reads no hold
+  miss in any mode or corner. signoff/pending is empty.
+- The release database was built from an empty build folder, at one
+  commit of the design and flow.
+- runs/signoff.csv holds run 09's figures.
 
 Open:
-- Hold in shift mode at FF: -1.9 ps at one endpoint, from scan_in[3]
-  through the buffer at the pin into the first flop of chain 3 (in
-  signoff/pending). The ECO stage repairs hold under the flow's one
-  constraint set, whose scan port budgets refer to a register 13 ps later
-  than shift mode's, so it read +11.2 ps there. The ECO stage must repair
-  hold under each mode's own constraints; that has not been written.
-- The tree stage inserts 2,772 hold buffers (1,685 in run 05). The flow's
-  one constraint set times every register under scan_clk too, and the worst
-  hold endpoint before repair is a synchronizer path that no mode times;
-  this has not been examined in full.
+- The rtl check of the `make signoff` run failed, as described above. A
+  whole `make signoff` with SIGNOFF PASS, rather than the release run's
+  pass, is still to be shown.
+- The tree stage inserts 2,772 hold buffers (1,685 in run 05). More than
+  two thirds of them delay the write data and addresses of the SRAMs,
+  whose hold time is 50 ps, because the SRAM clock pins sit level with
+  the correlator registers instead of leading them by about 40 ps as the
+  specification plans. Two trials that fed the SRAM clock buffers one level
+  higher in the tree broke the 80 ps skew limit and were not adopted (run
+  09's record).
 - Hold repair put a hold buffer between 174 of the input pins and their
-  BUFx4 port buffers, so the load that the chip's drivers see is an
+  BUFx4 port buffers (counted on run 07), so the load that the chip's drivers see is an
   HB4xp67 there, not the BUFx4 of the constraints.
 - The design is 2.3 times the planned 50,000 instances (run 01 gives the
   reasons). CORR_TAPS stays at 64.
-- Surviving mutants (run 08), none of which a test can reach:
+- Surviving mutants (run 09), none of which a test can reach:
   dec_metric[11] stuck at 0 (64 taps of saturated samples give at most
   1,920, below 2,048), the write enable of one correlator SRAM stuck at 1
   (its stale write lands on the word being read, which the right word
@@ -123,7 +127,7 @@ The design is flat, so there is no hierarchy to time flat.
 
 RTL freeze: the RTL was frozen at commit 0bab432. Sign-off's slack report
 of run 04 asked for one change since, in the timing engine (commit
-0918a51), which runs 05, 07 and 08 carry.
+0918a51), which runs 05 to 09 carry.
 
 ## Building and testing
 
@@ -143,7 +147,8 @@ sweep's damaged case, the flow through placement, the stage check
 (constraints that match nothing, unconstrained endpoints, supplies, legal
 placement) in every mode with its damaged-input test, the floorplan and scan
 check with its damaged-input test, and `signoff run --early` on the placed
-database. CI ran `.ci/run` on commit d338774 in 2,513 s (42 minutes).
+database. CI ran `.ci/run` on the landing of commit c6807ec in 2,898 s
+(48 minutes).
 Earlier, in a clean clone of commit b86d567 with an empty `HOME` and an
 empty `build/`, it took 60 minutes (3,612 s) on this machine (15 cores)
 while a place-and-route run shared it, most of it synthesis and placement.
@@ -153,12 +158,13 @@ stage included), builds the pin order of the final layout, runs `signoff run
 signoff/nbrx.toml` and then every own check (four-state reset check, OCC
 simulation on the RTL and on the netlist, scan shift simulation, clock tree
 check, cell, outline and utilization check), and fails if any of them fails.
-In run 07 synthesis through placement took 31 minutes, the tree 7, global
-routing 9, detailed routing 47 (peak 40.3 GB of memory, so nothing else
-large may run beside it), extraction, ECO and final stages 5, and the
-sign-off run 58 minutes with eight jobs, followed by 10 minutes of own
-checks. The ECO stage runs the detailed router only when its repair
-changed a net; that router pass also needs about 41 GB. `make
+In run 09, from an empty build folder, synthesis through placement took
+35 minutes, the tree 7, global routing 11, detailed routing 49 (peak 40.2 GB
+of memory, so nothing else large may run beside it), extraction 1, the ECO
+stage 57, of which its router pass took 46 minutes on four threads at
+41.7 GB, and the final stage and GDS 1. The sign-off run took 63 minutes
+with eight jobs beside the release run's six. The ECO stage runs the
+detailed router only when its repair changed a net. `make
 signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv, which the command
 writes and later runs are held to.
 
