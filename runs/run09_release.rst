@@ -92,12 +92,14 @@ Its points.txt lists 1,636 registers and 19 SRAM inputs without a partner,
 second time in another form (a ``read_slang-optimised`` folder beside the
 two ``-written`` ones), which the release run's rtl check, on the same
 files and database, did not do. That check proved every register, output
-and macro input equal, with only the 26 notes of the kind that run 08 had.
+and macro input equal, and its points.txt holds only the 26 registers that
+exist in one of the two designs alone, as run 08's did.
 The equiv check proved the final netlist equal to the synthesized one in
 both runs, and runs 07 and 08 proved a netlist of the same synthesis equal
-to the RTL. Run 09's netlist differs from run 08's only in sizes,
-threshold flavours, buffers and the numbering of buffer names: every
-register has the same name and cell in both.
+to the RTL. Compared by instance name and cell, with the threshold flavour
+left aside, run 09's final netlist differs from run 08's only in buffers,
+hold buffers, fillers and decaps: every register and logic gate has the
+same name and cell in both.
 
 The likely cause is load. The rtl check proved from 12:55 to 13:51. From
 13:18 on, two timing sessions of the project's own ran beside the two
@@ -140,7 +142,8 @@ Hold buffers
 ------------
 
 The tree stage's database holds 2,815 cells named as hold buffers, 2,772 of
-them from its hold repair. Each was traced from
+them from its hold repair. ``flow/hold_buffers.tcl`` (run with
+``HOLD_BUFFERS_ODB`` naming the database) traced each from
 the pin that drives it to the pins that its chain of buffers reaches,
 through inverters and buffers, on run 09's tree-stage database:
 

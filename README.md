@@ -163,7 +163,7 @@ In run 09, from an empty build folder, synthesis through placement took
 of memory, so nothing else large may run beside it), extraction 1, the ECO
 stage 57, of which its router pass took 46 minutes on four threads at
 41.7 GB, and the final stage and GDS 1. The sign-off run took 63 minutes
-with eight jobs beside the release run's six. The ECO stage runs the
+with eight jobs beside the release run's six, and the own checks 16. The ECO stage runs the
 detailed router only when its repair changed a net. `make
 signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv, which the command
 writes and later runs are held to.
