@@ -25,8 +25,9 @@ four-state reset check, the OCC simulation on the RTL and on the netlist,
 the scan shift simulation, the clock tree check and the cell, outline and
 utilization check. The sign-off run of ``make signoff`` on the same
 database failed one check, rtl, which did not pair 1,636 registers with the
-RTL, while the release run's rtl check proved every register, output and
-macro input equal (see the README, section Status).
+RTL, while the release run's rtl check, and that of a second run of the
+whole command, which also passed, proved every register, output and macro
+input equal (see the README, section Status).
 
 Hand-off
 --------

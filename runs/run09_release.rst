@@ -108,7 +108,13 @@ sign-off runs at about five cores together. They read scan port paths with
 scan_en gates the clock through the OCCs, as 'signoff help closing'
 warns, and were stopped at 14:11. Until then the machine carried about 20
 jobs and threads on 15 cores. The command's log names no time-out, so this cause is
-not shown.
+not shown. The whole command was then run again at commit f2826c1 on the
+same build folder, into its own output folder, with only short two-thread
+sessions beside it. It passed every check in 60 minutes, and its rtl
+check read the RTL once and proved every point::
+
+    PASS  rtl          6 of 6 items passed, 2919 s
+    SIGNOFF PASS nbrx: 30 passed; not applicable: frozen, antenna, levels, faults
 
 =======  ===========  ===========  ===========
 mode     corner       setup (ps)   hold (ps)
@@ -256,6 +262,6 @@ clk_nb insertion, skew                    281.6 to 322.9 ps, 41.3 ps            
 IR drop, VDD and VSS                      1.34%, 1.88%                           1.36%, 1.89%
 wire length                               656,792 um                             656,854 um
 power, workload, SS                       104.5 mW                               104.5 mW
-sign-off run                              FAIL: one hold endpoint                FAIL: rtl (see above)
+sign-off run                              FAIL: one hold endpoint                FAIL: rtl; PASS when run again
 release run                               FAIL: one hold endpoint                PASS
 ========================================  =====================================  =====================================

@@ -12,10 +12,11 @@ control. The block is one flat level, `nbrx`, in ASAP7 at 1.0 GHz (SS, 0.63 V,
 
 Release 1.0. The release database is run 09's, built from an empty build
 folder at commit 50b0970. On it `signoff run signoff/nbrx.toml --release`
-ended SIGNOFF PASS at commit f2826c1, and every own check of `make signoff`
-passed. The sign-off run of that same `make signoff` ended SIGNOFF FAIL on
-one check, rtl, which passed in the release run on the same files (see
-Status), so the plain sign-off run's verdict is not a pass.
+and a second run of the whole command ended SIGNOFF PASS at commit f2826c1,
+and every own check of `make signoff` passed. The sign-off run inside that
+`make signoff` ended SIGNOFF FAIL on one check, rtl, which passed in both
+other runs on the same files (see Status), so that run's verdict is not a
+pass.
 
 ![routed layout, run 09, release 1.0](runs/img/run09_final.png)
 
@@ -68,6 +69,7 @@ The verdicts of run 09, all on the same database and the same commit:
     make signoff, sign-off run:   SIGNOFF FAIL nbrx (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
     make signoff, own checks:     every own check passed
     signoff run --release:        SIGNOFF PASS nbrx: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff run, run again:       SIGNOFF PASS nbrx: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The rtl check of the sign-off run could not pair 1,636 registers with the
 RTL, and left 8 registers different and 23 undecided. After its first
@@ -81,7 +83,12 @@ of the project's own ran beside the sign-off run's eight jobs and the
 release run's six, at about five cores together. They hung because
 they traced paths from scan_en, which gates the clock through the OCCs
 ('signoff help closing' warns of this), and were stopped. The command's log
-names no time-out, so the cause is not shown. The own checks that
+names no time-out, so the cause is not shown. The whole command was then
+run again at the same commit on the same build folder (`signoff run
+signoff/nbrx.toml --out build/signoff/nbrx_rerun`), with only short
+two-thread sessions beside it, and passed every check in 60 minutes. Its
+rtl check read the RTL once and proved every point, as the release run's
+did. The own checks that
 `make signoff` ran are the four-state reset check, the OCC simulation on
 the RTL and on the netlist, the scan shift simulation, the clock tree check
 and the cell, outline and utilization check.
@@ -99,9 +106,9 @@ Closed since run 08:
 - runs/signoff.csv holds run 09's figures.
 
 Open:
-- The rtl check of the `make signoff` run failed, as described above. A
-  whole `make signoff` with SIGNOFF PASS, rather than the release run's
-  pass, is still to be shown.
+- The rtl check of the `make signoff` run failed, as described above,
+  while the release run and a second run of the command passed. A single
+  `make signoff` whose sign-off run passes is still to be shown.
 - The tree stage inserts 2,772 hold buffers (1,685 in run 05). More than
   two thirds of them delay the write data and addresses of the SRAMs,
   whose hold time is 50 ps, because the SRAM clock pins sit level with
