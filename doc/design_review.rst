@@ -112,7 +112,7 @@ requirements. Findings R18 and R19 come from the first routed run and its sign-o
      - medium
      - The timing engine's SRAM clock pins hang on buffers at the level of the leaf buffers and are the latest clk_uwb sinks (229 ps against 190 to 221 ps at the registers), so the macros' 50 ps hold time rests on the registers' clock-to-output alone.
      - Each timing-engine SRAM's clock buffer is fed from the net above its nearest leaf buffer, about one buffer stage ahead of the registers, within the 80 ps skew that every sink shares. Run 05 fed the clk_nb SRAMs so too, which loaded one net with five macro buffers and gave 359 ps and 99 ps skew, so clk_nb keeps the leaf level.
-     - The clock tree check on run 05: u_te/u_hop is the earliest clk_uwb sink (187.8 ps against 221.1 ps mean, 42.5 ps skew). On run 07, with clk_nb's SRAM buffers at the leaf level, the schedule SRAM is the earliest clk_uwb sink (169.4 ps against 197.3 ps mean, 41.3 ps skew) and clk_nb reads 282.0 to 326.4 ps, 44.4 ps skew. The cost of the leaf level on clk_nb, traced on run 09's tree stage: 1,938 of its 2,815 hold buffers delay paths into SRAM inputs. Two trials that fed clk_nb's SRAM buffers one level higher put the SRAM pins 100 to 115 ps ahead of their write registers at the slow corner, beyond the 80 ps skew, and were not adopted (run 09).
+     - The clock tree check on run 05: u_te/u_hop is the earliest clk_uwb sink (187.8 ps against 221.1 ps mean, 42.5 ps skew). On run 07, with clk_nb's SRAM buffers at the leaf level, the schedule SRAM is the earliest clk_uwb sink (169.4 ps against 197.3 ps mean, 41.3 ps skew) and clk_nb reads 282.0 to 326.4 ps, 44.4 ps skew. The cost of the leaf level on clk_nb, traced on run 09's tree stage: 1,938 of its 2,815 hold buffers delay paths into SRAM inputs. Two trials that fed clk_nb's SRAM buffers one level higher put the SRAM pins 100 to 115 ps ahead of their write registers at the slow corner, beyond the 80 ps skew, and were not adopted (run 09). flow/sram_lead.tcl on run 09's routed database, slow corner: each clk_nb SRAM pin lags the earliest register that writes into it by 4.1 to 24.0 ps, and those registers span 23.6 to 35.6 ps among themselves. A lead of 40 ps over the earliest would leave the latest clk_nb sink 66.0 to 79.4 ps behind the SRAM pins, so it fits the 80 ps skew with 0.6 ps to spare at u_slice[2]; a tap for that lead has not been built.
    * - R20
      - medium
      - The tree builder moves a branch buffer that falls on a macro to the macro's edge. Under the west correlator SRAMs, clk_nb's level-6 buffers sat up to 100 um below the leaf buffers that stand beside the SRAMs' pins, so one leaf took its clock through 142 ps of wire at 476 ps slew, and the placement estimate of the tree stage read clk_nb insertion up to 590.6 ps with 249.6 ps skew (run 06).
