@@ -23,11 +23,13 @@ and the clocks check, with its slew at the register clock pins (37.7 ps at
 TT against 60 ps) and its port skew items. Every own check passed: the
 four-state reset check, the OCC simulation on the RTL and on the netlist,
 the scan shift simulation, the clock tree check and the cell, outline and
-utilization check. The sign-off run of ``make signoff`` on the same
-database failed one check, rtl, which did not pair 1,636 registers with the
-RTL, while the release run's rtl check, and that of a second run of the
-whole command, which also passed, proved every register, output and macro
-input equal (see the README, section Status).
+utilization check. A later ``make signoff`` on the same database, at
+commit a1fa0d1, passed as a whole: the sign-off command ended SIGNOFF PASS
+and every own check passed. An earlier one, at commit f2826c1, failed one
+check, rtl, which did not pair 1,636 registers with the RTL; the rtl checks
+of the release run, of a second run of the whole command and of the later
+``make signoff`` proved every register, output and macro input equal (see
+the README, section Status).
 
 Hand-off
 --------

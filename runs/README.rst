@@ -104,7 +104,7 @@ and holds the figures that later sign-off runs are compared with.
      - 27,786 (cell and macro area)
      - run08_release.rst
    * - 09
-     - 50b0970 (every stage, from an empty build folder), f2826c1 (sign-off)
+     - 50b0970 (every stage, from an empty build folder), f2826c1 (sign-off), a1fa0d1 (``make signoff``, PASS)
      - GDS, whole sign-off run, release run, hand-off views, release 1.0
      - +19.9
      - 0

@@ -144,6 +144,39 @@ estimate), DRC clean apart from 94,262 markers in the 17 rules that stock
 blocks break too, LVS, coverage 99.6% and 99.3%, mutants 28 of 30 and 19 of
 20, and gatesim 24 of 24. runs/signoff.csv holds this run's figures.
 
+A single ``make signoff`` that passes
+-------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran once more in the
+same clone, moved to commit a1fa0d1 (which changes the README, the run
+records, the integration notes and adds flow/hold_buffers.tcl, none of
+them read by a stage), on the same build folder, with nothing else on the
+machine but four one-thread sessions of about a minute each that read the
+routed database (the first of them during the rtl check). Every stage's inputs hashed as before, so no stage was rebuilt:
+the target ran the sign-off command and the own checks, in 73 minutes
+(16:01 to 17:14, peak 12.3 GB). The command passed every check, the rtl
+check among them, reading the RTL once::
+
+    PASS  rtl          6 of 6 items passed, 3064 s
+    PASS  mutants      2 of 2 items passed, 3416 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS nbrx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The 16 figures that ``--record`` wrote equal those that the failed run had
+written, so runs/signoff.csv is unchanged. Every own check passed, and the
+OCC and scan simulations rejected their damaged inputs in the same run::
+
+    xcheck: PASS, in 4 runs no control output unknown after reset, data outputs known while valid
+    scan_sim: PASS, every chain shifts as wired
+    scan_sim_bad: the scan simulation rejected every planted fault
+    PASS check_clock_tree: build/flow/results/asap7/nbrx/base/6_final.odb, insertion at most 350.0 ps and skew at most 80.0 ps in func and capture (rcx parasitics)
+    PASS check_cells: build/flow/results/asap7/nbrx/base/6_final.odb
+
+The exit status of ``make signoff`` was 0. Run 09's database is therefore
+signed off by one invocation of the project's sign-off target, whose
+stages were all built from an empty build folder by the first invocation
+at commit 50b0970.
+
 Hold buffers
 ------------
 
@@ -262,6 +295,7 @@ clk_nb insertion, skew                    281.6 to 322.9 ps, 41.3 ps            
 IR drop, VDD and VSS                      1.34%, 1.88%                           1.36%, 1.89%
 wire length                               656,792 um                             656,854 um
 power, workload, SS                       104.5 mW                               104.5 mW
-sign-off run                              FAIL: one hold endpoint                FAIL: rtl; PASS when run again
+sign-off run                              FAIL: one hold endpoint                FAIL: rtl, then PASS in two more runs
+``make signoff`` as a whole               FAIL                                   PASS, at a1fa0d1
 release run                               FAIL: one hold endpoint                PASS
 ========================================  =====================================  =====================================

@@ -11,12 +11,12 @@ control. The block is one flat level, `nbrx`, in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C), with nine SRAM macros.
 
 Release 1.0. The release database is run 09's, built from an empty build
-folder at commit 50b0970. On it `signoff run signoff/nbrx.toml --release`
-and a second run of the whole command ended SIGNOFF PASS at commit f2826c1,
-and every own check of `make signoff` passed. The sign-off run inside that
-`make signoff` ended SIGNOFF FAIL on one check, rtl, which passed in both
-other runs on the same files (see Status), so that run's verdict is not a
-pass.
+folder at commit 50b0970. One `make signoff SIGNOFF_FLAGS=--record` on it,
+at commit a1fa0d1 with every stage found current, ended SIGNOFF PASS and
+passed every own check, exit status 0; so did `signoff run
+signoff/nbrx.toml --release` and a second run of the whole command at
+commit f2826c1. An earlier `make signoff` on the same database failed one
+check, rtl (see Status).
 
 ![routed layout, run 09, release 1.0](runs/img/run09_final.png)
 
@@ -24,9 +24,11 @@ pass.
 
 Figures come from run 09 (runs/run09_release.rst). In a fresh clone with an
 empty build folder, one `make signoff SIGNOFF_FLAGS=--record` built every
-stage from synthesis to GDS at commit 50b0970 and ran the sign-off command
-and the own checks at commit f2826c1, which only empties signoff/pending.
-`signoff run signoff/nbrx.toml --release` ran beside it on the same
+stage from synthesis to GDS at commit 50b0970. The sign-off command and the
+own checks then ran on that build folder at commit f2826c1, which only
+empties signoff/pending, and again at commit a1fa0d1, where the whole
+`make signoff` passed; both runs wrote the same figures to runs/signoff.csv.
+`signoff run signoff/nbrx.toml --release` ran beside the first on the same
 database. Timing and power through the SRAMs rest on their typical-only
 Liberty and the configured macro power, so they are estimates.
 
@@ -51,7 +53,7 @@ Liberty and the configured macro power, so they are estimates.
 | signal routing | M1 to M7 | M2 to M7; 656,854 um, no router violation | signoff routing |
 | static IR drop | 2% per rail | 1.36% (VDD), 1.89% (VSS) | signoff ir |
 | DRC and LVS | clean | clean | signoff drc, lvs |
-| RTL against the final netlist | proved | every register, output and macro input proved equal in the release run; not proved in the sign-off run (see Status) | signoff rtl |
+| RTL against the final netlist | proved | every register, output and macro input proved equal (release run, and `make signoff` at a1fa0d1); not proved in the first sign-off run (see Status) | signoff rtl |
 | OCC simulation, routed netlist | programmed pulses, no runt | passes: 1,960 capture patterns, every pulse on its mask bit's PLL edge, no runt or merged pulse | scripts/occ_sim_netlist.sh |
 | scan shift, routed netlist | every chain shifts | 16 chains, 20,144 scan flops | scripts/scan_sim.sh |
 | coverage | 90% of lines and branches | 99.6% and 99.3% | signoff coverage |
@@ -64,34 +66,35 @@ Release 1.0 is run 09's database with the hand-off views that `make views`
 built from it (doc/integration.rst). It replaces run 08's database, which
 the earlier release commit named 1.0 and which was not signed off.
 
-The verdicts of run 09, all on the same database and the same commit:
+The verdicts of run 09, all on the same database:
 
-    make signoff, sign-off run:   SIGNOFF FAIL nbrx (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
-    make signoff, own checks:     every own check passed
-    signoff run --release:        SIGNOFF PASS nbrx: 30 passed; not applicable: frozen, antenna, levels, faults
-    signoff run, run again:       SIGNOFF PASS nbrx: 30 passed; not applicable: frozen, antenna, levels, faults
+    make signoff at a1fa0d1, sign-off run:  SIGNOFF PASS nbrx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    make signoff at a1fa0d1, own checks:    every own check passed; exit status 0
+    make signoff at f2826c1, sign-off run:  SIGNOFF FAIL nbrx (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, levels, faults, record
+    make signoff at f2826c1, own checks:    every own check passed
+    signoff run --release at f2826c1:       SIGNOFF PASS nbrx: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff run at f2826c1, run again:      SIGNOFF PASS nbrx: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The rtl check of the sign-off run could not pair 1,636 registers with the
-RTL, and left 8 registers different and 23 undecided. After its first
-reading of the RTL it had read it a second time in another form, which the
-release run's rtl check did not do. The release run's rtl check proved
-every register, output and macro input equal to the RTL, as runs 07 and 08
-did on a netlist from the same synthesis, and in both runs the equiv check
-proved the final netlist equal to the synthesized one. The likely cause is
-load. For the last 33 of the rtl check's 59 minutes, two timing sessions
-of the project's own ran beside the sign-off run's eight jobs and the
-release run's six, at about five cores together. They hung because
-they traced paths from scan_en, which gates the clock through the OCCs
-('signoff help closing' warns of this), and were stopped. The command's log
-names no time-out, so the cause is not shown. The whole command was then
-run again at the same commit on the same build folder (`signoff run
-signoff/nbrx.toml --out build/signoff/nbrx_rerun`), with only short
-two-thread sessions beside it, and passed every check in 60 minutes. Its
-rtl check read the RTL once and proved every point, as the release run's
-did. The own checks that
-`make signoff` ran are the four-state reset check, the OCC simulation on
-the RTL and on the netlist, the scan shift simulation, the clock tree check
-and the cell, outline and utilization check.
+Commit a1fa0d1 changes no file that a stage reads, so the `make signoff`
+there rebuilt nothing and ran the command and the own checks on run 09's
+database, in 73 minutes with nothing else on the machine but four
+one-thread sessions of about a minute each. Its rtl check read the RTL once
+and proved every register, output and macro input equal, as the release
+run and the second run of the command did.
+
+The earlier `make signoff`, at f2826c1, failed the rtl check. The check
+could not pair 1,636 registers with the RTL, and left 8 registers different
+and 23 undecided. After its first reading of the RTL it had read it a
+second time in another form, which the passing runs did not do. For the
+last 33 of that check's 59 minutes, two timing sessions of the project's
+own ran beside the sign-off run's eight jobs and the release run's six, at
+about five cores together. They hung because they traced paths from
+scan_en, which gates the clock through the OCCs ('signoff help closing'
+warns of this), and were stopped. The likely cause is that load, but the
+command's log names no time-out, so the cause is not shown. The own checks
+that `make signoff` runs are the four-state reset check, the OCC
+simulation on the RTL and on the netlist, the scan shift simulation, the
+clock tree check and the cell, outline and utilization check.
 
 Closed since run 08:
 - Hold in shift mode at FF (-1.9 ps at scan_in[3] in run 08). The tree,
@@ -104,18 +107,21 @@ Closed since run 08:
 - The release database was built from an empty build folder, at one
   commit of the design and flow.
 - runs/signoff.csv holds run 09's figures.
+- One `make signoff` whose sign-off run and own checks all pass, at
+  commit a1fa0d1 on run 09's database.
 
 Open:
-- The rtl check of the `make signoff` run failed, as described above,
-  while the release run and a second run of the command passed. A single
-  `make signoff` whose sign-off run passes is still to be shown.
 - The tree stage inserts 2,772 hold buffers (1,685 in run 05). More than
   two thirds of them delay the write data and addresses of the SRAMs,
   whose hold time is 50 ps, because the SRAM clock pins sit level with
   the correlator registers instead of leading them by about 40 ps as the
   specification plans. Two trials that fed the SRAM clock buffers one level
   higher in the tree broke the 80 ps skew limit and were not adopted (run
-  09's record).
+  09's record). On run 09's routed database each clk_nb SRAM pin lags the
+  earliest register that writes into it by 4.1 to 24.0 ps at the slow
+  corner (flow/sram_lead.tcl); a lead of 40 ps over that register would fit
+  the 80 ps skew with 0.6 ps to spare at u_slice[2]. No tap giving that
+  lead has been built.
 - Hold repair put a hold buffer between 174 of the input pins and their
   BUFx4 port buffers (counted on run 07), so the load that the chip's drivers see is an
   HB4xp67 there, not the BUFx4 of the constraints.
@@ -154,8 +160,8 @@ sweep's damaged case, the flow through placement, the stage check
 (constraints that match nothing, unconstrained endpoints, supplies, legal
 placement) in every mode with its damaged-input test, the floorplan and scan
 check with its damaged-input test, and `signoff run --early` on the placed
-database. CI ran `.ci/run` on the landing of commit c6807ec in 2,898 s
-(48 minutes).
+database. CI ran `.ci/run` on the landing of commit a1fa0d1 in 3,010 s
+(50 minutes), and on that of c6807ec in 2,898 s (48 minutes).
 Earlier, in a clean clone of commit b86d567 with an empty `HOME` and an
 empty `build/`, it took 60 minutes (3,612 s) on this machine (15 cores)
 while a place-and-route run shared it, most of it synthesis and placement.
@@ -170,7 +176,9 @@ In run 09, from an empty build folder, synthesis through placement took
 of memory, so nothing else large may run beside it), extraction 1, the ECO
 stage 57, of which its router pass took 46 minutes on four threads at
 41.7 GB, and the final stage and GDS 1. The sign-off run took 63 minutes
-with eight jobs beside the release run's six, and the own checks 16. The ECO stage runs the
+with eight jobs beside the release run's six, and the own checks 16; at
+commit a1fa0d1, alone on the machine, the command took 57 minutes and the
+own checks 16. The ECO stage runs the
 detailed router only when its repair changed a net. `make
 signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv, which the command
 writes and later runs are held to.
