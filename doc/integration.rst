@@ -86,7 +86,17 @@ In every mode each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output
 is loaded with 4 fF. Delays are in ps, counted from the clock's mean arrival
 at the block's registers (see Port budgets). Run 09's sign-off run found no
 port that meets logic without a buffer between, and each scan_out pin is
-driven by a BUFx4.
+driven by a BUFx4. The first cell behind an input pin is not always the
+BUFx4 port buffer, read from run 09's final netlist. At 174 pins (dfe_i,
+dfe_q, 43 of the uwb_time bits and three scan_in pins) a hold buffer
+(HB4xp67) sits between the pin and its port buffer, and at scan_in[3] the
+ECO stage's hold buffer (a BUFx2) does. At 59 pins (the APB inputs,
+presetn, rst_nb_n, epoch_ready and 11 scan_in pins) repair upsized the port
+buffer to a BUFx12f or BUFx16f. dfe_strobe[2], [5] and [7] each drive a
+BUFx2 that synthesis left beside their port buffer, test_mode a BUFx16f
+beside its port buffer, and scan_en the root of its enable tree and a
+BUFx8. The pin capacitances of the timing models are those of the cells
+there.
 
 ==============  ============================================  ===  =========  ===========  ============
 interface       ports                                         dir  clock      input delay  output delay

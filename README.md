@@ -123,8 +123,9 @@ Open:
   the 80 ps skew with 0.6 ps to spare at u_slice[2]. No tap giving that
   lead has been built.
 - Hold repair put a hold buffer between 174 of the input pins and their
-  BUFx4 port buffers (counted on run 07), so the load that the chip's drivers see is an
-  HB4xp67 there, not the BUFx4 of the constraints.
+  port buffers (counted on runs 07 and 09), and five pins drive a second
+  cell beside their port buffer, so the load that the chip's drivers see is
+  not everywhere the port buffer (doc/integration.rst, section Ports).
 - The design is 2.3 times the planned 50,000 instances (run 01 gives the
   reasons). CORR_TAPS stays at 64.
 - Surviving mutants (run 09), none of which a test can reach:
