@@ -6,7 +6,7 @@ run gives the tool's own lines, the diagnosis, the change that followed and
 the figures before and after. WNS and TNS are setup figures in the functional
 mode at the slow corner, hold at the fast corner, all with the placement
 estimate of parasitics unless the stage says otherwise. The figures of runs
-04, 05, 07, 08 and 09 come from the sign-off run on extracted parasitics, hold being the
+04, 05, 07, 08, 09 and 10 come from the sign-off run on extracted parasitics, hold being the
 worst of every mode and corner. runs/signoff.csv is written by the signoff command (``--record``)
 and holds the figures that later sign-off runs are compared with.
 
@@ -113,3 +113,13 @@ and holds the figures that later sign-off runs are compared with.
      - 0
      - 27,786 (cell and macro area)
      - run09_release.rst
+   * - 10
+     - 8b499ec
+     - GDS, whole sign-off run, from a clean checkout and an empty build folder; bit-identical to run 09
+     - +19.9
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 27,786 (cell and macro area)
+     - run10_clean.rst

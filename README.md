@@ -11,18 +11,22 @@ control. The block is one flat level, `nbrx`, in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C), with nine SRAM macros.
 
 Release 1.0. The release database is run 09's, built from an empty build
-folder at commit 50b0970. One `make signoff SIGNOFF_FLAGS=--record` on it,
-at commit a1fa0d1 with every stage found current, ended SIGNOFF PASS and
-passed every own check, exit status 0; so did `signoff run
-signoff/nbrx.toml --release` and a second run of the whole command at
-commit f2826c1. An earlier `make signoff` on the same database failed one
+folder at commit 50b0970. Run 10, one `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone of commit 8b499ec with an empty build folder, built the
+same database bit for bit (its GDS differs only in dates), ended SIGNOFF
+PASS and passed every own check, exit status 0. On run 09's own build
+folder `make signoff` passed as well at commit a1fa0d1, and so did
+`signoff run signoff/nbrx.toml --release` and a second run of the whole
+command at commit f2826c1; an earlier `make signoff` there failed one
 check, rtl (see Status).
 
 ![routed layout, run 09, release 1.0](runs/img/run09_final.png)
 
 ## Targets and results
 
-Figures come from run 09 (runs/run09_release.rst). In a fresh clone with an
+Figures come from run 09 (runs/run09_release.rst); run 10
+(runs/run10_clean.rst) rebuilt the same database and wrote the same
+figures. In a fresh clone with an
 empty build folder, one `make signoff SIGNOFF_FLAGS=--record` built every
 stage from synthesis to GDS at commit 50b0970. The sign-off command and the
 own checks then ran on that build folder at commit f2826c1, which only
@@ -66,6 +70,15 @@ Release 1.0 is run 09's database with the hand-off views that `make views`
 built from it (doc/integration.rst). It replaces run 08's database, which
 the earlier release commit named 1.0 and which was not signed off.
 
+Run 10, from a clean checkout of commit 8b499ec and an empty build folder,
+in one `make signoff SIGNOFF_FLAGS=--record THREADS=8`:
+
+    sign-off run:  SIGNOFF PASS nbrx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    own checks:    every own check passed; exit status 0
+
+Its placed, tree-stage, routed, ECO and final databases are bit-identical
+to run 09's, so its figures and picture are run 09's.
+
 The verdicts of run 09, all on the same database:
 
     make signoff at a1fa0d1, sign-off run:  SIGNOFF PASS nbrx: 29 passed; not applicable: frozen, antenna, levels, faults, record
@@ -107,8 +120,9 @@ Closed since run 08:
 - The release database was built from an empty build folder, at one
   commit of the design and flow.
 - runs/signoff.csv holds run 09's figures.
-- One `make signoff` whose sign-off run and own checks all pass, at
-  commit a1fa0d1 on run 09's database.
+- One `make signoff` whose sign-off run and own checks all pass: run 10,
+  from a clean checkout and an empty build folder, and at commit a1fa0d1
+  on run 09's build folder.
 
 Open:
 - The tree stage inserts 2,772 hold buffers (1,685 in run 05). More than
@@ -126,6 +140,11 @@ Open:
   port buffers (counted on runs 07 and 09), and five pins drive a second
   cell beside their port buffer, so the load that the chip's drivers see is
   not everywhere the port buffer (doc/integration.rst, section Ports).
+  A tree stage that keeps the input pins' nets from repair and puts every
+  load behind the port buffer removed, at that stage, every hold buffer
+  ahead of a port buffer and every second load but scan_en's, with its
+  setup and hold unchanged (trial 5 in run 10's record). It has not been
+  routed or signed off, and the flow does not carry it.
 - The design is 2.3 times the planned 50,000 instances (run 01 gives the
   reasons). CORR_TAPS stays at 64.
 - Surviving mutants (run 09), none of which a test can reach:
@@ -179,7 +198,11 @@ stage 57, of which its router pass took 46 minutes on four threads at
 41.7 GB, and the final stage and GDS 1. The sign-off run took 63 minutes
 with eight jobs beside the release run's six, and the own checks 16; at
 commit a1fa0d1, alone on the machine, the command took 57 minutes and the
-own checks 16. The ECO stage runs the
+own checks 16. Run 10, the whole target from an empty build folder, took
+3 hours 45 minutes: synthesis 4 minutes, floorplan to scan swap 2,
+placement 30, the tree 7, global routing 11, detailed routing 45,
+extraction 1, the ECO stage 54, the final stage 1, the sign-off command 55
+and the own checks 15. The ECO stage runs the
 detailed router only when its repair changed a net. `make
 signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv, which the command
 writes and later runs are held to.
