@@ -129,3 +129,31 @@ four clock pins' nets too, which is harmless after the tree is built but
 would be left out in the flow. It is the change for the next build of the
 tree stage; global routing, detailed routing and sign-off have not judged
 it.
+
+SRAM clock lead
+---------------
+
+``flow/sram_lead.tcl`` (run with ``SRAM_LEAD_ODB`` naming run 09's final
+database and ``SRAM_LEAD_SINKS`` the clock tree check's func listings of
+clk_nb and clk_uwb from the same database) set each SRAM's clock arrival at
+the slow corner beside those of the registers that write into it. The
+last column is the skew to the clock's latest sink if the SRAM led its
+earliest register by 40 ps::
+
+    macro                                 clk ps  pins  regs  min ps  med ps  max ps  lead ps  skew40
+    u_corr/u_slice[0].u_sram/u_mem         312.3   264   264   298.5   305.3   322.5    -13.8    66.7
+    u_corr/u_slice[1].u_sram/u_mem         304.1   264   264   293.3   306.1   317.7    -10.8    71.9
+    u_corr/u_slice[2].u_sram/u_mem         309.8   264   264   285.8   296.6   320.0    -24.0    79.4
+    u_corr/u_slice[3].u_sram/u_mem         313.9   264   264   299.2   312.6   322.8    -14.7    66.0
+    u_corr/u_slice[4].u_sram/u_mem         304.2   264   264   289.6   302.2   325.2    -14.6    75.6
+    u_corr/u_slice[5].u_sram/u_mem         305.7   264   252   289.6   296.8   313.3    -16.1    75.6
+    u_te/u_hop/u_mem                       171.2    42    42   187.3   192.2   206.9     16.1    62.8
+    u_te/u_sched/u_mem                     169.3    74    74   187.3   204.3   209.2     18.0    62.8
+    u_vit/u_surv/u_mem                     298.1    36    32   294.0   297.7   317.2     -4.1    71.2
+    PASS sram_lead: 9 macros
+
+The clk_uwb SRAMs lead their registers by 16 to 18 ps; every clk_nb SRAM
+lags its earliest write register. The script failed, as it should, when
+given only the clk_uwb listing ("u_corr/u_slice[0].u_sram/u_mem has no
+arrival in the sink listings") and when given a listing with an unparsed
+line.
