@@ -47,7 +47,7 @@ bench:
 
 # content stamps of each stage's sources
 $(STAMPS)/synth: FORCE
-	@$(HASH) $@ $(RTL) $(SDC) flow/config.mk flow/synth.tcl design.json
+	@$(HASH) $@ $(RTL) $(SDC) flow/config.mk flow/synth.tcl flow/synth_gates.tcl design.json
 $(STAMPS)/cts: FORCE
 	@$(HASH) $@ flow/common.tcl flow/cts.tcl flow/scan_order.tcl $(SDC)
 $(STAMPS)/grt $(STAMPS)/eco: FORCE

@@ -32,5 +32,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth.tcl
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth_gates.tcl
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 0

@@ -46,5 +46,31 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops replaced, $kept occ control flops kept"
 
+# the clock gates that synthesis inferred open in shift, so that every chain shifts through them
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[regexp {^u_occ_|^u_pclk_mux} [$inst getName]]} continue
+  set se [$inst findITerm SE]
+  set tie [$se getNet]
+  $se disconnect
+  $se connect $scan_en_net
+  if {$tie eq "NULL"} continue
+  set loads 0
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads && ![llength [$tie getBTerms]]} {
+    foreach iterm [$tie getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie
+  }
+  incr gates
+}
+puts "scan swap: $gates clock gates opened by scan_en"
+
 global_connect
 write_db $stages_dir/4_scan.odb
