@@ -18,16 +18,39 @@ at run time by ``tb/scan/gate_netlist.py cells``. Yosys reads the SS Liberty
 of the AO, INVBUF, OA, SEQ and SIMPLE groups in the LVT, RVT, SLVT and SRAM
 flavours with ``read_liberty -ignore_miss_func`` and writes them as Verilog
 without delays. Flip-flops and latches come from their ``ff`` and ``latch``
-groups. Yosys cannot read the statetable of the clock gates, so ICGx2_ASAP7_75t_SL
-comes from sim/kit_cells.sv, and every other cell defined there
-(AND2x2_ASAP7_75t_SL and OR2x2_ASAP7_75t_SL) replaces the generated view of
-the same name. The SRAM macros take their models from macros/. Cells without
+groups. Yosys cannot read the statetable of the clock gates and drops them.
+The script therefore reads every cell marked ``latch_posedge_precontrol`` in
+the same Liberty files, checks that its statetable latches ENA or SE while CLK
+is low and that GCLK is CLK AND the latch, and writes a latch view of it to
+``clock_gates.v`` (appended to ``cells.v``). A gate with any other table stops
+the check. The inferred gates (ICGx1_ASAP7_75t_SL) take this view.
+ICGx2_ASAP7_75t_SL and ICGx5_ASAP7_75t_SL, the OCC gates, come from
+sim/kit_cells.sv, and every other cell defined there (AND2x2_ASAP7_75t_SL and
+OR2x2_ASAP7_75t_SL) replaces the generated view of the same name. The SRAM macros take their models from macros/. Cells without
 pins (TAPCELL_ASAP7_75t_R) get empty modules. A cell of the netlist that has
-none of these models stops the check with its name.
+none of these models stops the check with its name. Every module of a
+hierarchical netlist is read, and the netlist's own modules need no model, so
+the same step serves the synthesized netlist of the four-state reset check
+(doc/xcheck.rst).
 
 The same step writes the pin directions of every model, from which the netlist
 is read as a graph of drivers and loads. A buffer is a model whose one output
 is its one input, and an inverter one whose only cell is a NOT of it.
+
+``tb/scan/gate_netlist.py gates`` lists the inferred clock gates (every ICG
+outside the OCCs and the pclk test multiplexer) of a flat netlist. For each it
+gives the nets that CLK and SE come from through buffers, the ENA and GCLK
+nets, and the flops whose clock pin is reached from GCLK through buffers. On
+the scan-swapped netlist of release 1.1 it finds 224 gates with 8,767 flops
+behind them, every SE on scan_en.
+
+======================  =====  ======
+CLK from                gates  flops
+======================  =====  ======
+nb_clk (u_occ_nb)       174    6,548
+uwb_clk (u_occ_uwb)     47     2,112
+p_clk (u_pclk_mux)      3      107
+======================  =====  ======
 
 Both simulations are built with Verilator (``--binary --timing``), two-state,
 with every register and memory started from random values
@@ -107,7 +130,14 @@ linked         SI of a flop of chain 3 on a net of chain 8       chain 3: no del
 linked         SI of a flop of chain 10 tied low                 chain 10: stuck, the other 14 chains pass
 skipped        SI of a flop of chain 13 on the QN net two flops  chain 13 one flop shorter in the trace and in
                up, so that one flop is left out                  the simulation, one scan flop in no chain
+ungated        SE of the clock gate of u_apb/u_nb/count[0]       every chain that holds a flop behind that
+               tied low                                          gate fails, and no other chain
 =============  ================================================  ===========================================
+
+In shift the inferred gates are opened by SE alone. With one SE tied low, the
+flops behind that gate take a shift pulse only when the gate's functional
+enable happens to be high, and the enable logic is fed by scan flops that
+shift, so the chains through those flops lose bits.
 
 OCC simulation of the netlist
 -----------------------------
@@ -200,6 +230,34 @@ edge at the same instant as the closing edge may fall on either side, because
 a synchronizer can see or miss the change in that cycle, so the testbench
 accepts either numbering for such a pattern. The log counts these cases.
 
+Clock gate behind each OCC
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script also cuts one inferred clock gate behind each OCC: the first gate
+in name order, from the list of ``gate_netlist.py gates``, whose CLK comes
+from that OCC's output and whose SE comes from scan_en. The cut module keeps
+the buffers of its CLK and SE legs (the clock tree and the scan enable tree in
+a routed netlist), and its ENA and GCLK are ports. The testbench is built with
+``+define+GATED``, drives SE from scan_en and ENA from the testbench, and
+watches GCLK with a pulse monitor of its own. Its reference passes a pulse when
+SE or ENA is high at the rising edge of the OCC output.
+
+===========  ==================================================================
+phase        check
+===========  ==================================================================
+functional   for 40 changes of each enable, at random just after a rising or a
+             falling edge, the gated pulses equal the reference
+shift        with both enables clear, every one of 20 scan_clk pulses passes
+capture      the enable is set in the shift before the pattern, for clk_nb in
+             two patterns of three and for clk_uwb in every other one. With it
+             set, the gated fast pulses are those of the OCC, at the same
+             instants, and with it clear there is none. Every pulse of the
+             pattern, scan pulses included, must match the reference
+every phase  no runt or merged pulse at GCLK
+===========  ==================================================================
+
+``scripts/occ_sim.sh`` builds the testbench without ``GATED`` and is unchanged.
+
 Damaged OCCs
 ~~~~~~~~~~~~
 
@@ -208,7 +266,9 @@ flop that samples scan_en for the scan gate (``u_occ_nb/scan_open``) is
 replaced by the kit's rising-edge flop of the same drive. In the second, the
 first and last inputs of the gate that drives the D pin of the PLL gate's
 enable flop (``u_occ_nb/pll_open``) are swapped. In the third, the four mask
-pins are read in reverse order, mask[3] where mask[0] was read and so on.
+pins are read in reverse order, mask[3] where mask[0] was read and so on. A
+fourth copy keeps the OCCs and inverts the ENA port of the clock gate behind
+u_occ_nb, which must fail in the same way.
 
 ``scripts/occ_sim.sh`` rejects the RTL forms of the first and third copies in
 the same way: nbrx_occ with its scan-gate enable register on the rising edge of
@@ -223,7 +283,7 @@ Targets
 target               work
 ===================  ===========================================================
 ``scan-sim``         ``scripts/scan_sim.sh``, then ``scripts/scan_sim_bad/run.sh``
-``occ-sim-netlist``  ``scripts/occ_sim_netlist.sh`` with its three damaged copies
+``occ-sim-netlist``  ``scripts/occ_sim_netlist.sh`` with its four damaged copies
 ===================  ===========================================================
 
 Neither target depends on a flow stage. Both use three build jobs unless
@@ -288,6 +348,50 @@ their random masks. ``make occ-sim`` on the RTL took 36 s to 38 s from an empty
 ``build/occ_sim`` with two build jobs, and rejected its two damaged copies
 with the same first failures as the netlist.
 
+Release 1.1, gated netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage of the first gated flow stopped in its scan ordering,
+which took the clock gate as the domain root of a gated flop (``scan:
+u_apb/hold_wdata[10]$_DFFE_PP_ is clocked from u_apb, which is no domain
+root``), so no placed or routed gated netlist existed for these runs. Both
+checks were therefore run on netlists written from the scan-swapped database
+(4_scan.odb, 105,951 instances, 224 inferred gates with SE on scan_en). For
+the scan simulation a scratch copy of that database had its chains stitched by
+the placement stage's ordering, with the domain taken through the gate's CLK
+pin and with every flop at its unplaced location. Neither netlist has a clock
+tree, and the scan simulation needs none.
+
+======================================  =======  ==========  ==================================
+run                                     build    run         result
+======================================  =======  ==========  ==================================
+OCC with a gate behind each OCC,        9 s      about 2 s   pass; gates u_apb/u_nb/clock_gate_0
+6 runs (4_scan)                                  each        (16 flops) and
+                                                             u_apb/u_uwb/clock_gate_0 (32)
+OCC, three damaged OCCs                 8-10 s               each rejected in the first run
+OCC, gate enable inverted               10 s                 rejected in the first run
+                                                             (functional: gated nb pulses 65,
+                                                             reference 90)
+scan shift, 7,804 cycles (stitched)     147 s    66 s        pass, 20,144 scan flops, 8,767 of
+                                                             them behind the 224 gates
+scan shift, linked, skipped and                              every fault rejected as planted;
+ungated copies (stitched)                                    with SE of u_apb/u_nb/clock_gate_16
+                                                             tied low, chain 0 (which holds its
+                                                             32 flops) follows no delayed copy
+                                                             of scan_in and the other 15 pass
+======================================  =======  ==========  ==================================
+
+In the OCC runs with scan_clk idle low and seed 1, the gate behind u_occ_nb had
+its enable set in 1,307 capture patterns and clear in 653, and passed 3,603
+fast pulses. The gate behind u_occ_uwb was set in 980 and clear in 980, with
+2,693 pulses. Neither gave a runt or merged pulse. ``make occ-sim`` on the RTL
+passes with the changed testbench. ``make occ-sim-netlist`` took 95 s with two
+build jobs, and the damaged scan copies 11 minutes with four.
+
+The stitched chains are 1,342 or 1,343 flops (clk_nb), 1,950 and 1,951
+(clk_uwb), and 65 and 66 (pclk). These lengths come from the scratch ordering
+and not from the flow.
+
 Limits
 ------
 
@@ -301,4 +405,7 @@ those generated from the Liberty. Each chain's expected length is the count of
 its own trace, so a flop that is dropped from a chain is found by the count of
 scan flops outside every chain, and not by the chain's own verdict. The random
 masks of the OCC simulation depend only on the seed, so every run of either
-target applies the same 120 random masks to each OCC.
+target applies the same 120 random masks to each OCC. Only one inferred gate
+behind each OCC is simulated, the first in name order. The gated checks have
+not yet run on a placed or routed netlist, so the gate clones of the tree
+stage and the clock and scan enable trees in front of them are untested.

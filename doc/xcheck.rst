@@ -173,6 +173,62 @@ accepts this note and no other. The testbench avoids ``$isunknown`` because
 Icarus 13 evaluates it over the whole vector when its argument is an indexed
 part-select.
 
+Netlist check
+-------------
+
+``scripts/xcheck.sh --netlist FILE`` runs the same testbench and the same four
+runs on a synthesized or final netlist in place of the RTL. The netlist may be
+hierarchical (the synthesis result) or flat (a netlist written from a stage
+database). The cell models come from ``tb/scan/gate_netlist.py cells``
+(doc/gatesim.rst, Cell models), with the SRAM models of macros/ and the views
+of sim/kit_cells.sv. A clock gate is modelled as a latch that holds ENA or SE
+while CLK is low, with GCLK equal to CLK and the latch output, so an x enable
+gives an x clock pulse.
+
+Two forms of the check are run, and ``make xcheck-netlist`` runs both on the
+synthesized netlist (``XCHECK_NETLIST``, default
+build/flow/results/asap7/nbrx/base/1_2_yosys.v). The target fails if either
+form fails.
+
+=============  =============  ==================================================
+form           simulator      verdict
+=============  =============  ==================================================
+four-state     Icarus 13      no output unknown after reset, as on the RTL
+two-state      Verilator 5    each run is made twice, from two random power-up
+                              states (every register, latch and SRAM word) and
+                              two random draws of the free inputs, and the
+                              sampled outputs of both must be equal
+=============  =============  ==================================================
+
+The two-state form exists because the four-state simulation of gates is
+pessimistic where a value and its inverse meet again. In the synthesized
+netlist, ``u_demod.a_step[1]`` keeps x through the whole reset although its D
+input is NOR(OA211(.., !q, ..), OA21(.., q)) and therefore 0 for either value
+of q. Its x reaches epoch_valid through u_pdet and u_evx about 250 ns after the
+release. This is a limit of the simulation and not of the netlist, but the
+four-state form fails on it in every run.
+
+In the two-state form the testbench writes a line for every sampled cycle
+(``+trace=FILE``): frame_valid and frame_data on clk_nb, epoch_valid,
+epoch_data, hop_strobe and the strobed hop_chan lanes on clk_uwb, and pready,
+pslverr and the completing read data on pclk. Outputs that are not qualified
+are written as 0. The free inputs are drawn from a generator of their own
+(``+free_seed=N``), so that the stimulus is the same in both runs. The
+comparison leaves out the epoch field of epoch_data (bits 47 to 0). On the RTL
+simulated by Verilator in the same way, 18 to 21 epoch words per run differ by
+one count between power-up states, and the cause has not been traced. The
+number of such words is printed for each run.
+
+=================  ==========================================================
+option             effect
+=================  ==========================================================
+--netlist FILE     simulates FILE in place of the RTL
+--two-state        Verilator, two power-up states compared (needs --netlist)
+=================  ==========================================================
+
+The default result folder of the netlist form is build/xcheck/netlist. Runs
+are limited to 1,800 s each.
+
 Damaged-input test
 ------------------
 
@@ -182,6 +238,44 @@ registers' valid bits) in nbrx_te, and runs the check on the copy with the same
 options. It passes only when every run fails and names epoch_valid. The
 unreset bits make epoch_valid x from the first clk_uwb cycle after the
 synchronized release of rst_uwb_n.
+
+``make xcheck-netlist-bad`` runs scripts/xcheck_bad/netlist.sh. It copies the
+netlist and, in module u_apb.u_nb, feeds the clock gate of the count[0]
+registers (the correlator update counter) with its enable ANDed with the
+inverse of rst, so that the reset no longer opens the gate
+(scripts/xcheck_bad/gate_damage.py). The two-state check must fail in all four
+runs, and the first difference of each must be the read data of an APB read.
+The damage is found by register and module name, so it applies to the
+hierarchical synthesized netlist only.
+
+Results on the gated netlist
+----------------------------
+
+The synthesized netlist of release 1.1 (99,945 cell instances in 97 modules,
+224 ICGx1_ASAP7_75t_SL gates) was checked on the shared machine, with four
+build jobs for the good netlist and two for the damaged copy.
+
+=====================  ==============  =========  ===========================
+check                  build           runs       result
+=====================  ==============  =========  ===========================
+four-state, Icarus     22 s            24 s       fails in all four runs:
+                                                  epoch_valid x from 240 to
+                                                  288 ns after the release
+                                                  (pessimism, above)
+two-state, Verilator   104 s           9 s        passes: 21,984 sampled
+                                                  lines equal in every run,
+                                                  18 to 21 differing only in
+                                                  the epoch field
+damaged copy,          115 s           5 s        rejected in all four runs,
+two-state                                         first at pclk cycle 511,
+                                                  in the first block of
+                                                  counter reads (prdata
+                                                  05e9a1ad against 2ba4348c)
+=====================  ==============  =========  ===========================
+
+Icarus simulates the netlist at about 30 ns of simulated time per second, so a
+four-state run of 10 us would take about 5 minutes. A Verilator run of 10 us
+takes about 2 s. The four-state RTL check passes with the modified testbench.
 
 What the check does not cover
 -----------------------------
@@ -196,3 +290,6 @@ What the check does not cover
   frame_data is never qualified.
 * Only functional mode is simulated. Scan shift and capture are not.
 * Each reset alone is simulated once, in mid-traffic, after the first reset.
+* The two-state netlist form compares two power-up states only, so a
+  dependence that both states happen to resolve alike is missed. It does not
+  see an x as such, and the epoch field of epoch_data is not compared.

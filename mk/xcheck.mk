@@ -1,4 +1,4 @@
-.PHONY: xcheck xcheck-bad
+.PHONY: xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad
 
 # icarus 13 takes a variable index only on the last packed dimension, so it simulates a copy
 # with four packed arrays declared unpacked
@@ -11,3 +11,17 @@ xcheck:
 # the same check on a copy without one reset, which it must reject
 xcheck-bad:
 	bash scripts/xcheck_bad/run.sh $(XCHECK_OPTIONS)
+
+# the gated netlist: four-state on icarus, then two power-up states compared on verilator.
+# both run, and the target fails if either does
+XCHECK_NETLIST ?= $(RESULTS)/1_2_yosys.v
+
+xcheck-netlist:
+	status=0; \
+	bash scripts/xcheck.sh --netlist $(XCHECK_NETLIST) --out build/xcheck/netlist || status=1; \
+	bash scripts/xcheck.sh --netlist $(XCHECK_NETLIST) --two-state --out build/xcheck/netlist_two_state || status=1; \
+	exit $$status
+
+# the two-state check on a copy whose count[0] clock gate in u_apb.u_nb no longer opens for the reset
+xcheck-netlist-bad:
+	NETLIST=$(XCHECK_NETLIST) bash scripts/xcheck_bad/netlist.sh

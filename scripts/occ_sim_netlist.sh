@@ -28,6 +28,24 @@ cut_block nbrx_occ_uwb_netlist u_occ_uwb/ pll_clk=clk_uwb scan_clk=scan_clk scan
   "mask[0]=occ_mask_uwb[0]" "mask[1]=occ_mask_uwb[1]" "mask[2]=occ_mask_uwb[2]" "mask[3]=occ_mask_uwb[3]" clk_out=uwb_clk
 cut_block nbrx_clkmux_netlist u_pclk_mux/ pclk=pclk scan_clk=scan_clk test_mode=test_mode clk_out=p_clk
 
+# one inferred clock gate behind each occ, with the buffers on its CLK and SE legs
+python3 tb/scan/gate_netlist.py gates --netlist "$netlist" --cells "$out/cells/cells.json" --out "$out/gates.txt" \
+  > "$out/gates.log" 2>&1 || { cat "$out/gates.log"; echo "occ_sim_netlist: FAIL, the clock gates cannot be traced"; exit 1; }
+for domain in nb uwb; do
+  gate=$(grep -m 1 -E "^[^ ]+ ICG[^ ]* clk=${domain}_clk@u_occ_${domain}/[^ ]* ena=[^ ]+ se=scan_en gclk=[^ ]+ flops=[1-9]" "$out/gates.txt")
+  if [ -z "$gate" ]; then
+    echo "occ_sim_netlist: FAIL, no inferred clock gate with CLK from u_occ_${domain} and SE on scan_en"
+    exit 1
+  fi
+  name=${gate%% *}
+  enable=$(echo "$gate" | sed 's/.* ena=\([^ ]*\) .*/\1/')
+  gated=$(echo "$gate" | sed 's/.* gclk=\([^ ]*\) .*/\1/')
+  echo "occ_sim_netlist: behind u_occ_${domain}: $(echo "$gate" | cut -d' ' -f1-2,7)"
+  python3 tb/scan/gate_netlist.py cut --netlist "$netlist" --cells "$out/cells/cells.json" --prefix "$name" --exact \
+    --module nbrx_gate_${domain}_netlist --port=clk=${domain}_clk --port=se=scan_en --port=ena="$enable" --port=gclk="$gated" \
+    --out "$out/nbrx_gate_${domain}_netlist.v" || { echo "occ_sim_netlist: FAIL, $name cannot be cut from the netlist"; exit 1; }
+done
+
 # the rtl testbench with the cut modules in place of the rtl ones
 sed -e 's/^\( *\)nbrx_occ u_occ_nb (/\1nbrx_occ_nb_netlist u_occ_nb (/' \
     -e 's/^\( *\)nbrx_occ u_occ_uwb (/\1nbrx_occ_uwb_netlist u_occ_uwb (/' \
@@ -41,11 +59,11 @@ for module in nbrx_occ_nb_netlist nbrx_occ_uwb_netlist nbrx_clkmux_netlist; do
 done
 
 build() {
-  local name=$1 nb=$2
+  local name=$1 nb=$2 gate=${3:-$out/nbrx_gate_nb_netlist.v}
   local start=$(date +%s)
   verilator --binary --timing -j "${THREADS:-3}" --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1fs --top-module nbrx_occ_tb \
-    -Mdir "$out/$name" "$out/nbrx_occ_tb.sv" "$nb" "$out/nbrx_occ_uwb_netlist.v" "$out/nbrx_clkmux_netlist.v" \
-    "$out/cells/cells.v" sim/kit_cells.sv \
+    +define+GATED -Mdir "$out/$name" "$out/nbrx_occ_tb.sv" "$nb" "$out/nbrx_occ_uwb_netlist.v" "$out/nbrx_clkmux_netlist.v" \
+    "$gate" "$out/nbrx_gate_uwb_netlist.v" "$out/cells/cells.v" sim/kit_cells.sv \
     > "$out/$name.build.log" 2>&1 || { echo "occ_sim_netlist: $name does not build, see $out/$name.build.log"; exit 1; }
   echo "occ_sim_netlist: $name built in $(( $(date +%s) - start )) s"
 }
@@ -77,8 +95,8 @@ if ! run_all netlist; then
   echo "occ_sim_netlist: FAIL, see $out/netlist.*.log"
   exit 1
 fi
-grep -h -E "^(functional|shift|capture|pulse positions|runt)" "$out/netlist.low.1.log"
-echo "occ_sim_netlist: both occs and the test multiplexer of the netlist pass in every scan_en phase, scan_clk idle low and high"
+grep -h -E "^(functional|shift|capture|pulse positions|runt|gated)" "$out/netlist.low.1.log"
+echo "occ_sim_netlist: both occs, the test multiplexer and a clock gate behind each occ pass in every scan_en phase, scan_clk idle low and high"
 
 # damaged copies of the clk_nb occ that must fail
 damaged=0
@@ -143,5 +161,19 @@ if run_all reversed; then
   damaged=1
 else
   echo "occ_sim_netlist: mask pins taken in reverse order are rejected ($(first_failure reversed))"
+fi
+
+# the clock gate behind u_occ_nb with its enable inverted
+sed 's/^\( *assign \w* = \)ena;$/\1~ena;/' "$out/nbrx_gate_nb_netlist.v" > "$out/gate_nb_inverted.v"
+if [ "$(diff "$out/nbrx_gate_nb_netlist.v" "$out/gate_nb_inverted.v" | grep -c '^> *assign .* = ~ena;')" -ne 1 ]; then
+  echo "occ_sim_netlist: FAIL, the enable of the clock gate behind u_occ_nb was not found to invert"
+  exit 1
+fi
+build inverted "$out/nbrx_occ_nb_netlist.v" "$out/gate_nb_inverted.v"
+if run_all inverted; then
+  echo "occ_sim_netlist: FAIL, a clock gate with its enable inverted passed"
+  damaged=1
+else
+  echo "occ_sim_netlist: a clock gate with its enable inverted is rejected ($(first_failure inverted))"
 fi
 exit $damaged

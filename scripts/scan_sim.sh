@@ -19,6 +19,11 @@ python3 tb/scan/gate_netlist.py chains --netlist "$netlist" --cells "$out/cells/
   | tee "$out/chains.log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || { echo "scan_sim: FAIL, the chains could not be traced"; exit 1; }
 
+# inferred clock gates, which only their SE opens in shift
+python3 tb/scan/gate_netlist.py gates --netlist "$netlist" --cells "$out/cells/cells.json" --out "$out/gates.txt" \
+  | tee "$out/gates.log"
+[ "${PIPESTATUS[0]}" -eq 0 ] || { echo "scan_sim: FAIL, the clock gates could not be traced"; exit 1; }
+
 # build without c++ optimization, because -Os doubles the build of the whole netlist to save half a minute of run
 start=$(date +%s)
 verilator --binary --timing -j "$jobs" --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -MAKEFLAGS OPT_FAST=-O0 \

@@ -3,17 +3,137 @@
 set -u
 cd "${PROJECT_DIR:-$(pwd)}"
 
+# a synthesized or final netlist with the kit cell models
+netlist_check() {
+  local simulator=icarus limit=1800
+  [ $two_state -eq 1 ] && simulator=verilator
+  for tool in python3 yosys $( [ $two_state -eq 1 ] && echo verilator || echo iverilog vvp ); do
+    command -v $tool > /dev/null || { echo "xcheck: FAIL, $tool is not on the path"; return 1; }
+  done
+  [ -f "$netlist" ] || { echo "xcheck: FAIL, netlist $netlist does not exist"; return 1; }
+  for file in tb/xcheck/nbrx_xcheck_tb.sv sim/kit_cells.sv; do
+    [ -f "$file" ] || { echo "xcheck: FAIL, $file is missing"; return 1; }
+  done
+  ls macros/*.sv > /dev/null 2>&1 || { echo "xcheck: FAIL, no sram models in macros/"; return 1; }
+  rm -rf "$out"
+  mkdir -p "$out"
+  echo "xcheck: netlist $netlist on $simulator"
+  python3 tb/scan/gate_netlist.py cells --netlist "$netlist" --out "$out/cells" || { echo "xcheck: FAIL, no cell models"; return 1; }
+  local sources="tb/xcheck/nbrx_xcheck_tb.sv $netlist $out/cells/cells.v sim/kit_cells.sv $(ls macros/*.sv)"
+
+  # compile
+  local start=$(date +%s) status
+  if [ $two_state -eq 1 ]; then
+    verilator --binary --timing -j "${THREADS:-4}" --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      -MAKEFLAGS OPT_FAST=-O0 --top-module nbrx_xcheck_tb -Mdir "$out/obj" $sources > "$out/compile.log" 2>&1
+    status=$?
+  else
+    iverilog -g2012 -o "$out/xcheck.vvp" -s nbrx_xcheck_tb $sources > "$out/compile.log" 2>&1
+    status=$?
+    if [ $status -eq 0 ] && [ -s "$out/compile.log" ]; then
+      status=1
+    fi
+  fi
+  if [ $status -ne 0 ]; then
+    echo "xcheck: FAIL, $simulator does not build the netlist (exit $status), see $out/compile.log"
+    grep -m 5 -E "error|Error|warning" "$out/compile.log"
+    return 1
+  fi
+  echo "xcheck: built in $(( $(date +%s) - start )) s"
+
+  # the four runs of the rtl check; in two-state form each is made twice, from two random power-up states
+  local run runs="power_up_known power_up_free running_known running_free"
+  netlist_run() {
+    local name=$1
+    shift
+    if [ $two_state -eq 1 ]; then
+      timeout $limit "$out/obj/Vnbrx_xcheck_tb" "$@" > "$out/$name.log" 2>&1
+    else
+      timeout $limit vvp -n "$out/xcheck.vvp" "$@" > "$out/$name.log" 2>&1
+    fi
+    echo $? > "$out/$name.status"
+  }
+  netlist_pair() {
+    local name=$1
+    shift
+    if [ $two_state -eq 1 ]; then
+      netlist_run $name.a "$@" +verilator+rand+reset+2 +verilator+seed+11 +free_seed=11 +trace=$out/$name.a.trace &
+      netlist_run $name.b "$@" +verilator+rand+reset+2 +verilator+seed+12 +free_seed=12 +trace=$out/$name.b.trace &
+      wait
+    else
+      netlist_run $name "$@"
+    fi
+  }
+  start=$(date +%s)
+  netlist_pair power_up_known +seed=1 +power_on &
+  netlist_pair power_up_free +seed=2 +power_on +dont_care &
+  wait
+  netlist_pair running_known +seed=3 &
+  netlist_pair running_free +seed=4 +dont_care &
+  wait
+  local failed=0 log difference
+  for run in $runs; do
+    for log in $( [ $two_state -eq 1 ] && echo $run.a $run.b || echo $run ); do
+      grep "^xcheck:\|^XCHECK" "$out/$log.log" | sed "s/^/$log: /"
+      status=$(cat "$out/$log.status")
+      [ "$status" = 124 ] && echo "$log: timed out after $limit s"
+      if [ "$status" != 0 ] || ! grep -q "^XCHECK PASS" "$out/$log.log"; then
+        failed=1
+      fi
+    done
+    # the epoch field of epoch_data differs by one count between power-up states on the rtl as well, so it is
+    # compared apart and only reported
+    if [ $two_state -eq 1 ]; then
+      for log in $run.a $run.b; do
+        [ -s "$out/$log.trace" ] || { echo "$log: no output trace"; failed=1; continue 2; }
+        sed 's/ epoch [0-9a-f]*//' "$out/$log.trace" > "$out/$log.compared"
+      done
+      if ! cmp -s "$out/$run.a.compared" "$out/$run.b.compared"; then
+        echo "$run: XCHECK FAIL: the outputs depend on the power-up state or the free inputs"
+        diff "$out/$run.a.compared" "$out/$run.b.compared" | sed -n '2p;4p' | sed "s/^/$run:   /"
+        failed=1
+      else
+        difference=$(diff "$out/$run.a.trace" "$out/$run.b.trace" | grep -c "^<")
+        echo "$run: $(wc -l < "$out/$run.a.trace") sampled output lines equal in both runs, $difference of them only in the epoch field"
+      fi
+    fi
+  done
+  echo "xcheck: ran in $(( $(date +%s) - start )) s"
+  if [ $failed -ne 0 ]; then
+    echo "xcheck: FAIL, see the run logs in $out"
+    return 1
+  fi
+  if [ $two_state -eq 1 ]; then
+    echo "xcheck: PASS, in 4 runs the outputs of the netlist after reset do not depend on the power-up state or the free inputs"
+  else
+    echo "xcheck: PASS, in 4 runs no control output of the netlist unknown after reset, data outputs known while valid"
+  fi
+}
+
 rtl=rtl
-out=build/xcheck/run
+out=
+netlist=
+two_state=0
 compat=0
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --netlist) netlist=$2; shift 2 ;;
+    --two-state) two_state=1; shift ;;
     --icarus-compat) compat=1; shift ;;
     *) echo "xcheck: FAIL, unknown option $1"; exit 1 ;;
   esac
 done
+if [ $two_state -eq 1 ] && [ -z "$netlist" ]; then
+  echo "xcheck: FAIL, --two-state needs --netlist"
+  exit 1
+fi
+out=${out:-build/xcheck/run}
+if [ -n "$netlist" ]; then
+  netlist_check
+  exit $?
+fi
 
 for tool in iverilog vvp python3; do
   command -v $tool > /dev/null || { echo "xcheck: FAIL, $tool is not on the path"; exit 1; }

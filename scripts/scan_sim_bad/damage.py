@@ -23,6 +23,18 @@ def reconnect(text, flop, net):
     return text[:head.end()] + changed + text[end:]
 
 
+def tie_scan_enable(text, gate):
+    """ties the SE pin of one clock gate low"""
+    head = re.search(rf"(?:\\{re.escape(gate)} |(?<![\w\\]){re.escape(gate)})\s*\(", text)
+    if head is None:
+        sys.exit(f"damage: {gate} not found")
+    end = text.index(";", head.end())
+    changed, count = re.subn(r"\.SE\((?:\\\S+\s|[^()]+)\)", ".SE(1'b0)", text[head.end():end])
+    if count != 1:
+        sys.exit(f"damage: {gate} has {count} SE pins")
+    return text[:head.end()] + changed + text[end:]
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--members", required=True)
@@ -31,6 +43,8 @@ parser.add_argument("--tie", type=int, metavar="CHAIN", required=True)
 parser.add_argument("--bypass", type=int, metavar="CHAIN", required=True)
 parser.add_argument("--linked", required=True)
 parser.add_argument("--skipped", required=True)
+parser.add_argument("--gate")
+parser.add_argument("--ungated")
 args = parser.parse_args()
 
 chains = {}
@@ -65,3 +79,8 @@ flop = chains[args.bypass][position + 1][0]
 net = chains[args.bypass][position - 1][2]
 open(args.skipped, "w").write(reconnect(text, flop, net))
 print(f"damage: SI of {flop} (chain {args.bypass}) now on {net}, so {chains[args.bypass][position][0]} is left out")
+
+# one clock gate left closed in shift
+if args.gate:
+    open(args.ungated, "w").write(tie_scan_enable(text, args.gate))
+    print(f"damage: SE of {args.gate} now tied low")

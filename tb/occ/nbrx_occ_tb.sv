@@ -129,6 +129,68 @@ module nbrx_occ_tb;
   pulse_mon #(.FAST_HIGH(0.5008015)) m_uwb (.clk(uwb_out), .pll(clk_uwb));
   pulse_mon #(.FAST_HIGH(2.5)) m_p (.clk(p_out), .pll(pclk));
 
+`ifdef GATED
+  // one inferred clock gate behind each occ, its SE on scan_en as the scan stage wires it
+  logic gate_en_nb = 0;
+  logic gate_en_uwb = 0;
+  logic nb_gated, uwb_gated;
+
+  nbrx_gate_nb_netlist u_gate_nb (.clk(nb_out), .se(scan_en), .ena(gate_en_nb), .gclk(nb_gated));
+  nbrx_gate_uwb_netlist u_gate_uwb (.clk(uwb_out), .se(scan_en), .ena(gate_en_uwb), .gclk(uwb_gated));
+
+  pulse_mon #(.FAST_HIGH(0.5)) m_nb_gated (.clk(nb_gated), .pll(clk_nb));
+  pulse_mon #(.FAST_HIGH(0.5008015)) m_uwb_gated (.clk(uwb_gated), .pll(clk_uwb));
+
+  // reference: a pulse passes when SE or ENA is high at the rising edge of the occ output
+  int gated_expected_nb = 0;
+  int gated_expected_uwb = 0;
+  always @(posedge nb_out) if (scan_en || gate_en_nb) gated_expected_nb++;
+  always @(posedge uwb_out) if (scan_en || gate_en_uwb) gated_expected_uwb++;
+
+  int gated_patterns [2][2];
+  int gated_pulses_nb = 0;
+  int gated_pulses_uwb = 0;
+
+  function automatic bit same_rises(realtime a [$], realtime b [$]);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i]) if (a[i] != b[i]) return 0;
+    return 1;
+  endfunction
+
+  task automatic gated_counts(string phase);
+    if (m_nb_gated.fast + m_nb_gated.slow != gated_expected_nb)
+      fail($sformatf("%s: gated nb pulses %0d, reference %0d", phase, m_nb_gated.fast + m_nb_gated.slow, gated_expected_nb));
+    if (m_uwb_gated.fast + m_uwb_gated.slow != gated_expected_uwb)
+      fail($sformatf("%s: gated uwb pulses %0d, reference %0d", phase, m_uwb_gated.fast + m_uwb_gated.slow, gated_expected_uwb));
+  endtask
+
+  task automatic gated_clear();
+    m_nb_gated.clear(); m_uwb_gated.clear();
+    m_nb_gated.slow = 0; m_uwb_gated.slow = 0;
+    gated_expected_nb = 0;
+    gated_expected_uwb = 0;
+  endtask
+
+  // enables changed half a quarter period after either edge, so also while the clock is high
+  task automatic toggle_enables(int count);
+    repeat (count) begin
+      fork
+        begin
+          if ($urandom % 2) @(posedge nb_out); else @(negedge nb_out);
+          #0.13;
+          gate_en_nb = 1'($urandom);
+        end
+        begin
+          if ($urandom % 2) @(posedge uwb_out); else @(negedge uwb_out);
+          #0.19;
+          gate_en_uwb = 1'($urandom);
+        end
+      join
+      #(1.1 * ($urandom % 7));
+    end
+  endtask
+`endif
+
   int errors = 0;
   task automatic fail(string msg);
     errors++;
@@ -195,8 +257,21 @@ module nbrx_occ_tb;
   // one capture pattern, scan_en changing at the given phase after a rising edge
   task automatic capture(real fall_phase, real rise_phase, bit stop_low);
     int scan_before_nb, scan_before_uwb, exp_before, fast_nb, fast_uwb;
+`ifdef GATED
+    // enables set in the shift before the pattern, as a scan load would; nb set in two patterns of three, uwb in every other
+    fork
+      begin
+        #2;
+        gate_en_nb = (patterns % 3) != 1;
+        gate_en_uwb = (patterns % 2) == 0;
+      end
+    join_none
+`endif
     scan_cycles(3);
     m_nb.clear(); m_uwb.clear();
+`ifdef GATED
+    gated_clear();
+`endif
     scan_before_nb = m_nb.slow;
     scan_before_uwb = m_uwb.slow;
     exp_before = expected_scan;
@@ -250,6 +325,17 @@ module nbrx_occ_tb;
       if (d < delay_min) delay_min = d;
       if (d > delay_max) delay_max = d;
     end
+`ifdef GATED
+    gated_counts($sformatf("pattern %0d", patterns));
+    if (m_nb_gated.fast != (gate_en_nb ? m_nb.fast : 0) || (gate_en_nb && !same_rises(m_nb_gated.fast_rises, m_nb.fast_rises)))
+      fail($sformatf("gated nb: %0d pulses with the enable %s, occ gave %0d, mask %b", m_nb_gated.fast, gate_en_nb ? "set" : "clear", m_nb.fast, mask_nb));
+    if (m_uwb_gated.fast != (gate_en_uwb ? m_uwb.fast : 0) || (gate_en_uwb && !same_rises(m_uwb_gated.fast_rises, m_uwb.fast_rises)))
+      fail($sformatf("gated uwb: %0d pulses with the enable %s, occ gave %0d, mask %b", m_uwb_gated.fast, gate_en_uwb ? "set" : "clear", m_uwb.fast, mask_uwb));
+    gated_patterns[0][gate_en_nb]++;
+    gated_patterns[1][gate_en_uwb]++;
+    gated_pulses_nb += m_nb_gated.fast;
+    gated_pulses_uwb += m_uwb_gated.fast;
+`endif
     total_nb += m_nb.fast;
     total_uwb += m_uwb.fast;
     patterns++;
@@ -262,7 +348,21 @@ module nbrx_occ_tb;
 
     // functional mode from power-up with scan_clk idle
     scan_clk = (idle == "high");
+`ifdef GATED
+    #20;
+    gated_clear();
+    toggle_enables(40);
+    gate_en_nb = 0;
+    gate_en_uwb = 0;
+    #5;
+    gated_counts("functional");
+    if (m_nb_gated.bad + m_uwb_gated.bad != 0) fail("bad gated pulses in functional mode");
+    $display("gated, functional: %0d nb and %0d uwb pulses with the enables toggled at random, reference %0d and %0d",
+             m_nb_gated.fast, m_uwb_gated.fast, gated_expected_nb, gated_expected_uwb);
+    if ($realtime < 300) #(300 - $realtime);
+`else
     #300;
+`endif
     if (nb_last_mismatch > 5) fail($sformatf("nb clock follows only after %0.2f ns", nb_last_mismatch));
     if (uwb_last_mismatch > 5) fail($sformatf("uwb clock follows only after %0.2f ns", uwb_last_mismatch));
     if (p_last_mismatch > 20) fail($sformatf("pclk follows only after %0.2f ns", p_last_mismatch));
@@ -285,10 +385,21 @@ module nbrx_occ_tb;
     begin
       int exp_before;
       int nb_before, uwb_before, p_before;
+      int gated_before_nb, gated_before_uwb;
       exp_before = expected_scan;
       nb_before = m_nb.slow; uwb_before = m_uwb.slow; p_before = m_p.slow;
+`ifdef GATED
+      gated_before_nb = m_nb_gated.slow;
+      gated_before_uwb = m_uwb_gated.slow;
+`endif
       scan_cycles(20);
       if (m_nb.slow - nb_before != 20 || m_uwb.slow - uwb_before != 20 || m_p.slow - p_before != 20) fail("shift pulse count");
+`ifdef GATED
+      if (m_nb_gated.slow - gated_before_nb != 20 || m_uwb_gated.slow - gated_before_uwb != 20)
+        fail($sformatf("gated shift pulses %0d nb, %0d uwb with the enables clear", m_nb_gated.slow - gated_before_nb, m_uwb_gated.slow - gated_before_uwb));
+      $display("gated, shift: 20 scan_clk cycles give %0d nb, %0d uwb pulses with the enables clear",
+               m_nb_gated.slow - gated_before_nb, m_uwb_gated.slow - gated_before_uwb);
+`endif
       if (m_nb.fast + m_uwb.fast + m_p.fast != 0) fail("functional pulses in shift");
       $display("shift: 20 scan_clk cycles give %0d nb, %0d uwb, %0d pclk pulses, %0d fast", m_nb.slow - nb_before, m_uwb.slow - uwb_before, m_p.slow - p_before, m_nb.fast + m_uwb.fast + m_p.fast);
       // pclk stopped high and low in test mode
@@ -362,6 +473,12 @@ module nbrx_occ_tb;
              position_misses, 2 * patterns, FIRST_EDGE, coincident_closes);
     $display("runt or merged pulses: nb %0d, uwb %0d, pclk %0d", m_nb.bad, m_uwb.bad, m_p.bad);
     if (m_nb.bad + m_uwb.bad + m_p.bad != 0) fail("bad pulses");
+`ifdef GATED
+    $display("gated, capture: nb enable set in %0d and clear in %0d patterns, %0d pulses; uwb set in %0d and clear in %0d, %0d pulses",
+             gated_patterns[0][1], gated_patterns[0][0], gated_pulses_nb, gated_patterns[1][1], gated_patterns[1][0], gated_pulses_uwb);
+    $display("gated, runt or merged pulses: nb %0d, uwb %0d", m_nb_gated.bad, m_uwb_gated.bad);
+    if (m_nb_gated.bad + m_uwb_gated.bad != 0) fail("bad gated pulses");
+`endif
 
     // back to functional
     scan_en = 0;

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import gzip
 import json
 import os
 import re
 import subprocess
 import sys
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
+TOKEN = re.compile(r"\(\*.*?\*\)|\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 KIT_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 KIT_FLAVOURS = ("LVT", "RVT", "SLVT", "SRAM")
 
@@ -22,15 +23,13 @@ def net_name(token):
 
 
 class Netlist:
-    def __init__(self, path, top):
+    def __init__(self, path, top, every=False):
         if not os.path.isfile(path):
             fail(f"netlist {path} does not exist")
         text = open(path).read()
-        tokens = [t for t in TOKEN.findall(text) if not t.startswith(("//", "/*"))]
-        self.ports = {}
-        self.instances = {}
-        self.assigns = []
+        tokens = [t for t in TOKEN.findall(text) if not t.startswith(("//", "/*", "(*"))]
         self.top = None
+        self.modules = {}
         position = 0
         while position < len(tokens):
             if tokens[position] != "module":
@@ -38,12 +37,17 @@ class Netlist:
                 continue
             name = net_name(tokens[position + 1])
             end = tokens.index("endmodule", position)
-            if name == top:
-                self.top = name
+            if name == top or every:
+                self.ports = {}
+                self.instances = {}
+                self.assigns = []
                 self.parse_body(tokens[position:end])
+                self.modules[name] = (self.ports, self.instances, self.assigns)
             position = end + 1
-        if self.top is None:
+        if top not in self.modules:
             fail(f"{path} has no module {top}")
+        self.top = top
+        self.ports, self.instances, self.assigns = self.modules[top]
 
     def parse_body(self, tokens):
         statements = []
@@ -102,6 +106,10 @@ class Netlist:
             return [f"'{(number >> bit) & 1}" for bit in reversed(range(int(size)))], position + 1
         name = net_name(token)
         position += 1
+        if position + 2 < len(tokens) and tokens[position] == "[" and tokens[position + 2] == ":":
+            high, low = int(tokens[position + 1]), int(tokens[position + 3])
+            step = -1 if high >= low else 1
+            return [f"{name}[{bit}]" for bit in range(high, low + step, step)], position + 5
         if position < len(tokens) and tokens[position] == "[":
             name = f"{name}[{tokens[position + 1]}]"
             position += 3
@@ -223,6 +231,48 @@ def through_buffers(net, driver, netlist, cells, stop):
     return net, passed, inverted, None
 
 
+# the one clock gate behaviour that the models below implement: ENA or SE latched while CLK is low, GCLK = CLK & IQ
+GATE_TABLE = {"LLL:-:L", "LLH:-:H", "LHL:-:H", "LHH:-:H", "H--:-:N"}
+GATE_MODEL = """
+module {name} (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg IQ;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      IQ = ENA | SE;
+  assign GCLK = CLK & IQ;
+endmodule
+"""
+
+
+def clock_gates(libraries):
+    """views of the integrated clock gates, which yosys drops because their function is a statetable"""
+    gates = {}
+    for path in libraries:
+        text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
+        for found in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text):
+            end = text.find("\n  cell", found.end())
+            body = text[found.end():end if end > 0 else len(text)]
+            style = re.search(r"clock_gating_integrated_cell\s*:\s*\"?(\w+)", body)
+            if style is None:
+                continue
+            name = found.group(1)
+            table = re.search(r'statetable\s*\(\s*"([^"]*)"\s*,\s*"([^"]*)"\s*\)\s*\{[\s\\]*table\s*:\s*"([^"]*)"', body, re.S)
+            output = re.search(r'pin\s*\(\s*GCLK\s*\).*?state_function\s*:\s*"([^"]*)"', body, re.S)
+            rows = set()
+            if table:
+                rows = {re.sub(r"[\s\\]", "", row) for row in table.group(3).split(",")}
+            if (style.group(1) != "latch_posedge_precontrol" or table is None or table.group(1).split() != ["CLK", "ENA", "SE"]
+                    or table.group(2).strip() != "IQ" or rows != GATE_TABLE or output is None
+                    or output.group(1).replace(" ", "") != "CLK&IQ"):
+                fail(f"{name} in {path} is not a gate that latches ENA or SE while CLK is low")
+            gates[name] = GATE_MODEL.format(name=name)
+    return gates
+
+
 # cell models from the kit's liberty, and the pin directions of every cell the netlist may use
 def command_cells(args):
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -241,11 +291,18 @@ def command_cells(args):
     models = os.path.join(args.out, "cells.v")
     description = os.path.join(args.out, "cells.json")
 
-    # the kit's own views replace the liberty ones of the same name, and clock gates come only from there
+    # clock gates of the kit that sim/kit_cells.sv does not define
+    gates = {name: text for name, text in clock_gates(libraries).items() if name not in own_modules}
+    if not gates:
+        fail("no clock gate found in the liberty")
+    gate_models = os.path.join(args.out, "clock_gates.v")
+    open(gate_models, "w").write("".join(text for _, text in sorted(gates.items())))
+
+    # the kit's own views replace the liberty ones of the same name
     script = "".join(f"read_liberty -ignore_miss_func {path}\n" for path in libraries)
     script += "".join(f"delete {name}\n" for name in sorted(own_modules))
     script += f"write_verilog -noattr {models}\n"
-    script += "".join(f"read_verilog -sv -lib {path}\n" for path in own)
+    script += "".join(f"read_verilog -sv -lib {path}\n" for path in own + [gate_models])
     script += f"write_json {description}\n"
     script_path = os.path.join(args.out, "cells.ys")
     open(script_path, "w").write(script)
@@ -254,27 +311,34 @@ def command_cells(args):
         if subprocess.run(["yosys", "-q", "-s", script_path], stdout=handle, stderr=subprocess.STDOUT).returncode:
             fail(f"yosys could not read the liberty, see {log}")
 
-    netlist = Netlist(args.netlist, args.top)
-    known = set(json.load(open(description))["modules"])
+    # every module of a hierarchical netlist, whose own modules need no model
+    netlist = Netlist(args.netlist, args.top, every=True)
+    known = set(json.load(open(description))["modules"]) | set(netlist.modules)
     physical = set()
     missing = set()
-    for name, (cell, pins) in netlist.instances.items():
-        if cell in known:
-            continue
-        if pins:
-            missing.add(cell)
-        else:
-            physical.add(cell)
+    counts = {}
+    for _, instances, _ in netlist.modules.values():
+        for name, (cell, pins) in instances.items():
+            cell = net_name(cell)
+            if cell in netlist.modules:
+                continue
+            counts[cell] = counts.get(cell, 0) + 1
+            if cell in known:
+                continue
+            if pins:
+                missing.add(cell)
+            else:
+                physical.add(cell)
     if missing:
         fail(f"no model for {', '.join(sorted(missing))}: add a view to {args.kit}")
     with open(models, "a") as handle:
+        handle.write("".join(text for _, text in sorted(gates.items())))
         for cell in sorted(physical):
             handle.write(f"\nmodule {cell};\nendmodule\n")
-    counts = {}
-    for cell, _ in netlist.instances.values():
-        counts[cell] = counts.get(cell, 0) + 1
-    print(f"cells: {len(netlist.instances)} instances of {len(counts)} cells, "
-          f"{len(physical)} without pins ({', '.join(sorted(physical)) or 'none'})")
+    used_gates = sorted(cell for cell in counts if cell in gates)
+    print(f"cells: {sum(counts.values())} instances of {len(counts)} cells in {len(netlist.modules)} modules, "
+          f"{len(physical)} without pins ({', '.join(sorted(physical)) or 'none'}), "
+          f"clock gates from the liberty statetable: {', '.join(f'{cell} ({counts[cell]})' for cell in used_gates) or 'none'}")
 
 
 # scan chains as wired: flops and inversions from each scan_in to its scan_out
@@ -374,7 +438,10 @@ def command_cut(args):
         else:
             inputs[net] = port
 
-    group = {name for name in netlist.instances if name.startswith(args.prefix)}
+    if args.exact:
+        group = {args.prefix} & set(netlist.instances)
+    else:
+        group = {name for name in netlist.instances if name.startswith(args.prefix)}
     if not group:
         fail(f"no instance starts with {args.prefix}")
     members = set(group)
@@ -466,6 +533,58 @@ def command_cut(args):
           f"({', '.join(sorted(netlist.instances[m][0] for m in members - group)) or 'none'})")
 
 
+# inferred clock gates: where CLK and SE come from through buffers, and the flops behind GCLK
+def command_gates(args):
+    netlist = Netlist(args.netlist, args.top)
+    cells = Cells(args.cells)
+    driver, readers = connectivity(netlist, cells)
+    rows = []
+    for name, (cell, pins) in sorted(netlist.instances.items()):
+        if not cell.startswith("ICG") or re.search(args.skip, name):
+            continue
+        roots = {}
+        for pin in ("CLK", "SE"):
+            bits = pins.get(pin, [])
+            if len(bits) != 1:
+                fail(f"{name} has no {pin} connection")
+            if bits[0].startswith("'"):
+                roots[pin] = f"1'b{bits[0][1]}"
+                continue
+            root, _, inverted, error = through_buffers(
+                bits[0], driver, netlist, cells, lambda n: driver.get(n, ("",))[0] == "port"
+                or (driver.get(n, ("",))[0] == "cell" and cells.kind.get(netlist.instances[driver[n][1]][0]) is None))
+            if error:
+                fail(f"{name}/{pin}: {error}")
+            roots[pin] = ("~" if inverted else "") + (root if driver[root][0] == "port" else f"{root}@{driver[root][1]}")
+        flops = []
+        stack = list(pins["GCLK"])
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for reader in readers.get(net, []):
+                if reader[0] == "assign":
+                    stack.append(reader[1])
+                    continue
+                load = netlist.instances[reader[1]]
+                if cells.kind.get(load[0]):
+                    stack.extend(bit for pin, bits in load[1].items() if cells.direction[load[0]][pin] == "output" for bit in bits)
+                elif reader[2] == "CLK":
+                    flops.append(reader[1])
+        rows.append((name, cell, roots["CLK"], pins["ENA"][0], roots["SE"], pins["GCLK"][0], sorted(flops)))
+    with open(args.out, "w") as handle:
+        for name, cell, clock, enable, scan, gated, flops in rows:
+            handle.write(f"{name} {cell} clk={clock} ena={enable} se={scan} gclk={gated} flops={len(flops)} {' '.join(flops)}\n")
+    roots = {}
+    for row in rows:
+        roots.setdefault((row[2], row[4]), []).append(row)
+    for (clock, scan), members in sorted(roots.items()):
+        print(f"gates: {len(members)} with CLK from {clock} and SE from {scan}, {sum(len(m[6]) for m in members)} flops behind them")
+    print(f"gates: {len(rows)} inferred clock gates")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", default="nbrx")
@@ -492,9 +611,16 @@ def main():
     cut.add_argument("--module", required=True)
     cut.add_argument("--port", action="append", default=[])
     cut.add_argument("--out", required=True)
+    cut.add_argument("--exact", action="store_true", help="the prefix is one instance name")
+
+    gates = commands.add_parser("gates")
+    gates.add_argument("--netlist", required=True)
+    gates.add_argument("--cells", required=True)
+    gates.add_argument("--skip", default=r"^u_occ_|^u_pclk_mux")
+    gates.add_argument("--out", required=True)
 
     args = parser.parse_args()
-    {"cells": command_cells, "chains": command_chains, "cut": command_cut}[args.command](args)
+    {"cells": command_cells, "chains": command_chains, "cut": command_cut, "gates": command_gates}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -102,6 +102,8 @@ module nbrx_xcheck_tb;
 
   real    run_us = 10.0;
   bit     dont_care;
+  int     trace_file;
+  logic [31:0] free_state = 32'h1;
   bit     verbose;
   bit     power_on;
   int     seed = 1;
@@ -146,6 +148,18 @@ module nbrx_xcheck_tb;
   // when its argument is an indexed part-select
   function automatic bit has_x(logic [71:0] value);
     return (^value) === 1'bx;
+  endfunction
+
+  // Free inputs are x in four-state runs. In two-state runs they come from a
+  // generator of their own, so that the stimulus stream stays the same whatever
+  // the free values are.
+  function automatic logic [31:0] free_bits();
+    if (trace_file == 0)
+      return 'x;
+    free_state = free_state ^ (free_state << 13);
+    free_state = free_state ^ (free_state >> 17);
+    free_state = free_state ^ (free_state << 5);
+    return free_state;
   endfunction
 
   task automatic unknown(string name, string detail);
@@ -221,8 +235,8 @@ module nbrx_xcheck_tb;
         dfe_i[8 * c +: 8] = 8'($urandom);
         dfe_q[8 * c +: 8] = 8'($urandom);
       end else begin
-        dfe_i[8 * c +: 8] = 'x;
-        dfe_q[8 * c +: 8] = 'x;
+        dfe_i[8 * c +: 8] = free_bits();
+        dfe_q[8 * c +: 8] = free_bits();
       end
     end
   end
@@ -232,9 +246,9 @@ module nbrx_xcheck_tb;
     psel = 1'b0;
     penable = 1'b0;
     if (dont_care) begin
-      paddr = 'x;
-      pwrite = 1'bx;
-      pwdata = 'x;
+      paddr = free_bits();
+      pwrite = free_bits();
+      pwdata = free_bits();
     end else begin
       paddr = '0;
       pwrite = 1'b0;
@@ -249,7 +263,7 @@ module nbrx_xcheck_tb;
     @(negedge pclk);
     paddr = addr;
     pwrite = write;
-    pwdata = write ? wdata : (dont_care ? 32'bx : 32'h0);
+    pwdata = write ? wdata : (dont_care ? free_bits() : 32'h0);
     psel = 1'b1;
     penable = 1'b0;
     @(negedge pclk);
@@ -292,6 +306,8 @@ module nbrx_xcheck_tb;
   always @(negedge clk_nb) begin
     if (checking) begin
       nb_cycles++;
+      if (trace_file != 0)
+        $fwrite(trace_file, "nb %0d frame_valid %b frame_data %h\n", nb_cycles, frame_valid, frame_valid ? frame_data : 64'h0);
       if (has_x(frame_valid))
         unknown("frame_valid", $sformatf("%b", frame_valid));
       if (frame_valid) begin
@@ -305,6 +321,10 @@ module nbrx_xcheck_tb;
   always @(negedge clk_uwb) begin
     if (checking) begin
       uwb_cycles++;
+      if (trace_file != 0)
+        $fwrite(trace_file, "uwb %0d epoch_valid %b epoch_data %h epoch %h hop_strobe %b hop_chan %h\n", uwb_cycles, epoch_valid,
+                epoch_valid ? epoch_data[71:48] : 24'h0, epoch_valid ? epoch_data[47:0] : 48'h0, hop_strobe, hop_chan & {{6{hop_strobe[7]}}, {6{hop_strobe[6]}}, {6{hop_strobe[5]}},
+                {6{hop_strobe[4]}}, {6{hop_strobe[3]}}, {6{hop_strobe[2]}}, {6{hop_strobe[1]}}, {6{hop_strobe[0]}}});
       if (has_x(epoch_valid))
         unknown("epoch_valid", $sformatf("%b", epoch_valid));
       if (has_x(hop_strobe))
@@ -329,6 +349,9 @@ module nbrx_xcheck_tb;
   always @(negedge pclk) begin
     if (checking) begin
       pclk_cycles++;
+      if (trace_file != 0)
+        $fwrite(trace_file, "pclk %0d pready %b pslverr %b prdata %h\n", pclk_cycles, pready, pslverr,
+                (psel && penable && !pwrite && pready) ? prdata : 32'h0);
       if (has_x(pready))
         unknown("pready", $sformatf("%b", pready));
       if (has_x(pslverr))
@@ -432,6 +455,17 @@ module nbrx_xcheck_tb;
     void'($value$plusargs("run_us=%f", run_us));
     void'($value$plusargs("seed=%d", seed));
     dont_care = $test$plusargs("dont_care");
+    begin
+      string trace_name;
+      int free_seed;
+      if ($value$plusargs("trace=%s", trace_name)) begin
+        trace_file = $fopen(trace_name, "w");
+        if (trace_file == 0)
+          $fatal(1, "cannot write %s", trace_name);
+      end
+      if ($value$plusargs("free_seed=%d", free_seed))
+        free_state = 32'h9E37_79B9 ^ 32'(free_seed);
+    end
     verbose = $test$plusargs("verbose");
     power_on = $test$plusargs("power_on");
     rng = seed;
@@ -450,7 +484,7 @@ module nbrx_xcheck_tb;
     uwb_time = 48'h0000_2A00_0000;
     scan_en = 1'b0;
     test_mode = 1'b0;
-    scan_in = dont_care ? 'x : '0;
+    scan_in = dont_care ? free_bits() : '0;
     apb_idle();
     checking = 1'b0;
     for (int c = 0; c < 8; c++)
@@ -479,8 +513,10 @@ module nbrx_xcheck_tb;
     presetn = 1'b1;
     checking = 1'b1;
     $display("xcheck: all resets low from %0.3f to %0.3f ns, seed %0d", reset_at, release_at, seed);
-    if (dont_care)
+    if (dont_care && trace_file == 0)
       $display("xcheck: free inputs driven x");
+    else if (dont_care)
+      $display("xcheck: free inputs driven with random values");
 
     fork
       traffic();
@@ -495,6 +531,8 @@ module nbrx_xcheck_tb;
       $fatal(1, "too little traffic");
     end
     $display("XCHECK PASS");
+    if (trace_file != 0)
+      $fclose(trace_file);
     $finish;
   end
 
