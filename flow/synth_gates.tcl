@@ -6,10 +6,14 @@
 set free_modules {nbrx_occ$* nbrx_clkmux$* nbrx_icg$* nbrx_rst_sync$* nbrx_sync$*}
 
 # single registers that keep a free clock, as module and register name patterns
-# the gray copy of the nb timebase is sampled by clk_uwb at any edge, and the occ masks are scan-only state
+# the gray copy of the nb timebase is sampled by clk_uwb at any edge, and the occ masks are scan-only state.
+# the framer's channel buffers and the epoch output word load in every cycle of the workload (run 11), so a gate
+# would only add its own power
 set free_registers {
   {nbrx_nbtime$* nb_gray*}
   {nbrx_apb$* occ_mask_*}
+  {nbrx_framer$* buf_data*}
+  {nbrx_te$* epoch_data*}
 }
 
 proc dfflibmap {args} {

@@ -123,3 +123,13 @@ and holds the figures that later sign-off runs are compared with.
      - 0
      - 27,786 (cell and macro area)
      - run10_clean.rst
+   * - 11
+     - 0185658
+     - synthesis with clock gates, and the workload on a probe netlist (activity only)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 23,763 (cells and macros)
+     - run11_gating.rst
