@@ -203,10 +203,9 @@ two-state      Verilator 5    each run is made twice, from two random power-up
 The two-state form exists because the four-state simulation of gates is
 pessimistic where a value and its inverse meet again. In the synthesized
 netlist, ``u_demod.a_step[1]`` keeps x through the whole reset although its D
-input is NOR(OA211(.., !q, ..), OA21(.., q)) and therefore 0 for either value
-of q. Its x reaches epoch_valid through u_pdet and u_evx about 250 ns after the
-release. This is a limit of the simulation and not of the netlist, but the
-four-state form fails on it in every run.
+input is NOR(OA211(.., q, ..), OA21(.., !q)) with the other inputs at 1 while
+nb_rst is high, and therefore 0 for either value of q. The four-state form
+treats such flops as described under Proven resets.
 
 In the two-state form the testbench writes a line for every sampled cycle
 (``+trace=FILE``): frame_valid and frame_data on clk_nb, epoch_valid,
@@ -224,10 +223,66 @@ option             effect
 =================  ==========================================================
 --netlist FILE     simulates FILE in place of the RTL
 --two-state        Verilator, two power-up states compared (needs --netlist)
+--build-only       compiles the RTL and stops (the netlist form's comparison)
 =================  ==========================================================
 
 The default result folder of the netlist form is build/xcheck/netlist. Runs
 are limited to 1,800 s each.
+
+Proven resets
+-------------
+
+Before its four runs, the four-state form compares the register state at the
+end of the first reset with the RTL. Each run is repeated up to the release
+with ``+state=FILE`` on the netlist and on the RTL (the copy of
+``--icarus-compat``), and the testbench writes the state of the design to a
+VCD file and stops. scripts/xcheck_state.py matches every netlist flop to its
+RTL register by instance path, register name and bit (``u_demod`` and
+``a_step[1]$_SDFFE_PP0P_`` to ``u_demod.a_step[1]``). The output QN of a flop
+is the inverse of its state. Flops of unpacked RTL arrays are not in the VCD
+file and are not compared. A flop that is known in both simulations with
+different values fails the check.
+
+Every flop that is x in the netlist and known in the RTL in any of the four
+runs is passed to scripts/xcheck_prove.tcl. Yosys reads the cell functions of
+the kit's Liberty files (the SS corner, as for the simulation models),
+flattens the netlist and selects the D cone of the flop back to flops, SRAM
+outputs and ports. The outputs of the nine reset synchronizers (``nb_rst``,
+``uwb_rst`` and the others, found as the ``rst`` pins of the nbrx_rst_sync
+instances) are looked up in the cone.
+
+=======================  ===================================================
+result                   condition
+=======================  ===================================================
+proven                   exactly one synchronizer output is in the cone, and
+                         with it at 1 ``sat -prove`` shows that D equals the
+                         RTL value for every value of the flop states and
+                         inputs of the cone, the flop's own state included.
+                         A second ``sat`` must find a solution with the
+                         reset at 1, so that the proof is not empty.
+open                     ``sat`` finds a D opposite to the RTL value, with
+                         the reset at 1 if the cone holds one
+failure                  more than one reset in the cone, no D pin, a flop
+                         behind an inferred clock gate, a time-out (120 s
+                         for one ``sat`` call, 1,800 s for the whole Yosys
+                         run) or an unparsed answer
+=======================  ===================================================
+
+A proven flop is forced to its RTL value on D from the release until the next
+rising edge of its clock pin, and released 0.06 ns later. The synchronized
+reset is still asserted then (the synchronizer holds it for two more clock
+cycles), and the testbench fails the run if the reset net is not at 1 at that
+edge. Each forced flop is printed with its time::
+
+   power_up_known: xcheck: u_demod.a_step[1]$_SDFFE_PP0P_ set to 0 at 20.560 ns by its proven reset
+
+An open flop fails the check unless it matches the list ``open_flops`` in
+scripts/xcheck.sh, and each entry of that list must match at least one open
+flop. The list holds the bit 0 registers ``c[0]`` and ``s[0]`` of the eight
+rotations in u_binrot. Their angle has no reset, and in RTL simulation the
+case of nbrx_fe_sincos takes its default on the x angle, so that both signs of
+magnitude 127 give bit 0 as 1. The netlist leaves these bits x, which is what
+the circuit does, and they stay x.
 
 Damaged-input test
 ------------------
@@ -239,43 +294,82 @@ options. It passes only when every run fails and names epoch_valid. The
 unreset bits make epoch_valid x from the first clk_uwb cycle after the
 synchronized release of rst_uwb_n.
 
-``make xcheck-netlist-bad`` runs scripts/xcheck_bad/netlist.sh. It copies the
-netlist and, in module u_apb.u_nb, feeds the clock gate of the count[0]
-registers (the correlator update counter) with its enable ANDed with the
-inverse of rst, so that the reset no longer opens the gate
-(scripts/xcheck_bad/gate_damage.py). The two-state check must fail in all four
-runs, and the first difference of each must be the read data of an APB read.
-The damage is found by register and module name, so it applies to the
+``make xcheck-netlist-bad`` runs scripts/xcheck_bad/netlist.sh twice.
+
+=======  ====================================  =================================
+copy     damage                                required result
+=======  ====================================  =================================
+gate     in module u_apb.u_nb, the clock gate  both forms fail. In the two-state
+         of the count[0] registers (the        form all four runs fail and the
+         correlator update counter) takes its  first difference of each is the
+         enable ANDed with the inverse of      read data of an APB read
+         rst, so that the reset no longer
+         opens it (gate_damage.py)
+reset    in module u_demod, the D input of     the four-state form fails because
+         a_step[1] is ORed with the flop's     a_step[1] is x after reset and
+         own state, so that a 1 survives the   has no proof
+         reset (reset_damage.py)
+=======  ====================================  =================================
+
+count is an unpacked array, so the count[0] flops are not in the state
+comparison, and the four-state form is only required to fail on the gate copy.
+Both damages are found by register and module name, so they apply to the
 hierarchical synthesized netlist only.
 
 Results on the gated netlist
 ----------------------------
 
 The synthesized netlist of release 1.1 (99,945 cell instances in 97 modules,
-224 ICGx1_ASAP7_75t_SL gates) was checked on the shared machine, with four
-build jobs for the good netlist and two for the damaged copy.
+224 ICGx1_ASAP7_75t_SL gates) and that of release 1.0 (116,929 cell
+instances, no clock gate) were checked on the shared machine with at most four
+jobs at a time. Times are wall-clock times.
 
-=====================  ==============  =========  ===========================
-check                  build           runs       result
-=====================  ==============  =========  ===========================
-four-state, Icarus     22 s            24 s       fails in all four runs:
-                                                  epoch_valid x from 240 to
-                                                  288 ns after the release
-                                                  (pessimism, above)
-two-state, Verilator   104 s           9 s        passes: 21,984 sampled
-                                                  lines equal in every run,
-                                                  18 to 21 differing only in
-                                                  the epoch field
-damaged copy,          115 s           5 s        rejected in all four runs,
-two-state                                         first at pclk cycle 511,
-                                                  in the first block of
-                                                  counter reads (prdata
-                                                  05e9a1ad against 2ba4348c)
-=====================  ==============  =========  ===========================
+========================  ============  ==============================================
+check                     time          result
+========================  ============  ==============================================
+RTL four-state            24 s          passes
+release 1.1 four-state    278 s         17 flops x in the netlist only in all four
+                                        runs: ``u_demod.a_step[1]`` and the 16 open
+                                        rotation bits. a_step[1] is proven (cone of
+                                        178 cells, nb_rst at 1) and forced to 0. The
+                                        check still fails in all four runs, with
+                                        epoch_valid x from 240 to 288 ns after the
+                                        release, at the same times as without the
+                                        force
+release 1.1 two-state     141 s         passes: 21,984 sampled lines equal in every
+                                        run, 18 to 21 differing only in the epoch
+                                        field
+release 1.0 four-state    355 s         16 flops x in the netlist only (the open
+                                        rotation bits). a_step[1] resets in this
+                                        netlist. The check fails in all four runs at
+                                        the same times as on release 1.1
+gate copy four-state      288 s         fails in all four runs at epoch_valid, as the
+                                        good netlist does
+gate copy two-state       124 s         rejected in all four runs, first at pclk cycle
+                                        511 (prdata 05e9a1ad against 2ba4348c)
+reset copy four-state     192 s         fails before the runs: a_step[1] is x after
+                                        reset, and D can be 1 with nb_rst at 1 (cone
+                                        of 180 cells)
+========================  ============  ==============================================
+
+The times of the four-state netlist form are build, comparison with proofs,
+and runs together. The comparison with proofs takes about 3.5 minutes, most of
+it in Yosys, which flattens the netlist once (about 2.3 GB).
+
+The failure that remains on both releases is therefore not caused by
+a_step[1]. Traced back from epoch_valid in the four-state run power_up_known
+of release 1.1, the x passes u_te and the event synchronizer of u_evx and
+comes from ``u_pdet.dec_valid``, whose best_metric, metric and mag_i are x.
+Their source is bit 10 of ``u_corr.upd_lag0``, which is x at 248.5 ns in the
+netlist and known from then on in the RTL. That bit comes from
+``u_corr.u_slice[0].u_update.wdata[10]``, whose D cone reads bits 24 to 28
+and 34 of old_word, the correlator SRAM data read in the cycle before, which
+are x. Whether the circuit resolves this sum for every value of old_word was
+not established, and the trace was not followed past the SRAM.
 
 Icarus simulates the netlist at about 30 ns of simulated time per second, so a
 four-state run of 10 us would take about 5 minutes. A Verilator run of 10 us
-takes about 2 s. The four-state RTL check passes with the modified testbench.
+takes about 2 s.
 
 What the check does not cover
 -----------------------------
@@ -293,3 +387,9 @@ What the check does not cover
 * The two-state netlist form compares two power-up states only, so a
   dependence that both states happen to resolve alike is missed. It does not
   see an x as such, and the epoch field of epoch_data is not compared.
+* The state comparison covers the flops that it can match to an RTL register
+  in the VCD file (about 11,000 of 20,167). Flops of unpacked RTL arrays, such
+  as the event counters of u_apb.u_nb, are left out, so a reset that the
+  netlist loses there is seen only when it reaches an output.
+* Proofs and forces are made only at the end of the first reset. Pessimism
+  that arises later, in running logic, is not treated.

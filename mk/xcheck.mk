@@ -22,6 +22,10 @@ xcheck-netlist:
 	bash scripts/xcheck.sh --netlist $(XCHECK_NETLIST) --two-state --out build/xcheck/netlist_two_state || status=1; \
 	exit $$status
 
-# the two-state check on a copy whose count[0] clock gate in u_apb.u_nb no longer opens for the reset
+# both forms on a copy whose count[0] clock gate in u_apb.u_nb no longer opens for the reset, and the
+# four-state form on a copy in which u_demod.a_step[1] keeps a 1 through the reset
 xcheck-netlist-bad:
-	NETLIST=$(XCHECK_NETLIST) bash scripts/xcheck_bad/netlist.sh
+	status=0; \
+	NETLIST=$(XCHECK_NETLIST) bash scripts/xcheck_bad/netlist.sh gate || status=1; \
+	NETLIST=$(XCHECK_NETLIST) bash scripts/xcheck_bad/netlist.sh reset || status=1; \
+	exit $$status

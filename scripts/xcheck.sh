@@ -3,6 +3,81 @@
 set -u
 cd "${PROJECT_DIR:-$(pwd)}"
 
+# flops whose rtl value after reset is no reset value: an x angle takes the default of the case in
+# nbrx_fe_sincos in rtl simulation, which gives bit 0 of cos_val and sin_val as 1
+open_flops=('u_binrot\.g_bin\[[0-7]\]\.u_rotate\.[cs]\[0\]\$_DFF_P_')
+
+netlist_build() {
+  iverilog -g2012 -DXCHECK_PROVEN="\"$out/proven_reset.svh\"" -o "$out/xcheck.vvp" -s nbrx_xcheck_tb $sources \
+    > "$out/compile.log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && [ -s "$out/compile.log" ]; then
+    status=1
+  fi
+  return $status
+}
+
+proven_resets() {
+  local start=$(date +%s) run status pattern
+  bash scripts/xcheck.sh --icarus-compat --build-only --rtl "$rtl" --out "$out/rtl" > "$out/rtl.log" 2>&1 \
+    || { echo "xcheck: FAIL, the rtl does not build for the comparison, see $out/rtl.log"; return 1; }
+  state_run() {
+    timeout 300 vvp -n "$2" "${@:3}" > "$out/state/$1.log" 2>&1
+    echo $? > "$out/state/$1.status"
+  }
+  mkdir -p "$out/state"
+  state_run power_up_known.rtl "$out/rtl/xcheck.vvp" +seed=1 +power_on +state=$out/state/power_up_known.rtl.vcd &
+  state_run power_up_free.rtl "$out/rtl/xcheck.vvp" +seed=2 +power_on +dont_care +state=$out/state/power_up_free.rtl.vcd &
+  state_run running_known.rtl "$out/rtl/xcheck.vvp" +seed=3 +state=$out/state/running_known.rtl.vcd &
+  state_run running_free.rtl "$out/rtl/xcheck.vvp" +seed=4 +dont_care +state=$out/state/running_free.rtl.vcd &
+  wait
+  state_run power_up_known.netlist "$out/xcheck.vvp" +seed=1 +power_on +state=$out/state/power_up_known.netlist.vcd &
+  state_run power_up_free.netlist "$out/xcheck.vvp" +seed=2 +power_on +dont_care +state=$out/state/power_up_free.netlist.vcd &
+  wait
+  state_run running_known.netlist "$out/xcheck.vvp" +seed=3 +state=$out/state/running_known.netlist.vcd &
+  state_run running_free.netlist "$out/xcheck.vvp" +seed=4 +dont_care +state=$out/state/running_free.netlist.vcd &
+  wait
+  local pairs=()
+  for run in power_up_known power_up_free running_known running_free; do
+    for form in rtl netlist; do
+      status=$(cat "$out/state/$run.$form.status")
+      if [ "$status" != 0 ] || ! grep -q "^xcheck: state at the end of reset written" "$out/state/$run.$form.log"; then
+        echo "xcheck: FAIL, the $form state run $run ended with status $status, see $out/state/$run.$form.log"
+        return 1
+      fi
+    done
+    pairs+=(--run "$run,$out/state/$run.netlist.vcd,$out/state/$run.rtl.vcd")
+  done
+  python3 scripts/xcheck_state.py compare --netlist "$netlist" "${pairs[@]}" --out "$out/state/flops.txt" \
+    | sed 's/^xcheck_state/xcheck/'
+  [ ${PIPESTATUS[0]} -eq 0 ] || return 1
+  rm -f "$out"/state/*.vcd
+
+  # one yosys run proves every listed flop
+  : > "$out/state/proofs.txt"
+  if [ -s "$out/state/flops.txt" ]; then
+    XCHECK_NETLIST=$netlist XCHECK_FLOPS=$out/state/flops.txt XCHECK_PROOFS=$out/state/proofs.txt \
+      timeout 1800 yosys -q -c scripts/xcheck_prove.tcl > "$out/state/prove.log" 2>&1
+    status=$?
+    grep "^xcheck_prove:" "$out/state/prove.log" | sed 's/^xcheck_prove/xcheck/'
+    if [ $status -ne 0 ] || [ $(wc -l < "$out/state/proofs.txt") -ne $(wc -l < "$out/state/flops.txt") ]; then
+      echo "xcheck: FAIL, the proofs did not finish (exit $status), see $out/state/prove.log"
+      return 1
+    fi
+  fi
+  local open=()
+  for pattern in "${open_flops[@]}"; do
+    open+=(--open "$pattern")
+  done
+  python3 scripts/xcheck_state.py force --proofs "$out/state/proofs.txt" "${open[@]}" --out "$out/proven_reset.svh" \
+    | sed 's/^xcheck_state/xcheck/'
+  [ ${PIPESTATUS[0]} -eq 0 ] || return 1
+  if grep -q force "$out/proven_reset.svh"; then
+    netlist_build || { echo "xcheck: FAIL, icarus does not build the netlist with the proven resets, see $out/compile.log"; return 1; }
+  fi
+  echo "xcheck: reset state compared and proven in $(( $(date +%s) - start )) s"
+}
+
 # a synthesized or final netlist with the kit cell models
 netlist_check() {
   local simulator=icarus limit=1800
@@ -28,11 +103,9 @@ netlist_check() {
       -MAKEFLAGS OPT_FAST=-O0 --top-module nbrx_xcheck_tb -Mdir "$out/obj" $sources > "$out/compile.log" 2>&1
     status=$?
   else
-    iverilog -g2012 -o "$out/xcheck.vvp" -s nbrx_xcheck_tb $sources > "$out/compile.log" 2>&1
+    printf 'task automatic proven_reset();\nendtask\n' > "$out/proven_reset.svh"
+    netlist_build
     status=$?
-    if [ $status -eq 0 ] && [ -s "$out/compile.log" ]; then
-      status=1
-    fi
   fi
   if [ $status -ne 0 ]; then
     echo "xcheck: FAIL, $simulator does not build the netlist (exit $status), see $out/compile.log"
@@ -40,6 +113,13 @@ netlist_check() {
     return 1
   fi
   echo "xcheck: built in $(( $(date +%s) - start )) s"
+
+  # Flops that the four-state simulation leaves x at the end of reset where the rtl has them known. Each
+  # needs a proof that its D input equals the rtl value while its reset is asserted, and then takes that
+  # value through a force on D for one clock edge.
+  if [ $two_state -eq 0 ]; then
+    proven_resets || return 1
+  fi
 
   # the four runs of the rtl check; in two-state form each is made twice, from two random power-up states
   local run runs="power_up_known power_up_free running_known running_free"
@@ -115,6 +195,7 @@ out=
 netlist=
 two_state=0
 compat=0
+build_only=0
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl=$2; shift 2 ;;
@@ -122,6 +203,7 @@ while [ $# -gt 0 ]; do
     --netlist) netlist=$2; shift 2 ;;
     --two-state) two_state=1; shift ;;
     --icarus-compat) compat=1; shift ;;
+    --build-only) build_only=1; shift ;;
     *) echo "xcheck: FAIL, unknown option $1"; exit 1 ;;
   esac
 done
@@ -228,6 +310,7 @@ EOF
   exit 1
 fi
 echo "xcheck: compiled with $(grep -c "sorry: constant selects" "$out/compile.log") whole-vector sensitivity notes, see $out/compile.log"
+[ $build_only -eq 1 ] && exit 0
 
 # each reset with known inputs and with x on the free inputs, two runs at a time
 simulate() {

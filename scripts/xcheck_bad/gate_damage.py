@@ -33,8 +33,11 @@ if not re.search(rf"^\s*input\s+{re.escape(args.reset)}\s*;", body, re.M):
 # the gate's enable held low while the reset is asserted, so the reset no longer passes the gate
 pins = gate.group(2).replace(f".ENA({enable})", ".ENA(damage_enable)")
 damaged = body[:gate.start(2)] + pins + body[gate.end(2):]
-damaged += (f"  wire damage_reset_n;\n  wire damage_enable;\n"
-            f"  INVx1_ASAP7_75t_R damage_inverter (.A({args.reset}), .Y(damage_reset_n));\n"
+
+# icarus takes a wire only when it is declared ahead of its first use
+header = damaged.index(";") + 1
+damaged = damaged[:header] + "\n  wire damage_reset_n;\n  wire damage_enable;" + damaged[header:]
+damaged += (f"  INVx1_ASAP7_75t_R damage_inverter (.A({args.reset}), .Y(damage_reset_n));\n"
             f"  AND2x2_ASAP7_75t_R damage_and (.A({enable}), .B(damage_reset_n), .Y(damage_enable));\n")
 open(args.out, "w").write(text[:head.start()] + damaged + text[end:])
 print(f"gate_damage: {args.module} {gate.group(1)} (CLK of {args.register}) takes ENA {enable} AND NOT {args.reset}")

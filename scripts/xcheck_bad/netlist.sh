@@ -1,18 +1,51 @@
 #!/bin/bash
-# the two-state netlist check must reject a netlist whose count[0] clock gate in u_apb.u_nb no longer opens for the reset
+# the netlist checks must reject a netlist whose count[0] clock gate in u_apb.u_nb no longer opens for the reset,
+# and the four-state check one in which u_demod.a_step[1] keeps a 1 through the reset
 set -u
 cd "${PROJECT_DIR:-$(pwd)}"
 netlist=${NETLIST:-build/flow/results/asap7/nbrx/base/1_2_yosys.v}
 out=${XCHECK_BAD_DIR:-build/xcheck/netlist_bad}
+damage=${1:-gate}
 if [ ! -f "$netlist" ]; then
   echo "xcheck_bad: FAIL, netlist $netlist does not exist (set NETLIST)"
   exit 1
 fi
+out=$out/$damage
 rm -rf "$out"
 mkdir -p "$out"
 
+# the proven flop's D cone no longer resets it; the four-state check must find no proof for it
+if [ "$damage" = reset ]; then
+  python3 scripts/xcheck_bad/reset_damage.py --netlist "$netlist" --out "$out/damaged.v" \
+    || { echo "xcheck_bad: FAIL, could not damage $netlist"; exit 1; }
+  bash scripts/xcheck.sh --netlist "$out/damaged.v" --out "$out/four_state" > "$out/four_state.log" 2>&1
+  status=$?
+  grep -E "^xcheck: (built|reset state)" "$out/four_state.log"
+  if [ $status -eq 0 ]; then
+    echo "xcheck_bad: FAIL, the four-state check passed with a_step[1] kept through the reset"
+    exit 1
+  fi
+  line=$(grep -m 1 -F 'u_demod.a_step[1]$_SDFFE_PP0P_ is x after reset and has no proof' "$out/four_state.log")
+  if [ -z "$line" ]; then
+    echo "xcheck_bad: FAIL, the four-state check did not reject a_step[1] for want of a proof, see $out/four_state.log"
+    tail -5 "$out/four_state.log"
+    exit 1
+  fi
+  echo "xcheck_bad: $(grep -m 1 -F 'u_demod.a_step[1]$_SDFFE_PP0P_: D can be' "$out/four_state.log" | sed 's/^xcheck: //')"
+  echo "xcheck_bad: a_step[1] without its reset is rejected, ${line#xcheck: }"
+  exit 0
+fi
+
 python3 scripts/xcheck_bad/gate_damage.py --netlist "$netlist" --out "$out/damaged.v" \
   || { echo "xcheck_bad: FAIL, could not damage $netlist"; exit 1; }
+
+# four-state: count is an unpacked array, which the rtl state dump leaves out, so the reason is not checked
+bash scripts/xcheck.sh --netlist "$out/damaged.v" --out "$out/four_state" > "$out/four_state.log" 2>&1
+if [ $? -eq 0 ]; then
+  echo "xcheck_bad: FAIL, the four-state check passed with the reset kept from the count[0] registers"
+  exit 1
+fi
+echo "xcheck_bad: four-state check rejects the copy, first: $(grep -m 1 "XCHECK FAIL\|xcheck: FAIL" "$out/four_state.log" | sed 's/^xcheck: //')"
 
 bash scripts/xcheck.sh --netlist "$out/damaged.v" --two-state --out "$out/run" > "$out/xcheck.log" 2>&1
 status=$?

@@ -103,6 +103,7 @@ module nbrx_xcheck_tb;
   real    run_us = 10.0;
   bit     dont_care;
   int     trace_file;
+  string  state_name;
   logic [31:0] free_state = 32'h1;
   bit     verbose;
   bit     power_on;
@@ -167,6 +168,13 @@ module nbrx_xcheck_tb;
              $realtime - release_at);
     $fatal(1, "unknown output");
   endtask
+
+  // Flops that the netlist simulation leaves x through the reset although their D
+  // input is proven to equal the reset value while the reset is asserted. The
+  // generated file forces that value on D for one clock edge after the release.
+`ifdef XCHECK_PROVEN
+  `include `XCHECK_PROVEN
+`endif
 
   // clocks, each edge from its index so that clk_uwb does not drift
   initial begin
@@ -517,6 +525,18 @@ module nbrx_xcheck_tb;
       $display("xcheck: free inputs driven x");
     else if (dont_care)
       $display("xcheck: free inputs driven with random values");
+
+    // register state at the end of reset, for the netlist's comparison with the rtl
+    if ($value$plusargs("state=%s", state_name)) begin
+      $dumpfile(state_name);
+      $dumpvars(0, dut);
+      #(EdgeGuard / 2);
+      $display("xcheck: state at the end of reset written to %s", state_name);
+      $finish;
+    end
+`ifdef XCHECK_PROVEN
+    proven_reset();
+`endif
 
     fork
       traffic();
