@@ -150,7 +150,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 # the whole sign-off: every check of the signoff command on the final layout, then the project's own checks.
 # each runs even when one before it fails, and the target fails if any did
-OWN_CHECKS := xcheck occ-sim occ-sim-netlist scan-sim check-clock-tree check-cells
+OWN_CHECKS := xcheck xcheck-netlist occ-sim occ-sim-netlist scan-sim check-clock-tree check-cells
 # --record renews runs/signoff.csv, the figures that later runs are held to
 SIGNOFF_FLAGS ?=
 

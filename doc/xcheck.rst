@@ -136,7 +136,8 @@ fails on an older version. The result folder holds compile.log and one log
 per run. A single run can be
 repeated with vvp on xcheck.vvp in that folder, with the plusargs +seed=N,
 +power_on, +dont_care (x on the free inputs), +run_us=N (default 10) and
-+verbose, which prints every APB access and hop strobe. The script prints
++verbose, which prints every APB access and hop strobe. An unknown prdata is
+reported with the address of the read. The script prints
 the summary lines of every run and ends with ``xcheck: PASS`` or
 ``xcheck: FAIL``. A missing tool or file, a compiler message other than the
 sensitivity note below, a time-out of 300 s and a run without ``XCHECK PASS``
@@ -193,7 +194,10 @@ form fails.
 =============  =============  ==================================================
 form           simulator      verdict
 =============  =============  ==================================================
-four-state     Icarus 13      no output unknown after reset, as on the RTL
+four-state     Icarus 13      each run is made twice, with every register x
+                              and two sets of random SRAM words (below). No
+                              output may be unknown after reset, as on the RTL,
+                              and the sampled outputs of both must be equal
 two-state      Verilator 5    each run is made twice, from two random power-up
                               states (every register, latch and SRAM word) and
                               two random draws of the free inputs, and the
@@ -207,16 +211,18 @@ input is NOR(OA211(.., q, ..), OA21(.., !q)) with the other inputs at 1 while
 nb_rst is high, and therefore 0 for either value of q. The four-state form
 treats such flops as described under Proven resets.
 
-In the two-state form the testbench writes a line for every sampled cycle
+In both forms the testbench writes a line for every sampled cycle
 (``+trace=FILE``): frame_valid and frame_data on clk_nb, epoch_valid,
 epoch_data, hop_strobe and the strobed hop_chan lanes on clk_uwb, and pready,
 pslverr and the completing read data on pclk. Outputs that are not qualified
-are written as 0. The free inputs are drawn from a generator of their own
-(``+free_seed=N``), so that the stimulus is the same in both runs. The
-comparison leaves out the epoch field of epoch_data (bits 47 to 0). On the RTL
-simulated by Verilator in the same way, 18 to 21 epoch words per run differ by
-one count between power-up states, and the cause has not been traced. The
-number of such words is printed for each run.
+are written as 0. In the two-state form the free inputs are drawn from a
+generator of their own (``+free_seed=N``), so that the stimulus is the same in
+both runs. Without that plusarg they are x. The two-state comparison leaves out
+the epoch field of epoch_data (bits 47 to 0). On the RTL simulated by Verilator
+in the same way, 18 to 21 epoch words per run differ by one count between
+power-up states, and the cause has not been traced. The number of such words
+is printed for each run. The four-state comparison takes the whole line, and
+it is made only when both runs of the pair pass.
 
 =================  ==========================================================
 option             effect
@@ -227,7 +233,7 @@ option             effect
 =================  ==========================================================
 
 The default result folder of the netlist form is build/xcheck/netlist. Runs
-are limited to 1,800 s each.
+are limited to 1,800 s each, and at most three simulations run at a time.
 
 Proven resets
 -------------
@@ -284,11 +290,60 @@ case of nbrx_fe_sincos takes its default on the x angle, so that both signs of
 magnitude 127 give bit 0 as 1. The netlist leaves these bits x, which is what
 the circuit does, and they stay x.
 
+SRAM contents
+-------------
+
+No reset clears an SRAM. The correlator keeps one valid bit per word
+(word_valid in nbrx_corr), and while the bit of the word read is 0 its update
+adds the bin sums to zero in place of the stored sums (Lukuga-NBRX
+specification, Correlator). In the RTL the zero comes from an AND of every bit
+read with a held copy of the valid bit (keep_copy in nbrx_corr_slice), so an x
+word gives known sums in RTL simulation, as in the circuit.
+
+Synthesis merges that AND into the adders of the update, and the four-state
+simulation of the result is pessimistic. In the release 1.1 netlist, the D
+input of ``u_corr.u_slice[0].u_update.wdata[10]`` (bit 10 of the lag 0 I sum)
+is
+
+.. code-block:: text
+
+   D = OAI21(OA211(A1, A2, B, q), AOI21(A1', A2', q), B')
+
+where q is the QN output of ``old_word[34]``, the top bit of the lag 1 sum
+read. With the valid copy at 0 and sums[11] at 0, the other inputs are A2 = 1,
+B = 1, A1' = 1, A2' = 0 and B' = 1, so D is NOT(q OR NOT q), which is 0 for
+either value of q. Icarus gives x. The x is written back into the word, and
+from then on it is a stored value that the valid bit, now 1, lets through. It
+reaches epoch_valid through upd_lag0, u_pdet and u_te 240 to 288 ns after
+the release, which is the failure of all four runs on both releases before
+the SRAM words were made known.
+
+scripts/xcheck_sram_mask.py (``make xcheck-sram-mask``) proves that the
+masking is complete in the netlist and in the RTL. For each slice it cuts the
+flops, takes two copies of the update logic with the bin sums and the four
+valid copies shared and with old_word and ``above`` (the next slice's old_low)
+free in each, and runs ``sat -prove`` that every new_word D is equal in both
+copies with the valid copies at 0. A second ``sat`` must find a difference with
+them at 1, so that the proof is not empty. The netlist form reads the cell
+functions of the kit's Liberty files at SS, as scripts/xcheck_prove.tcl does.
+The RTL form elaborates nbrx_corr_slice for each SLICE with Yosys ``proc``.
+A timeout (300 s for one ``sat`` call) or an unparsed result fails.
+
+The netlist's four-state runs therefore start every SRAM word of the netlist
+from random values (``+sram_seed=N``). scripts/xcheck_state.py writes the task
+that fills them from the instances of the macros/ models in the netlist, with a
+generator of its own, so that the stimulus does not change. Each run is made
+with seeds 1 and 2, and both must pass and give equal sampled outputs. The
+registers still start x, so a missing reset is found as before, and a netlist
+that used a stale word would give different outputs for the two seeds. The RTL
+form keeps every SRAM word x, as do the state runs of Proven resets, so that
+the netlist and the RTL are compared from the same SRAM state.
+
 Damaged-input test
 ------------------
 
 ``make xcheck-bad`` runs scripts/xcheck_bad/run.sh. It copies rtl/ to
-build/xcheck/bad, deletes the reset of held_valid (the channel epoch
+build/xcheck/bad (or ``XCHECK_BAD_DIR``), deletes the reset of held_valid (the channel epoch
 registers' valid bits) in nbrx_te, and runs the check on the copy with the same
 options. It passes only when every run fails and names epoch_valid. The
 unreset bits make epoch_valid x from the first clk_uwb cycle after the
@@ -299,12 +354,13 @@ synchronized release of rst_uwb_n.
 =======  ====================================  =================================
 copy     damage                                required result
 =======  ====================================  =================================
-gate     in module u_apb.u_nb, the clock gate  both forms fail. In the two-state
-         of the count[0] registers (the        form all four runs fail and the
-         correlator update counter) takes its  first difference of each is the
-         enable ANDed with the inverse of      read data of an APB read
-         rst, so that the reset no longer
-         opens it (gate_damage.py)
+gate     in module u_apb.u_nb, the clock gate  both forms fail. In the four-state
+         of the count[0] registers (the        form all eight runs stop at an
+         correlator update counter) takes its  unknown prdata in a read of
+         enable ANDed with the inverse of      CORR_UPDATES (0x048). In the
+         rst, so that the reset no longer      two-state form all four runs fail
+         opens it (gate_damage.py)             and the first difference of each
+                                               is the read data of an APB read
 reset    in module u_demod, the D input of     the four-state form fails because
          a_step[1] is ORed with the flop's     a_step[1] is x after reset and
          own state, so that a 1 survives the   has no proof
@@ -312,8 +368,7 @@ reset    in module u_demod, the D input of     the four-state form fails because
 =======  ====================================  =================================
 
 count is an unpacked array, so the count[0] flops are not in the state
-comparison, and the four-state form is only required to fail on the gate copy.
-Both damages are found by register and module name, so they apply to the
+comparison, and the gate copy is found by its output. Both damages are found by register and module name, so they apply to the
 hierarchical synthesized netlist only.
 
 Results on the gated netlist
@@ -321,8 +376,9 @@ Results on the gated netlist
 
 The synthesized netlist of release 1.1 (99,945 cell instances in 97 modules,
 224 ICGx1_ASAP7_75t_SL gates) and that of release 1.0 (116,929 cell
-instances, no clock gate) were checked on the shared machine with at most four
-jobs at a time. Times are wall-clock times.
+instances, no clock gate) were checked on the shared machine. Times are
+wall-clock times. The first table was taken with at most four jobs at a time
+and the SRAM words of the four-state runs left x.
 
 ========================  ============  ==============================================
 check                     time          result
@@ -356,19 +412,48 @@ The times of the four-state netlist form are build, comparison with proofs,
 and runs together. The comparison with proofs takes about 3.5 minutes, most of
 it in Yosys, which flattens the netlist once (about 2.3 GB).
 
-The failure that remains on both releases is therefore not caused by
-a_step[1]. Traced back from epoch_valid in the four-state run power_up_known
-of release 1.1, the x passes u_te and the event synchronizer of u_evx and
-comes from ``u_pdet.dec_valid``, whose best_metric, metric and mag_i are x.
-Their source is bit 10 of ``u_corr.upd_lag0``, which is x at 248.5 ns in the
-netlist and known from then on in the RTL. That bit comes from
-``u_corr.u_slice[0].u_update.wdata[10]``, whose D cone reads bits 24 to 28
-and 34 of old_word, the correlator SRAM data read in the cycle before, which
-are x. Whether the circuit resolves this sum for every value of old_word was
-not established, and the trace was not followed past the SRAM.
+Traced back from epoch_valid in the four-state run power_up_known of release
+1.1, the x passes u_te and the event synchronizer of u_evx and comes from
+``u_pdet.dec_valid``, whose best_metric, metric and mag_i are x. Their source
+is bit 10 of ``u_corr.upd_lag0``, which is x from the first update
+(232.5 ns) in the netlist and known in the RTL, while the valid copies of
+u_slice[0] are 0 in both. That is the pessimism described under SRAM contents.
+The second table was taken after the change, with at most three jobs at a time.
 
-Icarus simulates the netlist at about 30 ns of simulated time per second, so a
-four-state run of 10 us would take about 5 minutes. A Verilator run of 10 us
+========================  ============  ==============================================
+check                     time          result
+========================  ============  ==============================================
+RTL four-state            20 s          passes
+xcheck-bad (RTL)          2 s           rejected in all four runs at epoch_valid,
+                                        first 2.786 ns after the release
+xcheck-sram-mask          59 s          passes on release 1.1: every new_word D of
+                                        the six slices (1,524 bits) is independent of
+                                        old_word and above with the valid copies at
+                                        0, in the netlist and in the RTL. A copy of
+                                        the netlist whose u_slice[0] valid copy 0 is
+                                        replaced by old_word[24] is rejected
+release 1.1 four-state    971 s         passes: 27 s build, 219 s comparison with
+                                        proofs (a_step[1] forced, 16 open bits as
+                                        before), 717 s for the eight runs. 21,984
+                                        sampled lines equal for seeds 1 and 2 in
+                                        every run
+gate copy four-state      372 s         rejected in all eight runs at an unknown
+                                        prdata in the read of CORR_UPDATES (0x048),
+                                        first 2,550 ns after the release
+gate copy two-state       136 s         rejected in all four runs, first at pclk cycle
+                                        511 (prdata 05e9a1ad against 2ba4348c)
+release 1.1 two-state     133 s         passes: 21,984 sampled lines equal in every
+                                        run, 18 to 21 differing only in the epoch
+                                        field
+reset copy four-state     198 s         fails before the runs: a_step[1] is x after
+                                        reset, and D can be 1 with nb_rst at 1 (cone
+                                        of 180 cells)
+release 1.0, sram mask    about 60 s    passes, as on release 1.1. The four-state
+                                        form was not run again on release 1.0
+========================  ============  ==============================================
+
+Icarus simulates the netlist at about 40 ns of simulated time per second, so a
+four-state run of 10 us takes about 4.5 minutes. A Verilator run of 10 us
 takes about 2 s.
 
 What the check does not cover
@@ -392,4 +477,10 @@ What the check does not cover
   as the event counters of u_apb.u_nb, are left out, so a reset that the
   netlist loses there is seen only when it reaches an output.
 * Proofs and forces are made only at the end of the first reset. Pessimism
-  that arises later, in running logic, is not treated.
+  that arises later, in running logic, is not treated, except for the stale
+  correlator words of SRAM contents.
+* The netlist's four-state runs never see an x SRAM word. Only the RTL form
+  checks that x words are masked, and in the netlist a stale word that reaches
+  an output is found only as a difference between the two seeds, which two
+  sets of random words can miss. xcheck-sram-mask covers the correlator
+  update alone, not the other SRAMs.

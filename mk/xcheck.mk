@@ -1,4 +1,4 @@
-.PHONY: xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad
+.PHONY: xcheck xcheck-bad xcheck-netlist xcheck-netlist-bad xcheck-sram-mask
 
 # icarus 13 takes a variable index only on the last packed dimension, so it simulates a copy
 # with four packed arrays declared unpacked
@@ -29,3 +29,7 @@ xcheck-netlist-bad:
 	NETLIST=$(XCHECK_NETLIST) bash scripts/xcheck_bad/netlist.sh gate || status=1; \
 	NETLIST=$(XCHECK_NETLIST) bash scripts/xcheck_bad/netlist.sh reset || status=1; \
 	exit $$status
+
+# the correlator update of the synthesized netlist and of the rtl ignores a stale sram word while its valid bit is 0
+xcheck-sram-mask:
+	python3 scripts/xcheck_sram_mask.py --netlist $(XCHECK_NETLIST) --out build/xcheck/sram_mask

@@ -8,7 +8,8 @@ cd "${PROJECT_DIR:-$(pwd)}"
 open_flops=('u_binrot\.g_bin\[[0-7]\]\.u_rotate\.[cs]\[0\]\$_DFF_P_')
 
 netlist_build() {
-  iverilog -g2012 -DXCHECK_PROVEN="\"$out/proven_reset.svh\"" -o "$out/xcheck.vvp" -s nbrx_xcheck_tb $sources \
+  iverilog -g2012 -DXCHECK_PROVEN="\"$out/proven_reset.svh\"" -DXCHECK_SRAMS="\"$out/sram_fill.svh\"" \
+    -o "$out/xcheck.vvp" -s nbrx_xcheck_tb $sources \
     > "$out/compile.log" 2>&1
   local status=$?
   if [ $status -eq 0 ] && [ -s "$out/compile.log" ]; then
@@ -28,6 +29,7 @@ proven_resets() {
   mkdir -p "$out/state"
   state_run power_up_known.rtl "$out/rtl/xcheck.vvp" +seed=1 +power_on +state=$out/state/power_up_known.rtl.vcd &
   state_run power_up_free.rtl "$out/rtl/xcheck.vvp" +seed=2 +power_on +dont_care +state=$out/state/power_up_free.rtl.vcd &
+  wait
   state_run running_known.rtl "$out/rtl/xcheck.vvp" +seed=3 +state=$out/state/running_known.rtl.vcd &
   state_run running_free.rtl "$out/rtl/xcheck.vvp" +seed=4 +dont_care +state=$out/state/running_free.rtl.vcd &
   wait
@@ -99,11 +101,13 @@ netlist_check() {
   # compile
   local start=$(date +%s) status
   if [ $two_state -eq 1 ]; then
-    verilator --binary --timing -j "${THREADS:-4}" --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    verilator --binary --timing -j "${THREADS:-3}" --threads 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
       -MAKEFLAGS OPT_FAST=-O0 --top-module nbrx_xcheck_tb -Mdir "$out/obj" $sources > "$out/compile.log" 2>&1
     status=$?
   else
     printf 'task automatic proven_reset();\nendtask\n' > "$out/proven_reset.svh"
+    python3 scripts/xcheck_state.py srams --netlist "$netlist" --out "$out/sram_fill.svh" | sed 's/^xcheck_state/xcheck/'
+    [ ${PIPESTATUS[0]} -eq 0 ] || return 1
     netlist_build
     status=$?
   fi
@@ -121,7 +125,10 @@ netlist_check() {
     proven_resets || return 1
   fi
 
-  # the four runs of the rtl check; in two-state form each is made twice, from two random power-up states
+  # The four runs of the rtl check, each made twice. In two-state form the pair starts from two random
+  # power-up states. In four-state form every register starts x and the pair differs only in the random
+  # sram words, because the synthesized correlator update passes the x of a stale word that its valid bit
+  # masks (doc/xcheck.rst, SRAM contents).
   local run runs="power_up_known power_up_free running_known running_free"
   netlist_run() {
     local name=$1
@@ -136,46 +143,66 @@ netlist_check() {
   netlist_pair() {
     local name=$1
     shift
+    while [ $(jobs -rp | wc -l) -ge 3 ]; do
+      wait -n
+    done
     if [ $two_state -eq 1 ]; then
       netlist_run $name.a "$@" +verilator+rand+reset+2 +verilator+seed+11 +free_seed=11 +trace=$out/$name.a.trace &
-      netlist_run $name.b "$@" +verilator+rand+reset+2 +verilator+seed+12 +free_seed=12 +trace=$out/$name.b.trace &
-      wait
     else
-      netlist_run $name "$@"
+      netlist_run $name.a "$@" +sram_seed=1 +trace=$out/$name.a.trace &
+    fi
+    while [ $(jobs -rp | wc -l) -ge 3 ]; do
+      wait -n
+    done
+    if [ $two_state -eq 1 ]; then
+      netlist_run $name.b "$@" +verilator+rand+reset+2 +verilator+seed+12 +free_seed=12 +trace=$out/$name.b.trace &
+    else
+      netlist_run $name.b "$@" +sram_seed=2 +trace=$out/$name.b.trace &
     fi
   }
   start=$(date +%s)
-  netlist_pair power_up_known +seed=1 +power_on &
-  netlist_pair power_up_free +seed=2 +power_on +dont_care &
+  netlist_pair power_up_known +seed=1 +power_on
+  netlist_pair power_up_free +seed=2 +power_on +dont_care
+  netlist_pair running_known +seed=3
+  netlist_pair running_free +seed=4 +dont_care
   wait
-  netlist_pair running_known +seed=3 &
-  netlist_pair running_free +seed=4 +dont_care &
-  wait
-  local failed=0 log difference
+  local failed=0 log difference pair_failed
   for run in $runs; do
-    for log in $( [ $two_state -eq 1 ] && echo $run.a $run.b || echo $run ); do
+    pair_failed=0
+    for log in $run.a $run.b; do
       grep "^xcheck:\|^XCHECK" "$out/$log.log" | sed "s/^/$log: /"
       status=$(cat "$out/$log.status")
       [ "$status" = 124 ] && echo "$log: timed out after $limit s"
       if [ "$status" != 0 ] || ! grep -q "^XCHECK PASS" "$out/$log.log"; then
         failed=1
+        pair_failed=1
       fi
     done
-    # the epoch field of epoch_data differs by one count between power-up states on the rtl as well, so it is
-    # compared apart and only reported
-    if [ $two_state -eq 1 ]; then
-      for log in $run.a $run.b; do
-        [ -s "$out/$log.trace" ] || { echo "$log: no output trace"; failed=1; continue 2; }
+    # a four-state run that stopped at an unknown output has a shorter trace
+    [ $two_state -eq 0 ] && [ $pair_failed -eq 1 ] && continue
+    # the epoch field of epoch_data differs by one count between power-up states on the rtl as well, so in
+    # two-state form it is compared apart and only reported
+    for log in $run.a $run.b; do
+      [ -s "$out/$log.trace" ] || { echo "$log: no output trace"; failed=1; continue 2; }
+      if [ $two_state -eq 1 ]; then
         sed 's/ epoch [0-9a-f]*//' "$out/$log.trace" > "$out/$log.compared"
-      done
-      if ! cmp -s "$out/$run.a.compared" "$out/$run.b.compared"; then
-        echo "$run: XCHECK FAIL: the outputs depend on the power-up state or the free inputs"
-        diff "$out/$run.a.compared" "$out/$run.b.compared" | sed -n '2p;4p' | sed "s/^/$run:   /"
-        failed=1
       else
-        difference=$(diff "$out/$run.a.trace" "$out/$run.b.trace" | grep -c "^<")
-        echo "$run: $(wc -l < "$out/$run.a.trace") sampled output lines equal in both runs, $difference of them only in the epoch field"
+        cp "$out/$log.trace" "$out/$log.compared"
       fi
+    done
+    if ! cmp -s "$out/$run.a.compared" "$out/$run.b.compared"; then
+      if [ $two_state -eq 1 ]; then
+        echo "$run: XCHECK FAIL: the outputs depend on the power-up state or the free inputs"
+      else
+        echo "$run: XCHECK FAIL: the outputs depend on the sram words"
+      fi
+      diff "$out/$run.a.compared" "$out/$run.b.compared" | sed -n '2p;4p' | sed "s/^/$run:   /"
+      failed=1
+    elif [ $two_state -eq 1 ]; then
+      difference=$(diff "$out/$run.a.trace" "$out/$run.b.trace" | grep -c "^<")
+      echo "$run: $(wc -l < "$out/$run.a.trace") sampled output lines equal in both runs, $difference of them only in the epoch field"
+    else
+      echo "$run: $(wc -l < "$out/$run.a.trace") sampled output lines equal for both sets of sram words"
     fi
   done
   echo "xcheck: ran in $(( $(date +%s) - start )) s"
@@ -186,7 +213,7 @@ netlist_check() {
   if [ $two_state -eq 1 ]; then
     echo "xcheck: PASS, in 4 runs the outputs of the netlist after reset do not depend on the power-up state or the free inputs"
   else
-    echo "xcheck: PASS, in 4 runs no control output of the netlist unknown after reset, data outputs known while valid"
+    echo "xcheck: PASS, in 4 runs with two sets of sram words no control output of the netlist unknown after reset, data outputs known while valid and equal for both sets"
   fi
 }
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import os
 import re
 import sys
@@ -228,6 +229,42 @@ def command_force(args):
         fail(f"{problems} flops or listed patterns without a matching proof")
 
 
+# random words for every sram of the netlist, from a generator of their own so that the stimulus stays the same
+def command_srams(args):
+    shapes = {}
+    for path in sorted(glob.glob(os.path.join(args.macros, "*.sv"))):
+        text = open(path).read()
+        module = re.search(r"^module\s+(\w+)", text, re.M)
+        memory = re.search(r"logic\s*\[(\d+):0\]\s*mem\s*\[0:(\d+)\]", text)
+        if module is None or memory is None:
+            fail(f"{path} has no module with a memory array mem")
+        shapes[module.group(1)] = (int(memory.group(1)) + 1, int(memory.group(2)) + 1)
+    netlist = Netlist(args.netlist, args.top, every=True)
+    found = []
+
+    def walk(module, prefix):
+        for name, (cell, _) in netlist.modules[module][1].items():
+            cell = net_name(cell)
+            if cell in shapes:
+                found.append((prefix + [name], cell))
+            elif cell in netlist.modules:
+                walk(cell, prefix + [name])
+
+    walk(args.top, [])
+    if not found:
+        fail(f"no sram of {', '.join(sorted(shapes))} in {args.netlist}")
+    lines = ["task automatic sram_fill(integer seed);", "  integer state;", "  state = seed;"]
+    for instance, cell in found:
+        width, depth = shapes[cell]
+        words = ", ".join(["$random(state)"] * ((width + 31) // 32))
+        memory = "dut." + ".".join(escaped(name) for name in instance) + ".mem"
+        lines += [f"  for (int i = 0; i < {depth}; i++)", f"    {memory}[i] = {width}'({{{words}}});"]
+    lines.append("endtask")
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"xcheck_state: {len(found)} srams filled with random words by {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", default="nbrx")
@@ -243,8 +280,13 @@ def main():
     force.add_argument("--open", action="append", default=[], help="regular expression for flops whose rtl value is no reset value")
     force.add_argument("--out", required=True)
 
+    srams = commands.add_parser("srams")
+    srams.add_argument("--netlist", required=True)
+    srams.add_argument("--macros", default="macros")
+    srams.add_argument("--out", required=True)
+
     args = parser.parse_args()
-    {"compare": command_compare, "force": command_force}[args.command](args)
+    {"compare": command_compare, "force": command_force, "srams": command_srams}[args.command](args)
 
 
 if __name__ == "__main__":

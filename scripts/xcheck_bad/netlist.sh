@@ -39,13 +39,19 @@ fi
 python3 scripts/xcheck_bad/gate_damage.py --netlist "$netlist" --out "$out/damaged.v" \
   || { echo "xcheck_bad: FAIL, could not damage $netlist"; exit 1; }
 
-# four-state: count is an unpacked array, which the rtl state dump leaves out, so the reason is not checked
+# four-state: every run must stop at a read of CORR_UPDATES (0x048), the counter of the count[0] registers
 bash scripts/xcheck.sh --netlist "$out/damaged.v" --out "$out/four_state" > "$out/four_state.log" 2>&1
 if [ $? -eq 0 ]; then
   echo "xcheck_bad: FAIL, the four-state check passed with the reset kept from the count[0] registers"
   exit 1
 fi
-echo "xcheck_bad: four-state check rejects the copy, first: $(grep -m 1 "XCHECK FAIL\|xcheck: FAIL" "$out/four_state.log" | sed 's/^xcheck: //')"
+rejected=$(grep -c "^[a-z_]*\.[ab]: XCHECK FAIL .*: prdata is unknown .* read of 0x048" "$out/four_state.log")
+if [ "$rejected" -ne 8 ]; then
+  echo "xcheck_bad: FAIL, $rejected of 8 four-state runs stopped at a read of CORR_UPDATES, see $out/four_state.log"
+  grep -m 3 "XCHECK FAIL\|xcheck: FAIL" "$out/four_state.log"
+  exit 1
+fi
+echo "xcheck_bad: four-state check rejects the copy in every run, first: $(grep -m 1 "XCHECK FAIL" "$out/four_state.log" | sed 's/^xcheck: //')"
 
 bash scripts/xcheck.sh --netlist "$out/damaged.v" --two-state --out "$out/run" > "$out/xcheck.log" 2>&1
 status=$?

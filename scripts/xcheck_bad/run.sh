@@ -2,7 +2,7 @@
 # the check must reject a copy of the rtl whose channel epoch valid bits have no reset
 set -u
 cd "${PROJECT_DIR:-$(pwd)}"
-out=build/xcheck/bad
+out=${XCHECK_BAD_DIR:-build/xcheck/bad}
 rm -rf "$out"
 mkdir -p "$out/rtl"
 cp rtl/*.sv "$out/rtl/"

@@ -105,6 +105,7 @@ module nbrx_xcheck_tb;
   int     trace_file;
   string  state_name;
   logic [31:0] free_state = 32'h1;
+  bit     free_random;
   bit     verbose;
   bit     power_on;
   int     seed = 1;
@@ -151,11 +152,11 @@ module nbrx_xcheck_tb;
     return (^value) === 1'bx;
   endfunction
 
-  // Free inputs are x in four-state runs. In two-state runs they come from a
-  // generator of their own, so that the stimulus stream stays the same whatever
-  // the free values are.
+  // Free inputs are x unless +free_seed is given, as in the two-state runs. Then
+  // they come from a generator of their own, so that the stimulus stream stays
+  // the same whatever the free values are.
   function automatic logic [31:0] free_bits();
-    if (trace_file == 0)
+    if (!free_random)
       return 'x;
     free_state = free_state ^ (free_state << 13);
     free_state = free_state ^ (free_state >> 17);
@@ -174,6 +175,11 @@ module nbrx_xcheck_tb;
   // generated file forces that value on D for one clock edge after the release.
 `ifdef XCHECK_PROVEN
   `include `XCHECK_PROVEN
+`endif
+
+  // sram_fill(seed), generated for the netlist's four-state runs
+`ifdef XCHECK_SRAMS
+  `include `XCHECK_SRAMS
 `endif
 
   // clocks, each edge from its index so that clk_uwb does not drift
@@ -365,7 +371,7 @@ module nbrx_xcheck_tb;
       if (has_x(pslverr))
         unknown("pslverr", $sformatf("%b", pslverr));
       if (psel && penable && !pwrite && pready && has_x(prdata))
-        unknown("prdata", $sformatf("%h in a read's completing cycle", prdata));
+        unknown("prdata", $sformatf("%h in the completing cycle of a read of 0x%03h", prdata, paddr));
     end
   end
 
@@ -471,9 +477,22 @@ module nbrx_xcheck_tb;
         if (trace_file == 0)
           $fatal(1, "cannot write %s", trace_name);
       end
-      if ($value$plusargs("free_seed=%d", free_seed))
+      if ($value$plusargs("free_seed=%d", free_seed)) begin
         free_state = 32'h9E37_79B9 ^ 32'(free_seed);
+        free_random = 1'b1;
+      end
     end
+
+    // every sram word known, before the first clock edge
+`ifdef XCHECK_SRAMS
+    begin
+      int sram_seed;
+      if ($value$plusargs("sram_seed=%d", sram_seed)) begin
+        sram_fill(sram_seed);
+        $display("xcheck: sram words random, seed %0d", sram_seed);
+      end
+    end
+`endif
     verbose = $test$plusargs("verbose");
     power_on = $test$plusargs("power_on");
     rng = seed;
@@ -521,7 +540,7 @@ module nbrx_xcheck_tb;
     presetn = 1'b1;
     checking = 1'b1;
     $display("xcheck: all resets low from %0.3f to %0.3f ns, seed %0d", reset_at, release_at, seed);
-    if (dont_care && trace_file == 0)
+    if (dont_care && !free_random)
       $display("xcheck: free inputs driven x");
     else if (dont_care)
       $display("xcheck: free inputs driven with random values");
@@ -551,8 +570,10 @@ module nbrx_xcheck_tb;
       $fatal(1, "too little traffic");
     end
     $display("XCHECK PASS");
-    if (trace_file != 0)
+    if (trace_file != 0) begin
       $fclose(trace_file);
+      trace_file = 0;
+    end
     $finish;
   end
 
