@@ -37,6 +37,108 @@ foreach {occ port} {u_occ_nb clk_nb u_occ_uwb clk_uwb} {
   [$block findInst $occ/u_pll_gate/u_icg] swapMaster [$db findMaster ICGx5_ASAP7_75t_SL]
   [$block findInst $occ/u_out_or] swapMaster [$db findMaster OR2x6_ASAP7_75t_SL]
 }
+
+# clock gate clones
+# each gate that synthesis inferred is replaced by one clone for every cluster of its flops that a leaf buffer
+# would drive, placed at the cluster. on clk_nb and clk_uwb the clones' clock pins stay off the root nets while the
+# tree is built, and are hung afterwards at the depth of the leaf buffers, so that gated flops are clocked at the
+# same depth as free ones. the tree builder would take them as flops and put them one stage later. pclk has no
+# skew target, so its clones are ordinary sinks of its small tree
+proc split_cluster {pins size span} {
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $size && $width + $height <= $span} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted {}
+  foreach iterm $pins {
+    lappend sorted [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+  }
+  set sorted [lsort -integer -index $axis $sorted]
+  set half [expr {[llength $sorted] / 2}]
+  set first {}
+  set second {}
+  foreach entry [lrange $sorted 0 [expr {$half - 1}]] {
+    lappend first [lindex $entry 0]
+  }
+  foreach entry [lrange $sorted $half end] {
+    lappend second [lindex $entry 0]
+  }
+  return [concat [split_cluster $first $size $span] [split_cluster $second $size $span]]
+}
+set cluster_span [ord::microns_to_dbu 40.0]
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
+set gate_clones {}
+set gate_count 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  if {[lindex [split [$gate getName] /] 0] in {u_occ_nb u_occ_uwb u_pclk_mux}} continue
+  set root_net [[$gate findITerm CLK] getNet]
+  set enable_net [[$gate findITerm ENA] getNet]
+  set test_net [[$gate findITerm SE] getNet]
+  set gated_net [[$gate findITerm GCLK] getNet]
+
+  # placement repair may have buffered the gated net: its buffers go, and their loads count as the gate's
+  set loads {}
+  set pending [list $gated_net]
+  set dead_nets {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend dead_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  set gate_name [$gate getName]
+  odb::dbInst_destroy $gate
+  foreach net $dead_nets {
+    odb::dbNet_destroy $net
+  }
+  set index 0
+  foreach cluster [split_cluster $loads 20 $cluster_span] {
+    set name ${gate_name}_leaf$index
+    set clone [odb::dbInst_create $block $gate_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$clone findITerm ENA] connect $enable_net
+    [$clone findITerm SE] connect $test_net
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $cluster {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm connect $net
+    }
+    $clone setLocation [expr {int($sum_x / [llength $cluster])}] [expr {int($sum_y / [llength $cluster])}]
+    $clone setPlacementStatus PLACED
+    if {[string match u_pclk_mux/* [[[$root_net getFirstOutput] getInst] getName]]} {
+      [$clone findITerm CLK] connect $root_net
+    } else {
+      lappend gate_clones [list $clone $root_net]
+    }
+    incr index
+  }
+  incr gate_count
+}
+puts "cts: $gate_count clock gates replaced by [llength $gate_clones] clones at their flops"
 detailed_placement
 
 # the occ stays where it is, so that the tree builder and later repairs start the trunk at the pin
@@ -218,18 +320,21 @@ proc repeat_trunk {net_name} {
 repeat_trunk scan_clk_west_buf_net
 repeat_trunk u_pclk_mux/pclk_branch
 
-# every data, reset and test input gets a buffer of its own at the pin where it meets logic directly,
-# so the integrator's driver sees one known load. the clock pins feed only clock gates, registers and buffers
+# every data, reset and test input gets a buffer of its own at the pin, and whatever the pin drove moves behind it,
+# buffers left by synthesis or placement and scan_en_root included, so the integrator's driver sees one known load.
+# the clock pins feed only clock gates, registers and buffers
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_nb clk_uwb pclk scan_clk}} continue
   set net [$bterm getNet]
   set logic {}
+  set direct 0
   foreach iterm [$net getITerms] {
+    lappend logic $iterm
     if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend logic $iterm
+      incr direct
     }
   }
-  if {![llength $logic]} continue
+  if {!$direct} continue
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000)}]
   set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
@@ -294,6 +399,42 @@ clock_tree_synthesis -clk_nets [dict keys $roots] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -balance_levels
 
+# branch buffers that drive more than eight leaf buffers get siblings, each with up to eight of them by location.
+# with the gated flops taken off, clk_uwb's tree is three levels deep, and its level 3 buffers drove 12 to 15 leaf
+# buffers over 50 um, 50 ps apart from one another (second trial)
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf* [$inst getName]]} continue
+  set leaf_pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_leaf* [[$iterm getInst] getName]]} {
+      lappend leaf_pins $iterm
+    }
+  }
+  if {[llength $leaf_pins] <= 8} continue
+  set input [[$inst findITerm A] getNet]
+  foreach group [lrange [split_cluster $leaf_pins 8 [ord::microns_to_dbu 1000.0]] 1 end] {
+    set name [$inst getName]_split$split_count
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+  }
+}
+puts "cts: $split_count branch buffers added beside those that drove more than eight leaf buffers"
+
 # the tree builder puts a branch buffer that falls on a macro at the macro's edge, up to 100 um from its loads
 # (clkbuf_6_21_0 of clk_nb sat below the west correlator srams and fed leaves beside them through 140 ps of wire,
 # run 06). a buffer with three loads or more is moved to their median, deepest level first, and its dummy
@@ -332,10 +473,10 @@ foreach entry [lsort -integer -decreasing -index 0 $branch_buffers] {
   puts "cts: [$inst getName] moved from [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] to [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
 
-# each sram clock pin gets a buffer of its own beside its pin, fed from the net that drives its nearest leaf
-# buffer, so that the pin's load stays off the leaf nets. on clk_uwb that made the timing engine's srams the
-# latest sinks (run 04), so there the buffer is fed one level higher and leads the registers by about one
-# stage. on clk_nb five correlator srams so fed loaded one net, which pushed its leaves to 359 ps (run 05)
+# each sram clock pin gets a buffer of its own beside its pin, so that the pin's load stays off the leaf nets. the
+# buffer is fed one level above the nearest leaf buffer, which leads the registers by about one stage and saves the
+# macros' inputs part of their 50 ps of hold. where that lead would take the sram out of the skew band, the buffer
+# is moved down to the leaf buffer's own feed once the tree is timed (see below)
 proc tree_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -348,6 +489,7 @@ proc tree_buffers {net} {
   }
   return $found
 }
+set sram_buffers {}
 foreach entry $macro_pins {
   lassign $entry inst root_net
   lassign [[$inst findITerm clk] getAvgXY] ok pin_x pin_y
@@ -367,10 +509,9 @@ foreach entry $macro_pins {
     error "cts: no leaf buffer under [$root_net getName] for [$inst getName]"
   }
   set feed [[$best findITerm A] getNet]
+  set leaf_feed $feed
   set parent [$feed getFirstOutput]
-  set root_name [$root_net getName]
-  set on_uwb [expr {[dict exists $roots $root_name] && [dict get $roots $root_name] eq "u_occ_uwb"}]
-  if {$on_uwb && $parent ne "NULL" && [string match "clkbuf*" [[$parent getInst] getName]]} {
+  if {$parent ne "NULL" && [string match "clkbuf*" [[$parent getInst] getName]]} {
     set feed [[[$parent getInst] findITerm A] getNet]
   }
   set name [string map {/ _ \\ "" [ _ ] _ . _} [$inst getName]]_clkbuf
@@ -382,11 +523,118 @@ foreach entry $macro_pins {
   [$inst findITerm clk] connect $macro_net
   $buffer setLocation [expr {int($pin_x) - 4000}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $buffer $inst $leaf_feed]
   puts "cts: [$inst getName] clocked from [$feed getName] through $name"
 }
+
+# clones at leaf depth
+# the clones of one place share a buffer of their own, fed from the net above the nearest leaf buffer's driver, so
+# that they sit at the depth of the leaf buffers. hung straight on the leaf buffers' feeds, the forty viterbi clones
+# loaded one feed net with 175 fF and clocked their flops 90 ps after the free ones (first trial)
+set leaf_buffers [dict create]
+set clones_of_root [dict create]
+foreach entry $gate_clones {
+  lassign $entry clone root_net
+  dict lappend clones_of_root [$root_net getName] [$clone findITerm CLK]
+}
+set feed_count 0
+dict for {root_name clock_pins} $clones_of_root {
+  set root_net [$block findNet $root_name]
+  set leaves {}
+  foreach buffer [tree_buffers $root_net] {
+    if {![llength [tree_buffers [[$buffer findITerm Y] getNet]]]} {
+      lappend leaves $buffer
+    }
+  }
+  foreach group [split_cluster $clock_pins 8 $cluster_span] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {int($sum_x / [llength $group])}]
+    set y [expr {int($sum_y / [llength $group])}]
+    set best ""
+    set best_distance 1e12
+    foreach buffer $leaves {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no leaf buffer under $root_name for the clock gate clones at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+    }
+    set feed [[$best findITerm A] getNet]
+    set driver [[$feed getFirstOutput] getInst]
+    if {![string match clkbuf* [$driver getName]]} {
+      foreach iterm $group {
+        $iterm connect $feed
+      }
+      continue
+    }
+    set name gate_feed_buf_$feed_count
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr feed_count
+  }
+}
+puts "cts: [llength $gate_clones] clock gate clones hung on $feed_count buffers beside the leaf buffers' drivers"
 detailed_placement
 
-# chains stitched again along the built tree, each clock leaf's flops in one run
+# chains stitched again along the built tree, each clock leaf's flops in one run, in the order of the leaves' clock
+# arrival, which the timer gives once the constraints are read on the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/flow.sdc
+read_sdc $project_dir/constraints/flow_static.sdc
+set_propagated_clock [all_clocks]
+
+# sram lead within the skew band
+# an sram whose clock would arrive more than 60 ps before its clock's latest register at the slow corner loses its
+# lead. the 20 ps kept from the 80 ps band cover the difference between this estimate and extracted wires. the
+# functional mode's case analysis is set meanwhile, so that scan_clk's arrivals through the occs don't count
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set latest [dict create]
+foreach clock {clk_nb clk_uwb} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  dict set latest $clock [tcl::mathfunc::max {*}$arrivals]
+}
+set lowered 0
+foreach entry $sram_buffers {
+  lassign $entry buffer inst leaf_feed
+  set pin [get_pins "[$inst getName]/clk"]
+  set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+  set arrival [get_property $pin arrival_max_rise]
+  set limit [expr {[dict get $latest $clock] - 60.0}]
+  if {$arrival >= $limit} continue
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $leaf_feed
+  incr lowered
+  puts "cts: [$inst getName] at [format %.1f $arrival] ps against [format %.1f $limit] ps, fed from [$leaf_feed getName] without lead"
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+if {$lowered} {
+  estimate_parasitics -placement
+}
 source $project_dir/flow/scan_order.tcl
 detailed_placement
 
@@ -401,6 +649,30 @@ read_sdc $project_dir/constraints/flow_static.sdc
 set_propagated_clock [all_clocks]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer"
+
+# hold buffers go behind the port buffers, so that each data input pin keeps its port buffer as its only load
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_nb clk_uwb pclk scan_clk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "cts: $port_nets input pin nets kept out of hold repair"
+
+# sram inputs short of hold get one delay cell each
+# the macros need 50 ps of hold at every corner. left to the repair, each such pin got a string of small buffers
+# (1,938 buffers on sram inputs in release 1.0); the slowest delay cell covers most of it in one stage
+set delayed 0
+foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin slack_min] >= 15.0} continue
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin -buffer_name sram_hold_delay_$delayed
+    incr delayed
+  }
+}
+puts "cts: $delayed sram inputs got a delay cell"
 repair_timing -hold -hold_margin 15.0
 detailed_placement
 check_placement -verbose

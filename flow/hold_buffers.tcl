@@ -1,7 +1,7 @@
 read_db $::env(HOLD_BUFFERS_ODB)
 set block [ord::get_db_block]
 
-proc is_hold {inst} { return [regexp {(^|/)hold[0-9]+$} [$inst getName]] }
+proc is_hold {inst} { return [regexp {(^|/)(hold|sram_hold_delay_)[0-9]+$} [$inst getName]] }
 
 # the clock of a register or macro, from the name of the tree buffer that drives its clock pin
 proc clock_domain {inst} {

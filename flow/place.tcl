@@ -12,12 +12,25 @@ estimate_parasitics -placement
 report_design_area
 
 # scan chains by location: twelve in clk_nb, two in clk_uwb, two in pclk with the occ masks in the last
+# a flop's domain is the occ or test multiplexer found back through clock gates and placement buffers
 set domain_of {u_occ_nb nb u_occ_uwb uwb u_pclk_mux p}
 set flops [dict create nb {} uwb {} p {}]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  set source [lindex [split [[$driver getInst] getName] /] 0]
+  set net [[$inst findITerm CLK] getNet]
+  while 1 {
+    set driver [[$net getFirstOutput] getInst]
+    set source [lindex [split [$driver getName] /] 0]
+    set master [[$driver getMaster] getName]
+    if {[dict exists $domain_of $source]} break
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
   if {![dict exists $domain_of $source]} {
     error "scan: [$inst getName] is clocked from $source, which is no domain root"
   }

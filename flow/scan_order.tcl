@@ -87,7 +87,24 @@ proc walk {members x y} {
   return $order
 }
 
-# leaves in columns as wide as the tree's sink clusters, walked up and down in turn
+# clock arrival of each leaf at the fast corner, read at its driver's output
+# within a column the leaves are taken from the latest clock to the earliest, so that a link from one leaf to the
+# next never captures on a later clock than it launches on. walked by location, the gated leaves of release 1.1
+# needed 836 hold buffers on scan links against 406 in release 1.0 (third trial)
+set leaf_arrival [dict create]
+foreach domain {nb uwb p} {
+  foreach leaf [dict get $leaves $domain] {
+    set driver [$leaf getFirstOutput]
+    set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set arrival [expr {[llength $pin] ? [get_property $pin arrival_min_rise] : ""}]
+    if {![string is double -strict $arrival]} {
+      error "scan order: no clock arrival at the driver of leaf [$leaf getName]"
+    }
+    dict set leaf_arrival [$leaf getName] $arrival
+  }
+}
+
+# leaves in columns as wide as the tree's sink clusters
 set column_width [ord::microns_to_dbu 40.0]
 set chains {}
 foreach {domain count} {nb 12 uwb 2 p 2} {
@@ -100,7 +117,8 @@ foreach {domain count} {nb 12 uwb 2 p 2} {
       set sum_x [expr {$sum_x + [lindex $member 1]}]
       set sum_y [expr {$sum_y + [lindex $member 2]}]
     }
-    lappend centres [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    lappend centres [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] \
+      [dict get $leaf_arrival [$leaf getName]]]
   }
   set left [lindex [lsort -integer -index 1 $centres] 0 1]
   set columns [dict create]
@@ -110,14 +128,8 @@ foreach {domain count} {nb 12 uwb 2 p 2} {
   set flops {}
   set x $left
   set y 0
-  set upward 1
   foreach column [lsort -integer [dict keys $columns]] {
-    set column_leaves [lsort -integer -index 2 [dict get $columns $column]]
-    if {!$upward} {
-      set column_leaves [lreverse $column_leaves]
-    }
-    set upward [expr {!$upward}]
-    foreach centre $column_leaves {
+    foreach centre [lsort -real -decreasing -index 3 [dict get $columns $column]] {
       set run [walk [dict get $leaf_flops [lindex $centre 0]] $x $y]
       lappend flops {*}$run
       lassign [lindex $run end] inst x y
