@@ -322,19 +322,18 @@ repeat_trunk u_pclk_mux/pclk_branch
 
 # every data, reset and test input gets a buffer of its own at the pin, and whatever the pin drove moves behind it,
 # buffers left by synthesis or placement and scan_en_root included, so the integrator's driver sees one known load.
-# the clock pins feed only clock gates, registers and buffers
+# placement's long-wire buffers count too: left in place, 48 apb pins drove a BUFx16f somewhere along the wire (run
+# 12). the clock pins feed only clock gates, registers and buffers
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_nb clk_uwb pclk scan_clk}} continue
   set net [$bterm getNet]
   set logic {}
-  set direct 0
   foreach iterm [$net getITerms] {
-    lappend logic $iterm
-    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-      incr direct
+    if {[$iterm isInputSignal]} {
+      lappend logic $iterm
     }
   }
-  if {!$direct} continue
+  if {![llength $logic]} continue
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000)}]
   set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
