@@ -33,6 +33,38 @@ Paths in the table are relative to ``build/flow``. Every stage writes its log
 next to its database. ``FLOW_DIR`` moves the whole tree, for example to run the
 stages on a stand-in netlist.
 
+Synthesis
+---------
+
+ORFS synthesizes at the slow corner with its own script. ``flow/synth_gates.tcl``
+is given as that script: it defines a ``dfflibmap`` procedure and then sources
+the platform's script, so that Yosys infers the clock gates on single-bit
+flops with the enables that opt_dff found, just before the flops get their
+cells. The RTL has no clock gate of its own outside the OCCs and the pclk test
+multiplexer.
+
+===========================================  ==============================================================
+step                                         reason
+===========================================  ==============================================================
+dffunmap -ce-only on the free flops          the OCCs, the pclk test multiplexer, every synchronizer, the
+                                             NB timebase's Gray copy, the OCC masks, and two groups that
+                                             load in every cycle of the workload (u_framer.buf_data,
+                                             u_te.epoch_data, run 11)
+dfflegalize to $_SDFFCE_ from $_SDFFE_       a reset that wins over the enable would act behind the gate
+                                             only in cycles where the enable is high, so the reset is ORed
+                                             into the enable first
+clockgate, ICGx1_ASAP7_75t_SL, SE tied low,  one gate for each enable of 16 flops or more in a module; the
+at least 16 flops                            scan stage connects SE to the scan enable net
+rename -enumerate, clock_gate_N              readable names, numbered within each module
+===========================================  ==============================================================
+
+With ``GATING_PROBE`` naming a file, the same procedure first writes a copy
+in which every enable group, whatever its size, is clocked through a counting
+cell. ``make gating-activity`` simulates that copy on the workload and tables
+how often each group loads (runs/run11_gating.rst). The synthesis of run 12
+has 222 gates over 8,249 flops and 99,590 cells (116,920 in release 1.0,
+whose enables were multiplexers in the data path).
+
 Clock trees
 -----------
 
@@ -44,29 +76,53 @@ that the pin drives only the PLL-side clock gate and that buffer. The PLL-side
 gate is sized up to ICGx5 and the output OR to OR2x6, because together they
 drive the trunk to the tree's root near the middle of the die.
 
+Synthesis infers one clock gate for each enable of 16 flops or more in a
+module (222 gates over 8,249 of the 20,164 flops, see Synthesis). The stage
+replaces each by clones, one for every
+cluster of up to 20 of its flops within 40 um, placed at the cluster and
+sized ICGx8DC_ASAP7_75t_SL, whose delay at a leaf load matches the BUFx24
+leaf buffers. Placement may have buffered the gated nets, and those buffers
+are removed. The clones' ENA and SE stay on the original gate's nets. On
+clk_nb and clk_uwb their CLK pins stay unconnected while the trees are built,
+because TritonCTS takes a clock pin on a root net as a flop and would clock
+the gated flops one stage after the free ones. The three pclk clones are
+ordinary sinks of pclk's small tree, since pclk has no skew target.
+
 Three nets that placement leaves in poor shape are rebuilt next. Repair in
-the placement stage strings the 20,099 scan enable pins on one chain of about
-360 buffers (4.4 ns at the slow corner), so the chain is removed and replaced
-by a tree of BUFx12f buffers, one per 20 um tile, driven by one BUFx16f per
-4 x 4 tiles. scan_clk runs from the west pin to both OCC scan gates and the
-pclk test multiplexer, up to 320 um apart. The tree builder crashes while
-placing dummy loads on it and cannot take it in a second call, so four SLVT
-buffers split it (at the pin, in the middle and at each OCC), and a fifth
-stands at the pclk test multiplexer, whose scan-side clock pins saw 85 ps of
-slew at the typical corner when driven from the middle (run 05). Two clock
-trunks ahead of the trees, the scan_clk wire from the pin's buffer to the
-middle of the die and the pclk test multiplexer's wire from its pclk gate to
-its output gate, are about 270 um long and are left alone by every repair
-step. They read 440 and 330 ps of slew against 320 ps in run 07, so each
-gets a BUFx16f every 90 um (none over 320 ps in run 08). Every data,
-reset and test input that meets logic directly gets a BUFx4 at its pin, so
-that the integrator's driver sees one known load.
+the placement stage strings the scan enable pins of every scan flop and clock
+gate clone on one chain of several hundred buffers (4.4 ns at the slow
+corner), so the chain is removed and replaced by a tree of BUFx12f buffers,
+one per 20 um tile, driven by one BUFx16f per 4 x 4 tiles. scan_clk runs from
+the west pin to both OCC scan gates and the pclk test multiplexer, up to
+320 um apart. The tree builder crashes while placing dummy loads on it and
+cannot take it in a second call, so four SLVT buffers split it (at the pin,
+in the middle and at each OCC), and a fifth stands at the pclk test
+multiplexer, whose scan-side clock pins saw 85 ps of slew at the typical
+corner when driven from the middle (run 05). Two clock trunks ahead of the
+trees, the scan_clk wire from the pin's buffer to the middle of the die and
+the pclk test multiplexer's wire from its pclk gate to its output gate, are
+about 270 um long and are left alone by every repair step. They read 440 and
+330 ps of slew against 320 ps in run 07, so each gets a BUFx16f every 90 um
+(none over 320 ps in run 08).
+
+Every read data, reset and test input gets a BUFx4 at its pin, and every
+load of the pin moves behind it: logic, scan_en_root, and any buffer that
+synthesis or placement left on the pin. The integrator's driver then sees one
+known load. The input pin nets are marked do-not-touch before hold repair, so
+that hold buffers go behind the port buffer. In release 1.0 hold repair put
+an HB4xp67 between 174 pins and their port buffers.
 
 The roots are the output nets of u_occ_nb, u_occ_uwb and u_pclk_mux, found
-back from every register and SRAM clock pin. The SRAM clock pins are taken
-off their nets while the trees are built. TritonCTS then builds H-trees of
-SLVT buffers (BUFx24 at the root, BUFx12f to BUFx24 below) over clusters of
-at most 20 sinks within 40 um, with wire parasitics estimated on M5.
+back from every free register and SRAM clock pin. The SRAM clock pins are
+taken off their nets while the trees are built. TritonCTS then builds H-trees
+of SLVT buffers (BUFx24 at the root, BUFx12f to BUFx24 below) over clusters
+of at most 20 sinks within 40 um, with wire parasitics estimated on M5.
+
+With the gated flops off the trees, clk_uwb's tree is three levels deep and
+its level-3 buffers each drove 12 to 15 leaf buffers over 50 um. Their
+subtrees ended 50 ps apart (run 12's trials). Every branch buffer that drives
+more than eight leaf buffers therefore gets siblings of its own kind on the
+same input net, each taking up to eight of its leaf buffers by location.
 
 TritonCTS places a branch buffer that falls on a macro at the macro's edge.
 Under the west correlator SRAMs that left clk_nb's level-6 buffers up to
@@ -75,28 +131,43 @@ branch buffer with three loads or more is moved to the median of its loads,
 deepest level first, with any dummy load of its net, and legalized. The
 levels that join two branches keep the places that TritonCTS gave them.
 
-Each SRAM then gets a BUFx12f of its own beside its clock pin, fed from the net that
-drives the leaf buffer nearest to the pin, so that its pin load stays off
-the leaf nets. That made the timing engine's SRAMs the latest clk_uwb sinks
-(run 04), so on clk_uwb the buffer is fed from the net one level higher and
-leads the registers by about one buffer stage, which the macros' 50 ps hold
-time wants (187.8 ps against 221.1 ps mean, run 05). On clk_nb five
-correlator SRAMs so fed all hung on one net, which pushed the leaves below
-it to 359 ps and the skew to 99 ps (run 05), so clk_nb keeps the leaf level.
+Each SRAM then gets a BUFx12f of its own beside its clock pin, so that its
+pin load stays off the leaf nets. The buffer is fed from the net one level
+above the leaf buffer nearest to the pin, which leads the flops by about one
+buffer stage and saves part of the macros' 50 ps hold time on their inputs.
+Once the tree is timed (slow corner, placement parasitics, functional case
+analysis), an SRAM whose clock would arrive more than 60 ps before the latest
+register of its clock goes back to the leaf buffer's own feed. The 20 ps kept
+from the 80 ps skew band cover the gap between this estimate and extracted
+wires. In run 12 two correlator SRAMs (u_slice[2] and u_slice[3]) lost their
+lead so.
+
+The clock gate clones are hung last. The clones of one clock are grouped, up
+to eight within 40 um, and each group gets a buffer of the same kind as the
+driver of the nearest leaf buffer's feed, fed from the net above that driver.
+A clone then stands at the depth of a leaf buffer, and the gated flops are
+clocked with the free ones. Hung straight on the leaf buffers' feeds, forty
+Viterbi clones loaded one net with 175 fF and their flops were clocked 90 ps
+after the free ones (run 12's first trial).
 
 The placement stage stitches the chains by location alone, so most links
 joined flops on two different leaf nets, and the skew between leaves made
 every such link a hold path that needed a buffer (7,972 hold buffers in run
 04). ``flow/scan_order.tcl`` therefore stitches the chains again on the built
-tree. It finds each scan flop's domain and leaf net through the tree, walks
-the leaves of a domain in 40 um columns, up one column and down the next,
-and each leaf's flops by nearest neighbour, so that consecutive flops share
-a leaf wherever possible. The same sixteen chains result, with their domains,
-balanced lengths, the OCC masks at the end of chain 15 and no chain ending on
-a synchronizer's first stage. Each chain's last flop drives its scan_out
-pin through a BUFx4 at the pin, so that every port has a buffer (run 05
-left scan_out[0] and scan_out[1] driven by flops alone). Buffers that fed
-only old links are removed.
+tree. Before it runs, the parasitics are estimated and the flow constraints
+read, so that it can read each leaf's clock arrival at the fast corner. It
+finds each scan flop's domain and leaf net through the tree and any clock
+gate, walks the leaves of a domain in 40 um columns, the leaves of a column
+from the latest clock to the earliest, and each leaf's flops by nearest
+neighbour. A link from one leaf to the next then launches on a clock at least
+as late as the one it captures on. Walked by location, the many small gated
+leaves needed 836 hold buffers on scan links (run 12's trials, 406 in release
+1.0). The same sixteen chains result, with their domains, balanced lengths,
+the OCC masks at the end of chain 15 and no chain ending on a synchronizer's
+first stage. Each chain's last flop drives its scan_out pin through a BUFx4
+at the pin, so that every port has a buffer (run 05 left scan_out[0] and
+scan_out[1] driven by flops alone). Buffers that fed only old links are
+removed.
 
 After the trees, the parasitics are estimated from the placement,
 ``::clock_tree_built`` is set and ``constraints/flow.sdc`` is read again, so
@@ -110,8 +181,11 @@ stages likewise read the constraints after their parasitics.
 ``constraints/flow_static.sdc`` follows. It is read only by the flow and
 removes the clock-gating hold checks of test_mode against scan_clk, which the
 sign-off modes never see because they hold test_mode by case analysis.
-Design (10% slew and capacitance margin), setup (margin 0) and hold (margin
-15 ps) are then repaired at both corners.
+Design (10% slew and capacitance margin) and setup (margin 0) are then
+repaired at both corners. Every SRAM input whose hold slack is under 15 ps
+then gets one HB4xp67_ASAP7_75t_R, the slowest delay cell of the kit, before
+hold is repaired with a margin of 15 ps. Left to the repair, such pins got
+strings of small buffers (1,938 hold buffers on SRAM inputs in release 1.0).
 
 Routing
 -------
@@ -222,7 +296,8 @@ group         rule
 ============  ===================================================================================
 outline       die width is twice the height within 0.54 um (two rows), width greater than height
 utilization   (standard cells and taps + macros) / core area, fill and decap excluded.
-              53 +- 2 % at the floorplan stage, 50 to 62 % once placed
+              53 +- 2 % at the floorplan stage, 45 to 62 % once placed. The outline is frozen,
+              and the clock gates of release 1.1 took the placed figure from 53 % to 49.8 %
 macros        six fakeram7_64x256, one fakeram7_64x28, one fakeram7_256x32, one fakeram_256x64.
               Every macro placed (PLACED, FIRM or LOCKED), R0 with its pins to the west, inside
               the core, overlapping no other macro

@@ -136,9 +136,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts "utilization: [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2)"
+# the outline has been frozen since the rtl froze at 53%. release 1.1's clock gates took about 1,450 um2 of enable
+# multiplexers out of the data path, so its placement reads 49.8% (run 12) against 53% in release 1.0
 if {$placed_stage} {
-  if {$utilization < 50.0 || $utilization > 62.0} {
-    fail "utilization: [format %.1f $utilization]% after placement is outside 50 to 62%"
+  if {$utilization < 45.0 || $utilization > 62.0} {
+    fail "utilization: [format %.1f $utilization]% after placement is outside 45 to 62%"
   }
 } elseif {abs($utilization - 53.0) > 2.0} {
   fail "utilization: [format %.1f $utilization]% at the floorplan is not 53 +- 2%"
