@@ -8,6 +8,8 @@ design's own hazards. Each finding below gives the failing case, its severity,
 the fix that the specification now contains, and the test or run that covers
 it. Findings R13 to R17 come from a second reading of the plan against the
 requirements. Findings R18 and R19 come from the first routed run and its sign-off (run 04), and R20 from the tree stage of run 06.
+Findings R21 to R25 come from a reading of the release 1.1 plan (clock gating and the tree's leftovers) by a
+reviewer who had no part in it. Each was checked against the sources and run records before the plan was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +120,28 @@ requirements. Findings R18 and R19 come from the first routed run and its sign-o
      - The tree builder moves a branch buffer that falls on a macro to the macro's edge. Under the west correlator SRAMs, clk_nb's level-6 buffers sat up to 100 um below the leaf buffers that stand beside the SRAMs' pins, so one leaf took its clock through 142 ps of wire at 476 ps slew, and the placement estimate of the tree stage read clk_nb insertion up to 590.6 ps with 249.6 ps skew (run 06).
      - After the tree is built, every branch buffer with three loads or more is moved to the median of its loads, deepest level first, and then legalized. Levels that join two branches keep their places. On run 06's placement the estimate reads 340.2 to 436.7 ps and 96.4 ps skew, against 329.7 to 506.6 ps for run 05's tree, which extraction gave as 260.1 to 359.4 ps.
      - The clock tree check on run 07, with extracted parasitics: clk_nb 282.0 to 326.4 ps, 44.4 ps skew. Sign-off's port skew in shift mode on run 07: 24.8 ps (limit 50 ps).
+   * - R21
+     - high
+     - Registers written as reset over enable (u_apb.u_nb configuration and counters, CORR_DROPS, frame_data, u_apb.sched_low) get a gate driven by their enable alone, so after rst_nb_n alone they keep old values, and a COUNT_CLEAR without an increment in the same cycle clears nothing.
+     - Before clockgate, synthesis turns every reset-over-enable flop into enable over reset with the reset ORed into the enable (dfflegalize to $_SDFFCE_), so the gate opens whenever the reset is asserted.
+     - signoff's rtl check on the gated synthesized netlist (6 of 6 items, run 12's synthesis). The four-state reset check on the gated netlist (xcheck-netlist, 8 of 8 runs) and its two-state form, which reject a copy with one gate's reset path broken. The rtl and equiv checks on the final netlist are the next sign-off run's.
+   * - R22
+     - high
+     - The tree builder takes each gate clone's clock pin as an ordinary sink under a leaf buffer, so gated registers sit one stage (30 to 40 ps) behind free ones: clk_nb insertion about 355 to 365 ps against 350, skew near 80 ps before any SRAM lead, and gated port registers (held DFE samples, frame_data) outside the 50 ps port skew band.
+     - Clone clock pins leave the root nets before clock_tree_synthesis. Afterwards each group of up to eight clones within 40 um gets a buffer of the nearest leaf buffer's driver's kind, fed from the net above that driver, so the clones stand at leaf depth. Clones are ICGx8DC_ASAP7_75t_SL. Branch buffers that drive more than eight leaf buffers get siblings.
+     - Run 12's trial trees, placement parasitics with clock wires on M5: clones hung on the leaf feeds gave 77.0 and 78.8 ps of skew; the adopted tree gives clk_nb 295.0 to 351.9 ps (56.8 ps) and clk_uwb 175.4 to 226.3 ps (50.9 ps), where release 1.0's tree stage reads 51.4 and 42.3 ps. The clock tree check and sign-off's clocks check on the routed run.
+   * - R23
+     - medium
+     - A hold-buffer target of 1,000 needs about 94% of the 1,938 SRAM-input buffers removed, but the lead shrinks at FF, where hold is judged, and a trial with 100 to 115 ps of lead at SS still left 1,852 hold buffers.
+     - Every SRAM clock buffer is fed one level above its nearest leaf buffer, and lowered again where its arrival falls more than 60 ps before its clock's latest register (u_slice[2] and u_slice[3] in run 12). SRAM inputs still short of hold get one HB4xp67 each ahead of the repair. The target is fewer hold buffers than release 1.0, counted by class.
+     - flow/hold_buffers.tcl on the tree stage of run 12: 1,582 on SRAM inputs, 543 on scan links (8 of them behind scan_in pins), 532 others (2,657), against 1,938 on SRAM inputs, 404 from registers to scan inputs and 473 others (2,815) on release 1.0's tree stage. The count on the final database is the routed run's.
+   * - R24
+     - medium
+     - 104.5 mW less 51.8 mW leaves 52.7 mW outside the clock network and registers, and the SRAM share does not fall, so 36 mW there gives at least 88.7 mW against an 88 mW total.
+     - Clock network and registers at most 35 mW, total at most 89 mW.
+     - Sign-off's power figure and its breakdown on the workload at SS. Run 11 estimates 16.4 mW saved in the clock network and registers.
+   * - R25
+     - medium
+     - scan_swap hangs scan_en_root directly on the scan_en pin beside its port buffer, so one input pin keeps a second load and the port-buffer target stays at 1.
+     - Every read input gets its BUFx4 at the pin and every load of the pin, scan_en_root and any buffer that synthesis or placement left included, moves behind it. Input pin nets stay out of hold repair.
+     - A count of the loads on every input pin: on run 12's placement with the tree stage's port buffering, all 252 read input pins are loaded by their port buffer alone. The count on the final netlist and the shift path into the OCC scan-gate registers are the routed run's.

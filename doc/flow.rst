@@ -146,9 +146,9 @@ The clock gate clones are hung last. The clones of one clock are grouped, up
 to eight within 40 um, and each group gets a buffer of the same kind as the
 driver of the nearest leaf buffer's feed, fed from the net above that driver.
 A clone then stands at the depth of a leaf buffer, and the gated flops are
-clocked with the free ones. Hung straight on the leaf buffers' feeds, forty
-Viterbi clones loaded one net with 175 fF and their flops were clocked 90 ps
-after the free ones (run 12's first trial).
+clocked with the free ones. Hung straight on the leaf buffers' feeds, 38 Viterbi
+clones loaded one net with 176 fF, and a leaf buffer behind it took 372 ps
+(run 12's first trial).
 
 The placement stage stitches the chains by location alone, so most links
 joined flops on two different leaf nets, and the skew between leaves made

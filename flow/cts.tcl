@@ -528,8 +528,8 @@ foreach entry $macro_pins {
 
 # clones at leaf depth
 # the clones of one place share a buffer of their own, fed from the net above the nearest leaf buffer's driver, so
-# that they sit at the depth of the leaf buffers. hung straight on the leaf buffers' feeds, the forty viterbi clones
-# loaded one feed net with 175 fF and clocked their flops 90 ps after the free ones (first trial)
+# that they sit at the depth of the leaf buffers. hung straight on the leaf buffers' feeds, 38 viterbi clones
+# loaded one feed net with 176 fF, and a leaf buffer behind it took 372 ps (first trial)
 set leaf_buffers [dict create]
 set clones_of_root [dict create]
 foreach entry $gate_clones {
