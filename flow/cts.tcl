@@ -351,6 +351,27 @@ foreach bterm [$block getBTerms] {
   puts "cts: [$bterm getName] buffered at its pin"
 }
 
+# every functional output is driven by a buffer of its own at the pin. run 12 left frame_data[39] and [41] on the
+# INVx1 behind their gated register, 389 ps of slew at SS against 320 ps once extracted. the scan outputs get theirs
+# when the chains are stitched
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] ${name}_port_buf]
+  set inner [odb::dbNet_create $block ${name}_port_net]
+  $bterm disconnect
+  $bterm connect $inner
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # tree roots: the nets that leave each occ and the pclk test multiplexer, found back from every register and sram
 set roots {}
 foreach inst [$block getInsts] {
