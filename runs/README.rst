@@ -133,3 +133,13 @@ and holds the figures that later sign-off runs are compared with.
      - -
      - 23,763 (cells and macros)
      - run11_gating.rst
+   * - 12
+     - 72bb5cb, 468664c
+     - detailed routing, clock gates; ECO stopped; sign-off of power, slack, clocks and electrical only
+     - +34.5 (sign-off, before the ECO)
+     - 0
+     - -2.6 (sign-off, before the ECO)
+     - 0
+     - 0
+     - 26,806 (global routing)
+     - run12_gated.rst

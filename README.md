@@ -10,6 +10,13 @@ where a timing engine turns it into a slot epoch and drives the radio's hop
 control. The block is one flat level, `nbrx`, in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C), with nine SRAM macros.
 
+Release 1.0 is signed off. `make signoff` at commit e283070 rebuilds it
+(run 10 did so from a clean checkout and an empty build folder). Release 1.1,
+which gates the registers' clocks for power and finishes the clock tree's
+open items, is under way on later commits and is not signed off (see
+Release 1.1 below). The rest of this page, where it does not say otherwise,
+describes release 1.0.
+
 Release 1.0. The release database is run 09's, built from an empty build
 folder at commit 50b0970. Run 10, one `make signoff SIGNOFF_FLAGS=--record`
 in a fresh clone of commit 8b499ec with an empty build folder, built the
@@ -63,6 +70,79 @@ Liberty and the configured macro power, so they are estimates.
 | coverage | 90% of lines and branches | 99.6% and 99.3% | signoff coverage |
 | gate-level bench | every run passes on both netlists | 24 of 24 | signoff gatesim |
 | mutants | 85% (all), 70% (control) | 28 of 30, 19 of 20 | signoff mutants |
+
+## Release 1.1 (in progress, not signed off)
+
+Release 1.0 clocks all of its 20,167 registers on every edge, and 51.8 of
+its 104.5 mW on the workload go to the clock network and the registers.
+Release 1.1 gates them. The RTL, the testbench, the die, the pins and the
+macros stay as in release 1.0.
+
+Done so far:
+- Run 11 measured, on the workload, how often each of the 538 enable groups
+  loads (runs/run11_gating.rst, `make gating-activity`). Gating the groups
+  of 16 flops or more that load in at most half their cycles is estimated
+  to save 16.4 mW. The framer's channel buffers and the epoch output word
+  load in every cycle and keep free clocks.
+- Synthesis infers the gates with Yosys clockgate ahead of flop mapping
+  (flow/synth_gates.tcl): 222 ICGx1 gates over 8,249 flops, 99,590 cells.
+  Reset-over-enable flops get their reset ORed into the enable first (design
+  review R21). signoff's rtl check proves the gated synthesized netlist
+  equal to the RTL.
+- The four-state reset check runs on the gated netlist too
+  (`make xcheck-netlist`, 8 of 8 runs pass, SRAM words from random values in
+  that form only), beside a two-state form, and rejects damaged copies. The
+  OCC simulation cuts a gate behind each OCC from the netlist, and the scan
+  simulation has a damaged copy with a gate's SE tied low.
+- The tree stage clones each gate by location, one clone per leaf cluster,
+  hangs the clones at leaf depth on buffers of their own (R22), leads the
+  SRAM clocks where the skew band allows (R23), and gives every read input
+  pin its port buffer as its only load (R25). flow/scan_order.tcl stitches
+  each column's leaves from the latest clock to the earliest.
+- Run 12 (runs/run12_gated.rst) built the gated design through detailed
+  routing in a build folder of its own, at commits 72bb5cb (synthesis to
+  placement) and 468664c (tree stage on). Global routing left no overflow
+  and detailed routing no violation (647,029 um of wire). On the routed
+  database:
+  - the clock tree check passes: clk_nb 268.8 to 328.9 ps (60.0 ps of skew)
+    and clk_uwb 167.1 to 218.7 ps (51.6 ps), extracted;
+  - 2,677 hold cells: 1,582 on SRAM inputs, 552 on scan links and 543
+    others, against 2,833 (1,938, 413 and 482) in release 1.0's final
+    database;
+  - the scan shift simulation (16 chains, 20,144 flops, through the gates)
+    and the OCC simulation with a gate behind each OCC (no pulse with the
+    enable clear, no runt) pass, and their damaged copies are rejected;
+  - the shift path from scan_en into the OCC scan-gate registers meets with
+    105.4 ps to spare;
+  - sign-off (power, slack, clocks and electrical only) found two hold
+    misses of 2.6 ps, which the ECO stage mended before it was stopped, and
+    two output pins with 389 and 321 ps of slew against 320 ps;
+  - sign-off's power on the workload at SS is 91.4 mW (104.5 mW in release
+    1.0): clock network 23.3 mW, registers 15.7 mW (39.1 mW together,
+    against 51.8 mW), SRAMs 46.7 mW, other logic 5.6 mW;
+  - setup is met with 34.5 ps to spare in every mode and corner, port
+    register skew is at most 12.5 ps on clk_nb, and the clock pin slew at
+    the typical corner is 59.0 ps against 60 ps (37.7 ps in release 1.0),
+    at a clk_uwb synchronizer in u_apb.u_uwb.
+
+Open:
+- Release 1.1 is not signed off. Run 12's ECO stage was stopped, so it has
+  no final database or GDS, and its sign-off ran four checks only. The next
+  step is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
+  with an empty build folder.
+- Two flow changes since run 12 are not yet routed: a port buffer on every
+  read input pin (48 APB and reset pins of run 12 drove a long-wire buffer
+  and had none) and a port buffer on every functional output (the two slew
+  misses above).
+- The power targets are missed by run 12, the first attempt: 91.4 mW
+  against at most 89 mW, and 39.1 mW in the clock network and registers
+  against at most 35 mW. Of the clock network's 23.3 mW, 13.5 mW go to the
+  602 BUFx24 leaf buffers and 3.9 mW to the 125 BUFx24 buffers that feed the
+  clone groups, which drive far less than a BUFx24 is sized for. Smaller
+  leaf and group buffers are the next attempt; the clock pin slew (59.0 of
+  60 ps) and clk_nb's insertion (328.9 of 350 ps) bound how far they can go.
+- The integration notes, the hand-off views and runs/signoff.csv still give
+  release 1.0.
 
 ## Status
 
@@ -124,7 +204,7 @@ Closed since run 08:
   from a clean checkout and an empty build folder, and at commit a1fa0d1
   on run 09's build folder.
 
-Open:
+Open in release 1.0 (release 1.1 works on the first two, see above):
 - The tree stage inserts 2,772 hold buffers (1,685 in run 05). More than
   two thirds of them delay the write data and addresses of the SRAMs,
   whose hold time is 50 ps, because the SRAM clock pins sit level with
@@ -188,9 +268,9 @@ while a place-and-route run shared it, most of it synthesis and placement.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (the ECO
 stage included), builds the pin order of the final layout, runs `signoff run
-signoff/nbrx.toml` and then every own check (four-state reset check, OCC
-simulation on the RTL and on the netlist, scan shift simulation, clock tree
-check, cell, outline and utilization check), and fails if any of them fails.
+signoff/nbrx.toml` and then every own check (four-state reset check on the RTL and on the
+synthesized netlist, OCC simulation on the RTL and on the netlist, scan
+shift simulation, clock tree check, cell, outline and utilization check), and fails if any of them fails.
 In run 09, from an empty build folder, synthesis through placement took
 35 minutes, the tree 7, global routing 11, detailed routing 49 (peak 40.2 GB
 of memory, so nothing else large may run beside it), extraction 1, the ECO
@@ -212,8 +292,11 @@ synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `grt`, `route`, `eco`,
 `final` and `gds` run the flow stages (each rebuilt when its inputs' content
 changes); `make views` writes the hand-off views (doc/integration.rst) and `make
 pin-order` renews the committed pin order;
-`make check-layout-bad`, `xcheck-bad` and the scan simulation's own damaged
-cases show the own checks failing on bad input; `make picture` draws the
+`make check-layout-bad`, `xcheck-bad`, `xcheck-netlist-bad`, `gating-bad`
+and the scan simulation's own damaged cases show the own checks failing on
+bad input; `make gating-activity` measures how often each enable group loads
+on the workload, and `make xcheck-sram-mask` proves the correlator's
+valid-bit masking on the netlist and the RTL; `make picture` draws the
 placed layout. `build/` holds every result and may be a link to a cache
 folder.
 
