@@ -14,7 +14,7 @@ module nbrx_xcheck_tb;
   logic        epoch_ready;
   logic [47:0] hop_chan;
   logic [7:0]  hop_strobe;
-  logic        pclk;
+  logic        pclk = 1'b0;
   logic        presetn;
   logic [11:0] paddr;
   logic        psel;
@@ -24,14 +24,14 @@ module nbrx_xcheck_tb;
   logic [31:0] prdata;
   logic        pready;
   logic        pslverr;
-  logic        scan_clk;
+  logic        scan_clk = 1'b0;
   logic        scan_en;
   logic        test_mode;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
-  logic        clk_nb;
+  logic        clk_nb = 1'b0;
   logic        rst_nb_n;
-  logic        clk_uwb;
+  logic        clk_uwb = 1'b0;
   logic        rst_uwb_n;
 
   nbrx dut (
@@ -113,7 +113,7 @@ module nbrx_xcheck_tb;
   real    reset_at;
   real    release_at;
   bit     checking;
-  longint uwb_edges;
+  longint uwb_edges = 0;
 
   // traffic and check counts
   longint nb_cycles;
@@ -182,9 +182,10 @@ module nbrx_xcheck_tb;
   `include `XCHECK_SRAMS
 `endif
 
-  // clocks, each edge from its index so that clk_uwb does not drift
+  // Clocks, each edge from its index so that clk_uwb does not drift. Every clock
+  // starts low from its declaration, because a random power-up 1 driven to 0 at
+  // time 0 is a falling edge that the blocks on it may or may not see.
   initial begin
-    clk_nb = 1'b0;
     for (longint k = 0; ; k++) begin
       #(NbPhase + k * NbPeriod - $realtime) clk_nb = 1'b1;
       #(NbPhase + (k + 0.5) * NbPeriod - $realtime) clk_nb = 1'b0;
@@ -192,7 +193,6 @@ module nbrx_xcheck_tb;
   end
 
   initial begin
-    clk_uwb = 1'b0;
     for (longint k = 0; ; k++) begin
       #(UwbPhase + k * UwbPeriod - $realtime) clk_uwb = 1'b1;
       #(UwbPhase + (k + 0.5) * UwbPeriod - $realtime) clk_uwb = 1'b0;
@@ -200,7 +200,6 @@ module nbrx_xcheck_tb;
   end
 
   initial begin
-    pclk = 1'b0;
     for (longint k = 0; ; k++) begin
       #(PclkPhase + k * PclkPeriod - $realtime) pclk = 1'b1;
       #(PclkPhase + (k + 0.5) * PclkPeriod - $realtime) pclk = 1'b0;
@@ -209,7 +208,6 @@ module nbrx_xcheck_tb;
 
   // tester clock, rising at 0 ns
   initial begin
-    scan_clk = 1'b0;
     forever begin
       scan_clk = 1'b1;
       #(0.5 * ScanPeriod);
@@ -507,7 +505,6 @@ module nbrx_xcheck_tb;
     dfe_strobe = '0;
     frame_ready = 1'b0;
     epoch_ready = 1'b0;
-    uwb_edges = 0;
     uwb_time = 48'h0000_2A00_0000;
     scan_en = 1'b0;
     test_mode = 1'b0;
