@@ -12,7 +12,9 @@ and the script is scripts/xcheck.sh.
 Stimulus
 --------
 
-The clocks start at time 0 and run for the whole simulation.
+The clocks start at time 0 and run for the whole simulation. Each clock is
+declared low, so that a random power-up value cannot add a falling edge at
+time 0.
 
 =========  ==============  ===================
 clock      period          first rising edge
@@ -58,7 +60,7 @@ After the release the testbench drives a little traffic for 10 us:
   are restarted after the UWB reset.
 * frame_ready and epoch_ready random, high three cycles in four.
 
-uwb_time advances by one every clk_uwb cycle. No word of an SRAM is read by
+uwb_time advances by one at every falling edge of clk_uwb. No word of an SRAM is read by
 the testbench before it has been written.
 
 Runs
@@ -217,18 +219,23 @@ epoch_data, hop_strobe and the strobed hop_chan lanes on clk_uwb, and pready,
 pslverr and the completing read data on pclk. Outputs that are not qualified
 are written as 0. In the two-state form the free inputs are drawn from a
 generator of their own (``+free_seed=N``), so that the stimulus is the same in
-both runs. Without that plusarg they are x. The two-state comparison leaves out
-the epoch field of epoch_data (bits 47 to 0). On the RTL simulated by Verilator
-in the same way, 18 to 21 epoch words per run differ by one count between
-power-up states, and the cause has not been traced. The number of such words
-is printed for each run. The four-state comparison takes the whole line, and
-it is made only when both runs of the pair pass.
+both runs. Without that plusarg they are x. Both forms compare the whole line,
+the epoch field of epoch_data included. The four-state comparison is made only
+when both runs of the pair pass.
+
+The two-state form also runs on the RTL (``--two-state`` without
+``--netlist``), with the same runs and comparison. It then checks the
+testbench and the RTL together, and a testbench that depends on the power-up
+state fails there before any netlist is built.
 
 =================  ==========================================================
 option             effect
 =================  ==========================================================
 --netlist FILE     simulates FILE in place of the RTL
---two-state        Verilator, two power-up states compared (needs --netlist)
+--two-state        Verilator, two power-up states compared, on the netlist or
+                   on the RTL of --rtl
+--seeds A,B        power-up and free-input seeds of the two-state pair
+                   (default 11,12)
 --build-only       compiles the RTL and stops (the netlist form's comparison)
 =================  ==========================================================
 
@@ -469,9 +476,9 @@ What the check does not cover
   frame_data is never qualified.
 * Only functional mode is simulated. Scan shift and capture are not.
 * Each reset alone is simulated once, in mid-traffic, after the first reset.
-* The two-state netlist form compares two power-up states only, so a
-  dependence that both states happen to resolve alike is missed. It does not
-  see an x as such, and the epoch field of epoch_data is not compared.
+* The two-state form compares two power-up states only, so a dependence
+  that both states happen to resolve alike is missed. It does not see an x as
+  such.
 * The state comparison covers the flops that it can match to an RTL register
   in the VCD file (about 11,000 of 20,167). Flops of unpacked RTL arrays, such
   as the event counters of u_apb.u_nb, are left out, so a reset that the

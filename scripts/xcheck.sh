@@ -80,23 +80,48 @@ proven_resets() {
   echo "xcheck: reset state compared and proven in $(( $(date +%s) - start )) s"
 }
 
-# a synthesized or final netlist with the kit cell models
+# rtl files in the order of design.json, from the folder under test
+rtl_files() {
+  python3 - "$rtl" <<'EOF'
+import json, os, sys
+files = json.load(open("design.json"))["files"]
+for name in files:
+    if not name.startswith("rtl/"):
+        sys.exit("not an rtl file: " + name)
+    print(os.path.join(sys.argv[1], name[4:]))
+EOF
+}
+
+# a synthesized or final netlist with the kit cell models, or in two-state form the rtl as well
 netlist_check() {
-  local simulator=icarus limit=1800
+  local simulator=icarus limit=1800 design=netlist
   [ $two_state -eq 1 ] && simulator=verilator
+  [ -z "$netlist" ] && design=rtl
   for tool in python3 yosys $( [ $two_state -eq 1 ] && echo verilator || echo iverilog vvp ); do
     command -v $tool > /dev/null || { echo "xcheck: FAIL, $tool is not on the path"; return 1; }
   done
-  [ -f "$netlist" ] || { echo "xcheck: FAIL, netlist $netlist does not exist"; return 1; }
+  if [ -n "$netlist" ]; then
+    [ -f "$netlist" ] || { echo "xcheck: FAIL, netlist $netlist does not exist"; return 1; }
+  fi
   for file in tb/xcheck/nbrx_xcheck_tb.sv sim/kit_cells.sv; do
     [ -f "$file" ] || { echo "xcheck: FAIL, $file is missing"; return 1; }
   done
   ls macros/*.sv > /dev/null 2>&1 || { echo "xcheck: FAIL, no sram models in macros/"; return 1; }
   rm -rf "$out"
   mkdir -p "$out"
-  echo "xcheck: netlist $netlist on $simulator"
-  python3 tb/scan/gate_netlist.py cells --netlist "$netlist" --out "$out/cells" || { echo "xcheck: FAIL, no cell models"; return 1; }
-  local sources="tb/xcheck/nbrx_xcheck_tb.sv $netlist $out/cells/cells.v sim/kit_cells.sv $(ls macros/*.sv)"
+  local sources
+  if [ -n "$netlist" ]; then
+    echo "xcheck: netlist $netlist on $simulator"
+    python3 tb/scan/gate_netlist.py cells --netlist "$netlist" --out "$out/cells" || { echo "xcheck: FAIL, no cell models"; return 1; }
+    sources="tb/xcheck/nbrx_xcheck_tb.sv $netlist $out/cells/cells.v sim/kit_cells.sv $(ls macros/*.sv)"
+  else
+    echo "xcheck: rtl $rtl on $simulator"
+    rtl_files > "$out/files.txt" || { echo "xcheck: FAIL, cannot read the file list of design.json"; return 1; }
+    for file in $(cat "$out/files.txt"); do
+      [ -f "$file" ] || { echo "xcheck: FAIL, $file is missing"; return 1; }
+    done
+    sources="tb/xcheck/nbrx_xcheck_tb.sv $(cat "$out/files.txt") $(ls macros/*.sv) sim/kit_cells.sv"
+  fi
 
   # compile
   local start=$(date +%s) status
@@ -112,7 +137,7 @@ netlist_check() {
     status=$?
   fi
   if [ $status -ne 0 ]; then
-    echo "xcheck: FAIL, $simulator does not build the netlist (exit $status), see $out/compile.log"
+    echo "xcheck: FAIL, $simulator does not build the $design (exit $status), see $out/compile.log"
     grep -m 5 -E "error|Error|warning" "$out/compile.log"
     return 1
   fi
@@ -147,7 +172,7 @@ netlist_check() {
       wait -n
     done
     if [ $two_state -eq 1 ]; then
-      netlist_run $name.a "$@" +verilator+rand+reset+2 +verilator+seed+11 +free_seed=11 +trace=$out/$name.a.trace &
+      netlist_run $name.a "$@" +verilator+rand+reset+2 +verilator+seed+${seeds%,*} +free_seed=${seeds%,*} +trace=$out/$name.a.trace &
     else
       netlist_run $name.a "$@" +sram_seed=1 +trace=$out/$name.a.trace &
     fi
@@ -155,7 +180,7 @@ netlist_check() {
       wait -n
     done
     if [ $two_state -eq 1 ]; then
-      netlist_run $name.b "$@" +verilator+rand+reset+2 +verilator+seed+12 +free_seed=12 +trace=$out/$name.b.trace &
+      netlist_run $name.b "$@" +verilator+rand+reset+2 +verilator+seed+${seeds#*,} +free_seed=${seeds#*,} +trace=$out/$name.b.trace &
     else
       netlist_run $name.b "$@" +sram_seed=2 +trace=$out/$name.b.trace &
     fi
@@ -166,7 +191,7 @@ netlist_check() {
   netlist_pair running_known +seed=3
   netlist_pair running_free +seed=4 +dont_care
   wait
-  local failed=0 log difference pair_failed
+  local failed=0 log pair_failed
   for run in $runs; do
     pair_failed=0
     for log in $run.a $run.b; do
@@ -180,27 +205,19 @@ netlist_check() {
     done
     # a four-state run that stopped at an unknown output has a shorter trace
     [ $two_state -eq 0 ] && [ $pair_failed -eq 1 ] && continue
-    # the epoch field of epoch_data differs by one count between power-up states on the rtl as well, so in
-    # two-state form it is compared apart and only reported
     for log in $run.a $run.b; do
       [ -s "$out/$log.trace" ] || { echo "$log: no output trace"; failed=1; continue 2; }
-      if [ $two_state -eq 1 ]; then
-        sed 's/ epoch [0-9a-f]*//' "$out/$log.trace" > "$out/$log.compared"
-      else
-        cp "$out/$log.trace" "$out/$log.compared"
-      fi
     done
-    if ! cmp -s "$out/$run.a.compared" "$out/$run.b.compared"; then
+    if ! cmp -s "$out/$run.a.trace" "$out/$run.b.trace"; then
       if [ $two_state -eq 1 ]; then
         echo "$run: XCHECK FAIL: the outputs depend on the power-up state or the free inputs"
       else
         echo "$run: XCHECK FAIL: the outputs depend on the sram words"
       fi
-      diff "$out/$run.a.compared" "$out/$run.b.compared" | sed -n '2p;4p' | sed "s/^/$run:   /"
+      diff "$out/$run.a.trace" "$out/$run.b.trace" | sed -n '2p;4p' | sed "s/^/$run:   /"
       failed=1
     elif [ $two_state -eq 1 ]; then
-      difference=$(diff "$out/$run.a.trace" "$out/$run.b.trace" | grep -c "^<")
-      echo "$run: $(wc -l < "$out/$run.a.trace") sampled output lines equal in both runs, $difference of them only in the epoch field"
+      echo "$run: $(wc -l < "$out/$run.a.trace") sampled output lines equal in both runs"
     else
       echo "$run: $(wc -l < "$out/$run.a.trace") sampled output lines equal for both sets of sram words"
     fi
@@ -211,7 +228,7 @@ netlist_check() {
     return 1
   fi
   if [ $two_state -eq 1 ]; then
-    echo "xcheck: PASS, in 4 runs the outputs of the netlist after reset do not depend on the power-up state or the free inputs"
+    echo "xcheck: PASS, in 4 runs the outputs of the $design after reset do not depend on the power-up state or the free inputs (seeds $seeds)"
   else
     echo "xcheck: PASS, in 4 runs with two sets of sram words no control output of the netlist unknown after reset, data outputs known while valid and equal for both sets"
   fi
@@ -221,6 +238,7 @@ rtl=rtl
 out=
 netlist=
 two_state=0
+seeds=11,12
 compat=0
 build_only=0
 while [ $# -gt 0 ]; do
@@ -229,17 +247,18 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
     --two-state) two_state=1; shift ;;
+    --seeds) seeds=$2; shift 2 ;;
     --icarus-compat) compat=1; shift ;;
     --build-only) build_only=1; shift ;;
     *) echo "xcheck: FAIL, unknown option $1"; exit 1 ;;
   esac
 done
-if [ $two_state -eq 1 ] && [ -z "$netlist" ]; then
-  echo "xcheck: FAIL, --two-state needs --netlist"
+if ! [[ $seeds =~ ^[0-9]+,[0-9]+$ ]] || [ "${seeds%,*}" = "${seeds#*,}" ]; then
+  echo "xcheck: FAIL, --seeds takes two different numbers, such as 11,12"
   exit 1
 fi
 out=${out:-build/xcheck/run}
-if [ -n "$netlist" ]; then
+if [ -n "$netlist" ] || [ $two_state -eq 1 ]; then
   netlist_check
   exit $?
 fi
@@ -255,15 +274,7 @@ fi
 rm -rf "$out"
 mkdir -p "$out"
 
-# rtl files in the order of design.json, from the folder under test
-python3 - "$rtl" > "$out/files.txt" <<'EOF' || { echo "xcheck: FAIL, cannot read the file list of design.json"; exit 1; }
-import json, os, sys
-files = json.load(open("design.json"))["files"]
-for name in files:
-    if not name.startswith("rtl/"):
-        sys.exit("not an rtl file: " + name)
-    print(os.path.join(sys.argv[1], name[4:]))
-EOF
+rtl_files > "$out/files.txt" || { echo "xcheck: FAIL, cannot read the file list of design.json"; exit 1; }
 for file in $(cat "$out/files.txt") tb/xcheck/nbrx_xcheck_tb.sv sim/kit_cells.sv; do
   [ -f "$file" ] || { echo "xcheck: FAIL, $file is missing"; exit 1; }
 done
