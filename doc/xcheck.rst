@@ -399,17 +399,12 @@ release 1.1 four-state    278 s         17 flops x in the netlist only in all fo
                                         epoch_valid x from 240 to 288 ns after the
                                         release, at the same times as without the
                                         force
-release 1.1 two-state     141 s         passes: 21,984 sampled lines equal in every
-                                        run, 18 to 21 differing only in the epoch
-                                        field
 release 1.0 four-state    355 s         16 flops x in the netlist only (the open
                                         rotation bits). a_step[1] resets in this
                                         netlist. The check fails in all four runs at
                                         the same times as on release 1.1
 gate copy four-state      288 s         fails in all four runs at epoch_valid, as the
                                         good netlist does
-gate copy two-state       124 s         rejected in all four runs, first at pclk cycle
-                                        511 (prdata 05e9a1ad against 2ba4348c)
 reset copy four-state     192 s         fails before the runs: a_step[1] is x after
                                         reset, and D can be 1 with nb_rst at 1 (cone
                                         of 180 cells)
@@ -447,16 +442,40 @@ release 1.1 four-state    971 s         passes: 27 s build, 219 s comparison wit
 gate copy four-state      372 s         rejected in all eight runs at an unknown
                                         prdata in the read of CORR_UPDATES (0x048),
                                         first 2,550 ns after the release
-gate copy two-state       136 s         rejected in all four runs, first at pclk cycle
-                                        511 (prdata 05e9a1ad against 2ba4348c)
-release 1.1 two-state     133 s         passes: 21,984 sampled lines equal in every
-                                        run, 18 to 21 differing only in the epoch
-                                        field
 reset copy four-state     198 s         fails before the runs: a_step[1] is x after
                                         reset, and D can be 1 with nb_rst at 1 (cone
                                         of 180 cells)
 release 1.0, sram mask    about 60 s    passes, as on release 1.1. The four-state
                                         form was not run again on release 1.0
+========================  ============  ==============================================
+
+The third table was taken with the whole-line comparison in both forms, on the
+synthesized netlist of the current RTL (99,590 cell instances, 222 gates), with
+at most three jobs at a time beside other work on the machine, so its times
+are longer.
+
+========================  ============  ==============================================
+check                     time          result
+========================  ============  ==============================================
+RTL four-state            35 s          passes
+xcheck-bad (RTL)          2 s           rejected in all four runs at epoch_valid,
+                                        first 2.786 ns after the release
+RTL two-state             27 s          passes with seeds 11,12, 21,22, 41,42, 7,8
+                                        and 101,102: 21,984 sampled lines equal in
+                                        every run
+RTL two-state, bad copy   36 s          the copy of xcheck-bad (held_valid without
+                                        its reset) is rejected in both power-up
+                                        runs, first at clk_uwb cycle 3 (epoch_valid
+                                        0 against 1). The two running runs give
+                                        equal lines
+netlist four-state        1,735 s       passes: 34 s build, 294 s comparison with
+                                        proofs (a_step[1] forced, 16 open bits),
+                                        1,407 s for the eight runs. 21,984 sampled
+                                        lines equal for seeds 1 and 2 in every run
+netlist two-state         164 s         passes: 21,984 sampled lines equal in every
+                                        run, 17 to 20 epoch cycles each
+gate copy two-state       167 s         rejected in all four runs, first at pclk cycle
+                                        511 (prdata 05e9a1ad against 2ba4348c)
 ========================  ============  ==============================================
 
 Icarus simulates the netlist at about 40 ns of simulated time per second, so a
