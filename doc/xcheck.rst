@@ -474,8 +474,14 @@ netlist four-state        1,735 s       passes: 34 s build, 294 s comparison wit
                                         lines equal for seeds 1 and 2 in every run
 netlist two-state         164 s         passes: 21,984 sampled lines equal in every
                                         run, 17 to 20 epoch cycles each
-gate copy two-state       167 s         rejected in all four runs, first at pclk cycle
+gate copy four-state      697 s         rejected in all eight runs at an unknown
+                                        prdata in the read of CORR_UPDATES (0x048),
+                                        first 2,550 ns after the release
+gate copy two-state       157 s         rejected in all four runs, first at pclk cycle
                                         511 (prdata 05e9a1ad against 2ba4348c)
+reset copy four-state     320 s         fails before the runs: a_step[1] is x after
+                                        reset, and D can be 1 with nb_rst at 1 (cone
+                                        of 180 cells)
 ========================  ============  ==============================================
 
 Icarus simulates the netlist at about 40 ns of simulated time per second, so a
