@@ -77,13 +77,27 @@ module nbrx_apb (
   assign uwb_hit = (word[9:6] == 4'h1 && (word[5:0] <= 6'd4 || word[5:3] == 3'd1))
                  || (word[9:8] != 2'd0 && !low_write);
 
+  // access decode
+  logic decode;
+  logic taken;
+
+  // decode on psel until the access completes, not in the setup phase alone,
+  // so that a setup phase lost to p_rst is taken up in the access phase
+  assign decode = psel & ~taken;
+
+  always_ff @(posedge p_clk) begin
+    if (p_rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= psel & ~pready;
+    end
+  end
+
   // local registers
-  logic        setup;
   logic        write_done;
   logic [31:0] local_word;
   logic [31:0] sched_low;
 
-  assign setup = psel & ~penable;
   assign write_done = psel & penable & pready & ~pslverr & pwrite;
 
   always_ff @(posedge p_clk) begin
@@ -117,7 +131,7 @@ module nbrx_apb (
   logic [31:0] hold_wdata;
 
   always_ff @(posedge p_clk) begin
-    if (setup) begin
+    if (decode) begin
       hold_word <= word;
       hold_write <= pwrite;
       hold_wdata <= pwdata;
@@ -142,7 +156,7 @@ module nbrx_apb (
     .q   (nb_ack_sync)
   );
 
-  assign nb_start = setup & nb_hit & ~nb_rst_p;
+  assign nb_start = decode & nb_hit & ~nb_rst_p;
   assign nb_done = nb_busy & ~nb_rst_p & (nb_ack_sync == nb_req);
   assign nb_abort = nb_busy & nb_rst_p;
 
@@ -176,7 +190,7 @@ module nbrx_apb (
     .q   (uwb_ack_sync)
   );
 
-  assign uwb_start = setup & uwb_hit & ~uwb_rst_p;
+  assign uwb_start = decode & uwb_hit & ~uwb_rst_p;
   assign uwb_done = uwb_busy & ~uwb_rst_p & (uwb_ack_sync == uwb_req);
   assign uwb_abort = uwb_busy & uwb_rst_p;
 
@@ -203,9 +217,9 @@ module nbrx_apb (
       pslverr <= 1'b0;
       prdata <= '0;
     end else begin
-      pready <= (setup & ~nb_start & ~uwb_start) | nb_done | nb_abort | uwb_done | uwb_abort;
-      pslverr <= (setup & refused) | nb_abort | uwb_abort;
-      if (setup) begin
+      pready <= (decode & ~nb_start & ~uwb_start) | nb_done | nb_abort | uwb_done | uwb_abort;
+      pslverr <= (decode & refused) | nb_abort | uwb_abort;
+      if (decode) begin
         prdata <= local_word;
       end else if (nb_done) begin
         prdata <= nb_rdata;
