@@ -48,7 +48,8 @@ STATUS (0). config.hex is then written in order, and every access must
 complete without PSLVERR. The cycle in which the configuration completed is
 printed next to the first strobe cycle, which shows the margin of the case's
 start rule. Accesses to pclk registers must complete in their
-first access cycle. dfe.hex strobes are driven in their cycles, and a strobe
+first access cycle, and an access that has not completed after 400 access
+cycles fails the run. dfe.hex strobes are driven in their cycles, and a strobe
 that cannot be driven in time (configuration still running) fails the run.
 Channels without a strobe carry random data.
 
@@ -261,9 +262,16 @@ config.hex must read back unchanged, and epochs and hop strobes continue to
 match the schedule. Frames are checked for their structure only, and epoch
 stamps are resolved without decisions.hex, because the case files of this run
 expect resets of their own.
-At the end all three resets are applied together, after which the NB and UWB
+All three resets are then applied together, after which the NB and UWB
 registers must read their reset values, and the restarted timing engine must
 give a hop strobe within 8 us after the configuration has been read back.
+Finally presetn is applied alone nine times, each time with a read whose setup
+phase is in pclk cycle 1, 2 or 3 after the release, of OCC_MASK, PDET_THRESH
+and the first written hop entry. Cycle 1 follows the first pclk edge that
+samples presetn high. Every read must complete without PSLVERR. OCC_MASK
+must read 0, PDET_THRESH the value that config.hex wrote (0x400 if none) and
+the hop entry its written value. A read of OCC_MASK must take exactly one
+wait state in cycle 1 and none in cycles 2 and 3.
 
 Shift episode
 ~~~~~~~~~~~~~

@@ -48,7 +48,8 @@ reset_uwb           rst_uwb_n alone, as for reset_nb, with a reset in each clk_u
                     cycle from a decision to its epoch. Frames continue unchanged.
 reset_all           presetn alone, then all resets together, at minimum length, from a
                     random start state. OCC_MASK is written before presetn and must
-                    read 0 after it.
+                    read 0 after it. Reads of a pclk register, an NB register and a
+                    table set up in each of the first three pclk cycles after presetn.
 epoch_stall         epoch_ready low for more than 1 ms while decisions arrive. Epochs
                     compared with the model, EPOCH_DROPS read back and cleared. Also
                     carries frames whose chip clock is 0.15% fast or slow (timing

@@ -110,6 +110,64 @@
     apb_expect(RegStatus, 32'h3, 32'h0);
   endtask
 
+  // presetn alone, with a read set up in each of the first three pclk cycles after the release
+  task automatic presetn_first_access();
+    logic [11:0] addr [3];
+    logic [31:0] mask [3];
+    logic [31:0] value [3];
+    logic [31:0] data;
+    bit err;
+    int cycles;
+    int entry;
+    int index;
+    real at;
+    bit pulse_done;
+    entry = -1;
+    for (int i = 0; i < 256 && entry < 0; i++)
+      if (hop_ok[i])
+        entry = i;
+    if (entry < 0) begin
+      fail("reset_all: no hop entry written");
+      return;
+    end
+    index = int'(RegThresh[11:2]);
+    addr = '{RegOccMask, RegThresh, RegHop + 12'(4 * entry)};
+    mask = '{32'hFF, 32'h1FFF, '1};
+    value = '{32'h0, reg_written[index] ? reg_shadow[index] : 32'h400, {26'h0, hop_tab[entry]}};
+
+    for (int target = 0; target < 3; target++) begin
+      for (int cycle = 1; cycle <= 3; cycle++) begin
+        go_safe(ResetMin);
+        at = $realtime;
+        pulse_done = 1'b0;
+        fork
+          begin
+            reset_pulse(1'b0, 1'b0, 1'b1, ResetMin);
+            pulse_done = 1'b1;
+          end
+        join_none
+        apb_at_edge = pclk_edge_after(at + ResetMin) + cycle - 1;
+        apb_xfer(addr[target], 1'b0, '0, data, err, cycles);
+        while (!pulse_done)
+          @(negedge pclk);
+        if (cycles > 400)
+          continue;
+        if (err)
+          fail($sformatf("reset_all: read of 0x%03h set up in pclk cycle %0d after presetn gave pslverr",
+                         addr[target], cycle));
+        if ((data & mask[target]) !== (value[target] & mask[target]))
+          fail($sformatf("reset_all: read of 0x%03h set up in pclk cycle %0d after presetn gave 0x%08h, expected 0x%08h",
+                         addr[target], cycle, data, value[target]));
+        // p_rst falls after the second edge, so only a setup in cycle 1 waits
+        if (target == 0 && cycles != ((cycle == 1) ? 2 : 1))
+          fail($sformatf("reset_all: read of OCC_MASK set up in pclk cycle %0d after presetn took %0d access cycles",
+                         cycle, cycles));
+      end
+    end
+    $display("reset_all: reads of OCC_MASK, PDET_THRESH and HOP[%0d] set up in each of the first three pclk cycles after presetn",
+             entry);
+  endtask
+
   // power-up reset, plain or with random release phases
   real rel_nb;
   real rel_uwb;
@@ -1078,6 +1136,7 @@
     #8000.0;
     if (have_slots && hops_seen == hops_before)
       fail("no hop strobe after the full reset");
+    presetn_first_access();
   endtask
 
   // tables: rewrite.hex applied at a boundary, old slots from slots.hex and new ones from slots_new.hex
