@@ -70,9 +70,11 @@ states for a register and 4 for a table, and a table access may wait a further
 16 clk_uwb cycles for refills. pslverr is high only for an access to an NB or
 UWB register or table while that domain is in reset, and such an access has no
 effect and completes in its first access cycle. While presetn is asserted the
-bus must be idle, as APB requires, and the slave holds pready low. Unmapped
-addresses read 0 and ignore writes without error. A write to a read-only
-register has no effect.
+bus must be idle, as APB requires, and the slave holds pready low. An access
+may start as soon as presetn is high. One whose setup phase ends at the
+second pclk edge that samples presetn high finds the register file still in
+reset and takes one wait state more. Unmapped addresses read 0 and ignore
+writes without error. A write to a read-only register has no effect.
 
 Register map
 ------------

@@ -8,13 +8,15 @@ Every other register lives in its own domain, and the configuration outputs
 are the registers themselves, so they change only at the clock edge that
 performs a write.
 
-The pclk side decodes each access in its setup phase, and prdata, pready and
-pslverr are registers loaded at the edge that ends a cycle. An access to a
-pclk register, an unmapped address or the low word of a session entry is
-answered at the edge that ends the setup phase, so it completes with no wait
-state. Writes to these registers take effect at the edge that completes the
-access. An NB or UWB access is launched at the same edge and crosses as
-follows.
+The pclk side decodes an access in the first cycle in which psel is high and
+no access is open (taken low). Once p_rst is low this is the setup phase of
+every access. taken is set at the edge that ends the decode cycle and cleared
+at the edge that ends the access. prdata, pready and pslverr are registers
+loaded at the edge that ends a cycle. An access to a pclk register, an
+unmapped address or the low word of a session entry is answered at the edge
+that ends the setup phase, so it completes with no wait state. Writes to
+these registers take effect at the edge that completes the access. An NB or
+UWB access is launched at the same edge and crosses as follows.
 
 =====================  =====================================================
 clock edge             action
@@ -100,6 +102,8 @@ nb_rst_p high while an NB        pready and pslverr set at the next edge, req
 access waits                     and busy cleared
 nb_rst or p_rst_n                NB half cleared (ack, rdata), no access taken
 p_rst                            pclk side cleared, access in flight dropped
+p_rst high at the end of a       access decoded in its first access cycle,
+setup phase                      so it takes one wait state more
 ===============================  =============================================
 
 The UWB crossing behaves the same way with uwb_rst_p, uwb_rst and p_rst_u,
