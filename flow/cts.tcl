@@ -622,6 +622,44 @@ read_sdc $project_dir/constraints/flow.sdc
 read_sdc $project_dir/constraints/flow_static.sdc
 set_propagated_clock [all_clocks]
 
+# leaf and clone group buffers sized down
+# the builder gives every leaf a BUFx24, which spends most of its power on its own output stage: 602 leaf and 125
+# group buffers took 17.4 of the clock network's 23.3 mW (run 12). a buffer takes the smallest master whose worst
+# load slew at the slow corner stays within 2 ps of the BUFx24's, so the clock pin slew limit keeps its margin
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+set resized [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_leaf|gate_feed_buf)} [$inst getName]]} continue
+  set original [[$inst getMaster] getName]
+  set limit [expr {[load_slew $inst] + 2.0}]
+  set kept $original
+  foreach master {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {
+    replace_cell [get_cells [$inst getName]] $master
+    if {[load_slew $inst] <= $limit} {
+      set kept $master
+      break
+    }
+  }
+  if {$kept ne [[$inst getMaster] getName]} {
+    replace_cell [get_cells [$inst getName]] $kept
+  }
+  dict incr resized $kept
+}
+puts "cts: leaf and group buffers by master: $resized"
+
 # sram lead within the skew band
 # an sram whose clock would arrive more than 60 ps before its clock's latest register at the slow corner loses its
 # lead. the 20 ps kept from the 80 ps band cover the difference between this estimate and extracted wires. the
