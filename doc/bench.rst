@@ -8,6 +8,9 @@ reads its case files from tests/cases/NAME/ and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. A case file that the run needs and that is missing fails the
 run with a message that names it. ``+case_dir=PATH`` reads the case files from
 PATH in place of tests/cases/NAME/, for damaged copies of a case.
+``+corr_taps=N`` (default 64) sets the tap count of the testbench's own
+detector model, which predicts the decisions of the frames that the
+testbench builds itself, and must match CORR_TAPS of the RTL under test.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -150,7 +153,17 @@ coded          As workload, without the figures.
 rate           CORR_DROPS = 0, CORR_UPDATES = 8 per sample, and at least 500
                updates per microsecond of CORR_BUSY. COUNT_CLEAR bit 0 must
                then clear CORR_UPDATES and leave CORR_BUSY, bit 1 clear
-               CORR_BUSY, and bits 5:2 the other counters.
+               CORR_BUSY, and bits 5:2 the other counters. After an NB reset
+               the run adds 48 clean uncoded frames with eight preamble
+               symbols and three payload bytes (18 symbol windows), six per
+               channel, with half-sine and with rectangular chips, at the bin
+               centre and 2.5 kHz above it, and at carrier phases 0 to 330
+               degrees in steps of 30. They are built and predicted as the
+               drift frames of lag0, at the highest input rate (a strobe
+               every 48 cycles). Every frame must arrive with its payload,
+               and no other frame may appear, so timing tracking must hold
+               the window on a clean signal. ``+phase_preamble=N`` (1 to 8)
+               and ``+phase_bytes=N`` (1 to 5) change the frames.
 reset_nb       See below.
 reset_uwb      See below.
 reset_all      See below.
@@ -335,3 +348,7 @@ scan_clk_idle   62              1.31         0.44
 tables          55              1.37         0.49
 all twelve                      48.96        25.71
 ==============  ==============  ===========  ==========
+
+The frames that the bench builds itself lengthen two runs beyond the table.
+lag0 with its drift frames simulates 424 us, and rate with its phases frames
+1,531 us, which takes about 22 s alone on the loaded machine.

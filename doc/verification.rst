@@ -38,7 +38,10 @@ coded               Coded frames overlapping on two and then on eight channels,
                     compared with the model.
 rate                Sample arrivals on both cycle parities and in bursts. Checks the
                     update rate, that no sample is dropped at the rated load, and
-                    that each COUNT_CLEAR bit clears its own counter only.
+                    that each COUNT_CLEAR bit clears its own counter only. Then
+                    clean uncoded frames at twelve carrier phases, with half-sine
+                    and rectangular chips, on and off the bin centre, each of which
+                    must be received whole (timing tracking on a clean signal).
 reset_nb            rst_nb_n alone at its minimum length, in mid-traffic and in each
                     cycle of an event transfer. Checks that no epoch comes from a
                     discarded record, that partial sums from before the reset give no
@@ -59,6 +62,15 @@ tables              Session entries rewritten on live channels and table accesse
                     against refills. Every slot follows either the whole old or the
                     whole new entry.
 ==================  ===================================================================
+
+The runs use the default CORR_TAPS of 64. ``make taps32`` builds the
+testbench on a copy of the RTL with CORR_TAPS at 32, the other value that the
+specification allows, and runs rate with ``+corr_taps=32``, so that the
+testbench predicts the decisions of its own frames with 32 taps. With 32 taps
+the detector decides some frames on a neighbouring bin, a whole bin more
+offset than the demodulator follows, so the testbench leaves out the frames
+that its model decides so (17 of the 48). The target fails unless the run
+ends with ``BENCH PASS``.
 
 Case files
 ----------

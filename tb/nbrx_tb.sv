@@ -162,6 +162,7 @@ module nbrx_tb;
   `include "nbrx_tb_frames.svh"
   `include "nbrx_tb_runs.svh"
   `include "nbrx_tb_drift.svh"
+  `include "nbrx_tb_phases.svh"
 
   // clocks
   initial begin
@@ -277,6 +278,8 @@ module nbrx_tb;
       test = "";
     if (!$value$plusargs("case_dir=%s", case_dir))
       case_dir = "";
+    if (!$value$plusargs("corr_taps=%d", drift_taps))
+      drift_taps = 64;
     run_main();
   end
 

@@ -137,9 +137,9 @@
     end
   endfunction
 
-  // reference of window position s, symbol 0 at two samples a chip
+  // reference of every window position s, symbol 0 at two samples a chip, of which tap k uses s = 63 - k
   function automatic void drift_reference();
-    for (int s = 0; s < drift_taps; s++) begin
+    for (int s = 0; s < 64; s++) begin
       ref_i[s] = chip(0, 2 * (s / 4)) ? 1 : -1;
       ref_q[s] = chip(0, (2 * ((s + 62) / 4) + 1) % 32) ? 1 : -1;
     end

@@ -638,6 +638,7 @@
     apb_write(RegCountClear, 32'h3C);
     for (int k = 0; k < 6; k++)
       apb_expect(RegCorrUpdates + 12'(4 * k), '1, 32'h0);
+    run_phases();
   endtask
 
   task automatic run_scan_idle();
@@ -1317,6 +1318,8 @@
     endcase
     if (test == "epoch_stall")
       limit = 1600000.0;
+    if (test == "rate")
+      limit = 2000000.0;
     if (test == "scan_clk_idle")
       scan_mode = 1;
     fork
