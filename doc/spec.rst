@@ -435,9 +435,11 @@ symbol window. The context then despreads O-QPSK symbols: the last 64
 derotated 4 MS/s samples are correlated against the sampled waveforms of all 16
 chip sequences (soft despreading), and the symbol with the largest magnitude
 is chosen. Offset tracking adjusts the channel's derotation phase from the
-angle of successive winning correlations, and timing tracking moves the symbol
-window by one sample when the early or late correlation of the winner is
-larger than the on-time one.
+angle of successive winning correlations. Timing tracking moves the symbol
+window by one sample toward the early or late window (one sample earlier or
+later) when its correlation with the chips decided in the window is larger
+than the on-time one. The three correlations differ only in the samples on
+either side of a chip transition, so the comparison is made on those samples.
 
 The chip sequences of symbols 1 to 7 are those of symbol 0 rotated right by
 4k chips, and symbols 8 to 15 are those of 0 to 7 with every odd chip

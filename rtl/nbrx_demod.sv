@@ -36,7 +36,7 @@ module nbrx_demod (
   logic [7:0][3:0]  turn;
   logic [7:0][4:0]  freq;
   logic [7:0][9:0]  prev;
-  logic [7:0][18:0] track;
+  logic [7:0][31:0] track;
 
   // a decision or the end of a frame cancels work in flight for that channel
   function automatic logic hit(input logic [2:0] chan);
@@ -104,7 +104,7 @@ module nbrx_demod (
   logic [4:0]  x_freq;
   logic signed [4:0] x_prev_i;
   logic signed [4:0] x_prev_q;
-  logic [18:0] x_track;
+  logic [31:0] x_track;
   logic        x_first_pair;
 
   // wide fields are read in place, only the sample stage and the decision write them
@@ -258,85 +258,103 @@ module nbrx_demod (
     .out_q (rot_q)
   );
 
-  // transition energy and fm discriminator
-  logic signed [5:0]  step_i;
-  logic signed [5:0]  step_q;
-  logic [2:0]  jump_i;
-  logic [2:0]  jump_q;
+  // chip decisions, early and late sums, fm discriminator
+  logic signed [5:0]  pair_i;
+  logic signed [5:0]  pair_q;
+  logic        decide;
+  logic        chip_neg;
+  logic        old_neg;
+  logic        edge_seen;
+  logic signed [4:0]  edge_last;
+  logic signed [4:0]  edge_first;
+  logic signed [4:0]  last_new;
+  logic signed [4:0]  first_new;
+  logic        chip_i_new;
+  logic        chip_q_new;
   logic signed [9:0]  cross_a;
   logic signed [9:0]  cross_b;
   logic signed [9:0]  swing;
-  logic signed [9:0]  late_new;
-  logic signed [8:0]  early_new;
   logic signed [9:0]  late_old;
-  logic signed [8:0]  early_old;
-  logic signed [3:0]  late_step;
-  logic signed [3:0]  early_step;
+  logic signed [9:0]  early_old;
+  logic signed [9:0]  late_new;
+  logic signed [9:0]  early_new;
   logic signed [12:0] fm_new;
   logic signed [12:0] fm_old;
   logic [3:0]  held;
   logic        move_late;
   logic        move_early;
 
-  assign step_i = 6'(rot_i) - 6'(x_prev_i);
-  assign step_q = 6'(rot_q) - 6'(x_prev_q);
+  assign pair_i = 6'(rot_i) + 6'(x_prev_i);
+  assign pair_q = 6'(rot_q) + 6'(x_prev_q);
   assign late_old = x_track[9:0];
-  assign early_old = x_track[18:10];
+  assign early_old = x_track[19:10];
+  assign edge_first = x_track[24:20];
+  assign edge_last = x_track[29:25];
   assign fm_old = x_track[12:0];
   assign held = x_track[16:13];
 
-  always_comb begin
-    case (a_pos[1:0])
-      2'd0: begin
-        late_step = 4'(jump_q) - 4'(jump_i);
-        early_step = -4'(jump_i);
-      end
-      2'd1: begin
-        late_step = 4'(jump_i);
-        early_step = 4'(jump_q);
-      end
-      2'd2: begin
-        late_step = 4'(jump_i) - 4'(jump_q);
-        early_step = -4'(jump_q);
-      end
-      default: begin
-        late_step = 4'(jump_q);
-        early_step = 4'(jump_i);
-      end
-    endcase
-  end
-
+  // the i chip is decided at pos 2 and the q chip at pos 0, each over its two centre samples
   always_ff @(posedge clk) begin
     if (rst) begin
-      jump_i <= '0;
-      jump_q <= '0;
+      decide <= 1'b0;
+      chip_neg <= 1'b0;
+      old_neg <= 1'b0;
       cross_a <= '0;
       cross_b <= '0;
       swing <= '0;
+      edge_seen <= 1'b0;
+      last_new <= '0;
+      first_new <= '0;
+      chip_i_new <= 1'b0;
+      chip_q_new <= 1'b0;
       late_new <= '0;
       early_new <= '0;
       fm_new <= '0;
-      move_late <= 1'b0;
-      move_early <= 1'b0;
     end else begin
       if (a_step == 4'd11) begin
-        jump_i <= 3'((step_i[5] ? -step_i : step_i) >> 2);
-        jump_q <= 3'((step_q[5] ? -step_q : step_q) >> 2);
+        decide <= !a_pos[0];
+        chip_neg <= a_pos[1] ? pair_i < 6'sd0 : pair_q < 6'sd0;
+        old_neg <= a_pos[1] ? x_track[30] : x_track[31];
         cross_a <= 10'(rot_q) * 10'(x_prev_i);
         cross_b <= 10'(rot_i) * 10'(x_prev_q);
       end
       if (a_step == 4'd12) begin
         swing <= cross_a - cross_b;
-        late_new <= x_fresh ? 10'sd0 : late_old + 10'(late_step);
-        early_new <= x_fresh ? 9'sd0 : early_old + 9'(early_step);
+        edge_seen <= decide && chip_neg != old_neg;
+        chip_i_new <= (decide && a_pos[1]) ? chip_neg : x_track[30];
+        chip_q_new <= (decide && !a_pos[1]) ? chip_neg : x_track[31];
+
+        // the samples on either side of the next chip boundary wait for the chip after it
+        if (x_fresh) begin
+          last_new <= '0;
+          first_new <= '0;
+        end else if (decide) begin
+          last_new <= a_pos[1] ? x_prev_q : x_prev_i;
+          first_new <= a_pos[1] ? rot_q : rot_i;
+        end else begin
+          last_new <= edge_last;
+          first_new <= edge_first;
+        end
       end
       if (a_step == 4'd13) begin
         fm_new <= ((a_pos[2:0] == 3'd0 || x_fresh) ? 13'sd0 : fm_old) + 13'(swing);
-        move_late <= late_new > 10'sd0 && late_new > 10'(early_new);
-        move_early <= early_new > 9'sd0 && 10'(early_new) > late_new;
+        if (x_fresh) begin
+          late_new <= '0;
+          early_new <= '0;
+        end else if (edge_seen) begin
+          late_new <= old_neg ? late_old + 10'(edge_first) : late_old - 10'(edge_first);
+          early_new <= old_neg ? early_old - 10'(edge_last) : early_old + 10'(edge_last);
+        end else begin
+          late_new <= late_old;
+          early_new <= early_old;
+        end
       end
     end
   end
+
+  // a negative sum means that its correlation beats the on-time one, a tie moves late
+  assign move_late = late_new < 10'sd0 && late_new <= early_new;
+  assign move_early = early_new < 10'sd0 && early_new < late_new;
 
   // soft code bit
   logic signed [8:0] fm_scaled;
@@ -646,7 +664,8 @@ module nbrx_demod (
           if (a_accept) begin
             waiting[c] <= 1'b0;
             fresh[c] <= a_last;
-            track[c] <= x_coded ? {2'b0, (bit_end && !a_pos[3]) ? soft_value : held, fm_new} : {early_new, late_new};
+            track[c] <= x_coded ? {15'b0, (bit_end && !a_pos[3]) ? soft_value : held, fm_new}
+                               : {chip_q_new, chip_i_new, last_new, first_new, early_new, late_new};
             if (a_last) begin
               settle[c] <= (x_settle == 2'd0) ? 2'd1 : 2'd2;
             end

@@ -36,7 +36,8 @@ phase             16    derotation phase
 turn              4     phase correction in steps of 22.5 degrees (4096)
 freq              5     frequency correction in steps of 32, within -15 to 15
 prev              10    previous derotated sample of the channel
-track             19    D_late and D_early, or the GFSK sum and held soft bit
+track             32    S_late, S_early, held boundary samples and last chips,
+                        or the GFSK sum and held soft bit
 first_pair        1     the next soft pair is the first of the frame
 ================  ====  ========================================================
 
@@ -70,9 +71,9 @@ step  action
 2-7   phase step (2 bin - 7) cfg_bin_step + 32 freq on one serial 16-bit
       adder, then phase + step
 4-10  products I C, Q S, Q C, I S on one two-stage 8 x 7 multiplier
-11    I', Q' ready, transition sizes and discriminator products
-12    transition sums, discriminator term
-13    discriminator sum, timing request
+11    I', Q' ready, chip decision and discriminator products
+12    transition, held boundary samples, discriminator term
+13    early and late sums, discriminator sum, timing request
 14    context writeback and soft pair output, an O-QPSK job waits for the
       slot boundary
 ====  ======================================================================
@@ -140,24 +141,44 @@ cycles after dm_sym_valid the context is updated as follows.
   base = base - 1. The window therefore moves one sample later by skipping a
   sample, or one sample earlier by starting at position 1.
 
-The timing request comes from the transitions of the derotated rails. Once
-the phase is tracked, the in-phase rail changes only between positions
-4k - 1 and 4k and the quadrature rail only between 4k + 1 and 4k + 2, and a
-one-sample slip moves these changes by one position. For every accepted
-sample with fresh clear, with ``dI = abs(I'[t] - I'[t-1]) >> 2`` and dQ likewise::
+The timing request compares the early correlation E (the window one sample
+earlier) and the late correlation L (one sample later) with the on-time
+correlation O, evaluated on the decided chips. The in-phase chip g occupies
+positions 4g to 4g + 3 and the quadrature chip h positions 4h + 2 to
+4h + 5, so the three differ only in the samples next to a chip transition.
+For a transition from chip d_old to chip d_new (each +1 or -1), with x_last
+the derotated sample before the boundary and x_first the one after it::
 
-    t mod 4   D_late        D_early
-    0         + dQ - dI     - dI
-    1         + dI          + dQ
-    2         + dI - dQ     - dQ
-    3         + dQ          + dI
+    E - O = -2 sum d_old x_last
+    L - O = -2 sum d_new x_first
 
-A window's first accepted sample clears both sums. At the window's end the
-request is late when D_late > 0 and D_late > D_early, and early when
-D_early > 0 and D_early > D_late. A two-sample offset counts as late,
-because the detector decides on the first crossing of its threshold and
-ends a window early rather than late. The theta = 0 condition keeps the
-rails coherent, since a phase error near 45 degrees mixes the two rails.
+Each chip is decided as the sign of the sum of its two centre samples (I' at
+positions 4g + 1 and 4g + 2, Q' at 4h + 3 and 4h + 4, a zero sum counting as
++1). An in-phase chip is therefore decided at t mod 4 = 2 and a quadrature
+chip at t mod 4 = 0, and the two samples across the boundary before it (3|0
+on I', 1|2 on Q') are held in track until then. When the new chip differs
+from the one before::
+
+    S_early += d_old x_last
+    S_late  += d_new x_first
+
+A window's first accepted sample clears both sums and the held samples, so
+a boundary counts only when both its samples and its decision lie inside the
+window. That is at most 15 in-phase and 15 quadrature boundaries, and with
+samples within -15 to 15 a sum stays within 450. At the window's end the
+request is early when S_early < 0 and S_early < S_late, and late when
+S_late < 0 and S_late <= S_early. A negative sum means that its correlation
+is larger than the on-time one.
+
+The theta = 0 condition keeps the rails apart. A residual phase within 11
+degrees lets at most a fifth of the other rail into a sample, and at an
+in-phase boundary both samples lie in the middle of one quadrature chip (and
+the reverse), so the leak enters S_early and S_late with opposite signs and
+cannot make both negative. With no timing error x_last and x_first carry
+the sign of their own chip, so both sums are positive (with half-sine chips
+x_first lies near the zero crossing and its sum is the smaller one). A timing
+error of one sample moves a sample of the other chip across the boundary and
+turns one sum negative.
 
 GFSK
 ^^^^
@@ -217,10 +238,10 @@ Storage
 item                     flops   note
 =======================  ======  ==============================================
 accumulator rings        2,816   8 x 16 x 22, no reset
-contexts                 560     8 x 70
+contexts                 664     8 x 83
 sample queue             200     8 x 25
-other pipeline state     737
-total                    4,313   9,275 generic cells after yosys synth
+other pipeline state     746
+total                    4,426   9,637 generic cells after yosys synth
 =======================  ======  ==============================================
 
 Every register except the rings is reset by rst. Each window writes all 16
