@@ -345,7 +345,10 @@ The bin phase is::
     Q_b = sat((Qy*C - Iy*S) >>> 10, 15)
 
 with C and S from the tables above at index a, and m counted from 0 after
-reset for each channel. Bin b thus removes a frequency offset of
+reset for each channel, while BIN_STEP is constant. After each sample A
+advances by the BIN_STEP then in force, so a new value continues from the
+present phase, and a BIN_STEP of 0 holds the bin phases where they are.
+Bin b removes a frequency offset of
 ``(2b - 7) * BIN_STEP / 2^16`` times 4 MHz. The default BIN_STEP of 256 gives
 bins 31.25 kHz apart, centred on zero.
 

@@ -5,7 +5,8 @@ The bin rotator processes every 4 MS/s sample in all eight bins at once, with
 one sine table (nbrx_fe_sincos) and one rotation datapath (nbrx_fe_rotate,
 SHIFT = 10 and WIDTH = 5) per bin. It accepts a sample in every cycle, so a
 burst from the front end needs no buffer. Each channel has a 16-bit bin phase
-A, which holds (m * BIN_STEP) mod 2^16 for the channel's next sample.
+A, which holds (m * BIN_STEP) mod 2^16 for the channel's next sample while
+BIN_STEP is constant.
 
 The bin angles are formed from A by shift and add, and only bits 15:10 are
 registered.
