@@ -150,6 +150,9 @@ Configuration write during traffic   An NB register write takes effect at the NB
                                      TE_START is used only by later TE_CH_CTRL writes.
 Session entry written while in use   The new entry is taken at the channel's next refill. A
                                      refill reads either the whole old or the whole new entry.
+                                     A new slot count at or below the slots already taken in
+                                     the entry ends the entry with the slot that starts at the
+                                     first boundary after that refill.
 Decisions on several channels        Decisions are made one at a time, in the order in which
                                      the correlator completes the channels' samples. Pending
                                      records cross in the order lowest channel first.

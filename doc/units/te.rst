@@ -46,7 +46,7 @@ uwb_time shows B + 3** and hop_chan holds the hop number of the slot that
 starts at B. In the same edge prev takes next, next takes next_after, and the
 coming slot is set up.
 
-* If count is not 0 and taken has reached count, the coming slot is the first
+* If count is not 0 and taken is at least count, the coming slot is the first
   of entry link, with hop index 0 and taken 1.
 * Otherwise the entry stays, the hop index and taken advance by one.
 
