@@ -113,6 +113,7 @@ offset  name            access  dom.  reset        fields
 0x800   SCHED[0-255]    RW      uwb   (SRAM)       entry i: low word 0x800 + 8i, high word 0x804 + 8i
 ======  ==============  ======  ====  ===========  ============================================
 
+Bits outside the listed fields read 0, and so do COUNT_CLEAR and EPOCH_CLEAR.
 Counters are 32 bits and wrap. Tables are not cleared by any reset.
 
 LAG0_DATA holds the lag-0 sums of the last update of the word chosen by
