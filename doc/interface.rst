@@ -117,8 +117,8 @@ Bits outside the listed fields read 0, and so do COUNT_CLEAR and EPOCH_CLEAR.
 Counters are 32 bits and wrap. Tables are not cleared by any reset.
 
 LAG0_DATA holds the lag-0 sums of the last update of the word chosen by
-LAG0_SEL. Its count field advances by one on each update of that word, so
-software can tell whether it missed one. A write to LAG0_SEL restarts the
+LAG0_SEL. Its count field advances by one, modulo 256, on each update of that
+word, so software can tell whether it missed one. A write to LAG0_SEL restarts the
 count at 0.
 
 A write to TE_CH_CTRL with the enable bit set (re)starts the channel from
