@@ -535,16 +535,16 @@ Slots and hops. Each channel runs a session from the session table (u_sched,
 256 entries of 64 bits) and a hop sequence from the hop table (u_hop, 256
 entries of 32 bits).
 
-=======  ===========================================================
+=======  ==================================================================
 bits     session entry
-=======  ===========================================================
+=======  ==================================================================
 23:0     slot length L in clk_uwb cycles, at least 1,024
-31:24    hop table base address
+31:24    hop table base address, hop index i reads entry (base + i) mod 256
 39:32    hop sequence length (1 to 255, 0 means 256)
 47:40    next session entry
 55:48    slots in this entry before the next one is taken (0: forever)
 63:56    zero
-=======  ===========================================================
+=======  ==================================================================
 
 A hop entry holds the 6-bit hop channel number in bits 5:0, and its other bits
 are zero.
