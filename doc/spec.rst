@@ -572,6 +572,10 @@ Epochs. The epoch of a decision is the first slot boundary at or after T::
     epoch = previous   if (T - previous) mod 2^48 >= 2^47 or T = previous
     epoch = next       otherwise
 
+T lies within 8 clk_uwb cycles of the decision instant for a record younger
+than 2^24 clk_nb cycles, so a decision that close to a boundary may take that
+boundary or the next one.
+
 A decision on a channel whose timing engine is not enabled gives no epoch. The
 finished epoch is stored in a per-channel epoch register in the UWB domain.
 Only that register waits for epoch_ready, so an epoch follows from its
