@@ -68,7 +68,8 @@ unmapped addresses complete with no wait state. Accesses to NB or UWB
 registers and to the tables wait for the target domain, 3 or 4 pclk wait
 states for a register and 4 for a table, and a table access may wait a further
 16 clk_uwb cycles for refills. pslverr is high only for an access to an NB or
-UWB register or table while that domain is in reset, and such an access has no
+UWB register or table whose domain is in reset when the access starts or is
+reset while the access waits. An access that starts during the reset has no
 effect and completes in its first access cycle. While presetn is asserted the
 bus must be idle, as APB requires, and the slave holds pready low. Unmapped
 addresses read 0 and ignore writes without error. A write to a read-only
@@ -173,4 +174,7 @@ Correlator overload                  A sample that finds the eight-entry queue f
 Counter clear and increment in the   The clear wins and the counter reads 0 afterwards.
 same cycle
 Access to a domain in reset          Completes at once with PSLVERR and no effect.
+Domain reset during an NB or UWB     The access completes with PSLVERR. A write may already
+access                               have been performed, and a table write then stays in
+                                     the table.
 ===================================  =========================================================
