@@ -189,8 +189,10 @@ Each reset is held for exactly 20 ns. Following the two-flop synchronizers,
 a domain sees the new level from the third rising edge of its clock after the
 port change. The bench therefore requires frame_valid to be low from 3.5
 clk_nb periods after rst_nb_n falls, and epoch_valid and hop_strobe from 3.5
-clk_uwb periods after rst_uwb_n (and, for epoch_valid, rst_nb_n) falls, until
-the release. An epoch whose decision instant is before the end of a reset of
+clk_uwb periods after rst_uwb_n falls, until the release. epoch_valid must
+also be low from 3.5 clk_uwb periods after rst_nb_n falls, except that a word
+already in epoch_data at that point must stay unchanged until it is taken.
+An epoch whose decision instant is before the end of a reset of
 either domain must not be taken later than 3 clk_uwb periods after the
 reset was asserted.
 

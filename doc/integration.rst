@@ -550,6 +550,7 @@ rst_nb_n    Clears the NB domain (front end to framer, output FIFO, NB counters
             halves of the event crossing and of the APB crossing into the NB
             domain are cleared. The UWB side discards every record that
             carries an NB timestamp and converts nothing until the release.
+            A word already in epoch_data stays until it is taken.
 rst_uwb_n   Clears the UWB domain (timing engine, epoch and hop outputs, UWB
             counters and configuration) and both halves of the event crossing
             and of the APB crossing into it. Decisions made meanwhile are

@@ -107,9 +107,9 @@ rst_nb_n    the NB domain (front end, bin rotator, correlator scheduler and
             FIFO, NB counters and configuration registers), the NB timebase two
             cycles later, both halves of the event crossing and of the APB
             crossing into the NB domain. The UWB side discards every record
-            that carries an NB timestamp (in transfer, in conversion, or held
-            for epoch_ready) and converts nothing until the NB reset is
-            released.
+            that carries an NB timestamp (in transfer, in conversion, or in a
+            channel epoch register) and converts nothing until the NB reset is
+            released. A word already in epoch_data stays until it is taken.
 rst_uwb_n   the UWB domain (timing engine working registers, finished-epoch
             registers, epoch output register, hop outputs, UWB counters and
             configuration), both halves of the event crossing and of the APB

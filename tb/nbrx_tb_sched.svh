@@ -36,6 +36,7 @@
   bit          ep_ready_want = 1'b1;
   bit          ep_prev_pending;
   logic [71:0] ep_hold_data;
+  bit          ep_nb_hold;
   real         ep_raise_t;
   real         ready_low_at = -1.0e9;
   int          epochs_taken;
@@ -229,16 +230,23 @@
   always @(negedge clk_uwb) begin
     bit valid;
     bit exempt;
+    bit nb_hold;
     logic [71:0] data;
     valid = (epoch_valid === 1'b1);
     data = epoch_data;
     exempt = (rst_uwb_n === 1'b0) || (rst_nb_n === 1'b0) ||
              ($realtime < uwb_rel_at + 4.0 * UwbPeriod) || ($realtime < nb_rel_at + 4.0 * UwbPeriod);
+    nb_hold = (rst_nb_n === 1'b0) && ($realtime - nb_rst_at >= 3.5 * UwbPeriod);
     if (armed && !scan_hold) begin
-      if (((rst_uwb_n === 1'b0) && ($realtime - uwb_rst_at >= 3.5 * UwbPeriod)) ||
-          ((rst_nb_n === 1'b0) && ($realtime - nb_rst_at >= 3.5 * UwbPeriod))) begin
+      if ((rst_uwb_n === 1'b0) && ($realtime - uwb_rst_at >= 3.5 * UwbPeriod)) begin
         if (epoch_valid !== 1'b0)
           fail("epoch_valid high while a reset holds the event path");
+      end else if (nb_hold) begin
+        // a word already in epoch_data when the window opens stays until it is taken
+        if (ep_prev_pending && (!valid || data !== ep_hold_data))
+          fail("epoch word changed or withdrawn in the nb reset before it was taken");
+        else if (!ep_prev_pending && epoch_valid !== 1'b0 && (ep_nb_hold || !valid))
+          fail("epoch_valid high while the nb reset holds the event path");
       end
       if (ep_prev_pending && !exempt && (!valid || data !== ep_hold_data))
         fail("epoch word changed or withdrawn before it was taken");
@@ -252,6 +260,7 @@
       epoch_take(data, ep_raise_t, uwb_edge_time(uwb_abs + 1));
     ep_prev_pending = armed && !scan_hold && valid && !ep_ready_want;
     ep_hold_data = data;
+    ep_nb_hold = nb_hold;
     latency_settle($realtime - 200.0);
   end
 
