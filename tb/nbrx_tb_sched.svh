@@ -234,8 +234,7 @@
     logic [71:0] data;
     valid = (epoch_valid === 1'b1);
     data = epoch_data;
-    exempt = (rst_uwb_n === 1'b0) || (rst_nb_n === 1'b0) ||
-             ($realtime < uwb_rel_at + 4.0 * UwbPeriod) || ($realtime < nb_rel_at + 4.0 * UwbPeriod);
+    exempt = (rst_uwb_n === 1'b0) || ($realtime < uwb_rel_at + 4.0 * UwbPeriod);
     nb_hold = (rst_nb_n === 1'b0) && ($realtime - nb_rst_at >= 3.5 * UwbPeriod);
     if (armed && !scan_hold) begin
       if ((rst_uwb_n === 1'b0) && ($realtime - uwb_rst_at >= 3.5 * UwbPeriod)) begin
@@ -243,9 +242,7 @@
           fail("epoch_valid high while a reset holds the event path");
       end else if (nb_hold) begin
         // a word already in epoch_data when the window opens stays until it is taken
-        if (ep_prev_pending && (!valid || data !== ep_hold_data))
-          fail("epoch word changed or withdrawn in the nb reset before it was taken");
-        else if (!ep_prev_pending && epoch_valid !== 1'b0 && (ep_nb_hold || !valid))
+        if (!ep_prev_pending && epoch_valid !== 1'b0 && (ep_nb_hold || !valid))
           fail("epoch_valid high while the nb reset holds the event path");
       end
       if (ep_prev_pending && !exempt && (!valid || data !== ep_hold_data))
