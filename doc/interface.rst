@@ -100,7 +100,7 @@ offset  name            access  dom.  reset        fields
 0x058   FRAME_ABORTS    RO      nb    0x0          frames aborted after their header
 0x05C   EVENT_DROPS     RO      nb    0x0          decisions dropped at a full pending entry
 0x060   LAST_STAMP0-7   RO      nb    0x0          timestamp of channel c's last decision, 0x060 + 4c
-0x080   LAST_METRIC0-7  RO     nb    0x0          [12:0] metric, [15:13] bin, [16] set after a decision
+0x080   LAST_METRIC0-7  RO      nb    0x0          [12:0] metric, [15:13] bin, [16] set after a decision
 0x0A0   COUNT_CLEAR     WO      nb    -            write 1 to clear: [0] CORR_UPDATES, [1] CORR_BUSY,
                                                    [2] CORR_DROPS, [3] FRAME_DROPS, [4] FRAME_ABORTS,
                                                    [5] EVENT_DROPS
