@@ -68,7 +68,8 @@ unmapped addresses complete with no wait state. Accesses to NB or UWB
 registers and to the tables wait for the target domain, 3 or 4 pclk wait
 states for a register and 4 for a table, and a table access may wait a further
 16 clk_uwb cycles for refills. pslverr is high only for an access to an NB or
-UWB register or table while that domain is in reset, and such an access has no
+UWB register or table whose domain is in reset when the access starts or is
+reset while the access waits. An access that starts during the reset has no
 effect and completes in its first access cycle. While presetn is asserted the
 bus must be idle, as APB requires, and the slave holds pready low. An access
 may start as soon as presetn is high. One whose setup phase ends at the
@@ -101,7 +102,7 @@ offset  name            access  dom.  reset        fields
 0x058   FRAME_ABORTS    RO      nb    0x0          frames aborted after their header
 0x05C   EVENT_DROPS     RO      nb    0x0          decisions dropped at a full pending entry
 0x060   LAST_STAMP0-7   RO      nb    0x0          timestamp of channel c's last decision, 0x060 + 4c
-0x080   LAST_METRIC0-7  RO     nb    0x0          [12:0] metric, [15:13] bin, [16] set after a decision
+0x080   LAST_METRIC0-7  RO      nb    0x0          [12:0] metric, [15:13] bin, [16] set after a decision
 0x0A0   COUNT_CLEAR     WO      nb    -            write 1 to clear: [0] CORR_UPDATES, [1] CORR_BUSY,
                                                    [2] CORR_DROPS, [3] FRAME_DROPS, [4] FRAME_ABORTS,
                                                    [5] EVENT_DROPS
@@ -115,11 +116,12 @@ offset  name            access  dom.  reset        fields
 0x800   SCHED[0-255]    RW      uwb   (SRAM)       entry i: low word 0x800 + 8i, high word 0x804 + 8i
 ======  ==============  ======  ====  ===========  ============================================
 
+Bits outside the listed fields read 0, and so do COUNT_CLEAR and EPOCH_CLEAR.
 Counters are 32 bits and wrap. Tables are not cleared by any reset.
 
 LAG0_DATA holds the lag-0 sums of the last update of the word chosen by
-LAG0_SEL. Its count field advances by one on each update of that word, so
-software can tell whether it missed one. A write to LAG0_SEL restarts the
+LAG0_SEL. Its count field advances by one, modulo 256, on each update of that
+word, so software can tell whether it missed one. A write to LAG0_SEL restarts the
 count at 0.
 
 A write to TE_CH_CTRL with the enable bit set (re)starts the channel from
@@ -152,6 +154,9 @@ Configuration write during traffic   An NB register write takes effect at the NB
                                      TE_START is used only by later TE_CH_CTRL writes.
 Session entry written while in use   The new entry is taken at the channel's next refill. A
                                      refill reads either the whole old or the whole new entry.
+                                     A new slot count at or below the slots already taken in
+                                     the entry ends the entry with the slot that starts at the
+                                     first boundary after that refill.
 Decisions on several channels        Decisions are made one at a time, in the order in which
                                      the correlator completes the channels' samples. Pending
                                      records cross in the order lowest channel first.
@@ -171,4 +176,7 @@ Correlator overload                  A sample that finds the eight-entry queue f
 Counter clear and increment in the   The clear wins and the counter reads 0 afterwards.
 same cycle
 Access to a domain in reset          Completes at once with PSLVERR and no effect.
+Domain reset during an NB or UWB     The access completes with PSLVERR. A write may already
+access                               have been performed, and a table write then stays in
+                                     the table.
 ===================================  =========================================================

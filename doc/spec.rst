@@ -107,9 +107,9 @@ rst_nb_n    the NB domain (front end, bin rotator, correlator scheduler and
             FIFO, NB counters and configuration registers), the NB timebase two
             cycles later, both halves of the event crossing and of the APB
             crossing into the NB domain. The UWB side discards every record
-            that carries an NB timestamp (in transfer, in conversion, or held
-            for epoch_ready) and converts nothing until the NB reset is
-            released.
+            that carries an NB timestamp (in transfer, in conversion, or in a
+            channel epoch register) and converts nothing until the NB reset is
+            released. A word already in epoch_data stays until it is taken.
 rst_uwb_n   the UWB domain (timing engine working registers, finished-epoch
             registers, epoch output register, hop outputs, UWB counters and
             configuration), both halves of the event crossing and of the APB
@@ -345,7 +345,10 @@ The bin phase is::
     Q_b = sat((Qy*C - Iy*S) >>> 10, 15)
 
 with C and S from the tables above at index a, and m counted from 0 after
-reset for each channel. Bin b thus removes a frequency offset of
+reset for each channel, while BIN_STEP is constant. After each sample A
+advances by the BIN_STEP then in force, so a new value continues from the
+present phase, and a BIN_STEP of 0 holds the bin phases where they are.
+Bin b removes a frequency offset of
 ``(2b - 7) * BIN_STEP / 2^16`` times 4 MHz. The default BIN_STEP of 256 gives
 bins 31.25 kHz apart, centred on zero.
 
@@ -424,6 +427,11 @@ the demodulator, the framer's header store, the event crossing and the
 register file's LAST_STAMP and LAST_METRIC. A decision's timestamp lies between
 1 and 256 clk_nb cycles after the strobe of the DFE sample that completed the
 correlation window.
+
+A frame whose last symbol is 0 (a PHR of 0x00, or an uncoded payload whose
+last byte is below 0x10) can give a decision when its demodulator returns to
+idle, because that symbol correlates like a preamble symbol. The decision
+then gives a slot epoch and starts an SFD search with no preamble.
 
 Demodulator (nbrx_demod)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,16 +542,16 @@ Slots and hops. Each channel runs a session from the session table (u_sched,
 256 entries of 64 bits) and a hop sequence from the hop table (u_hop, 256
 entries of 32 bits).
 
-=======  ===========================================================
+=======  ==================================================================
 bits     session entry
-=======  ===========================================================
+=======  ==================================================================
 23:0     slot length L in clk_uwb cycles, at least 1,024
-31:24    hop table base address
+31:24    hop table base address, hop index i reads entry (base + i) mod 256
 39:32    hop sequence length (1 to 255, 0 means 256)
 47:40    next session entry
 55:48    slots in this entry before the next one is taken (0: forever)
 63:56    zero
-=======  ===========================================================
+=======  ==================================================================
 
 A hop entry holds the 6-bit hop channel number in bits 5:0, and its other bits
 are zero.
@@ -570,6 +578,10 @@ Epochs. The epoch of a decision is the first slot boundary at or after T::
 
     epoch = previous   if (T - previous) mod 2^48 >= 2^47 or T = previous
     epoch = next       otherwise
+
+T lies within 8 clk_uwb cycles of the decision instant for a record younger
+than 2^24 clk_nb cycles, so a decision that close to a boundary may take that
+boundary or the next one.
 
 A decision on a channel whose timing engine is not enabled gives no epoch. The
 finished epoch is stored in a per-channel epoch register in the UWB domain.
