@@ -56,8 +56,12 @@ DFE samples are taken in a cycle with dfe_strobe[c] high, without backpressure.
 Strobes of one channel must be at least 48 clk_nb cycles apart.
 
 uwb_time must advance by one every clk_uwb cycle for slot boundaries and hop
-strobes to fall on their cycles. A jump forward is allowed and takes every
-boundary that it passes in the cycle after the jump, one boundary per channel.
+strobes to fall on their cycles. A jump forward is allowed. Each channel then
+takes the boundaries that the jump passed one at a time and in order, each with
+its hop strobe and hop number. The first strobe follows the jump by as many
+cycles as a strobe follows its boundary, and each further one comes 8 to 26
+cycles after the one before, until the channel has caught up. Table accesses
+keep their wait bound during the catch-up.
 
 APB
 ---
@@ -138,10 +142,9 @@ Requests that meet
 ===================================  =========================================================
 case                                 outcome
 ===================================  =========================================================
-APB table access and a refill        The refill is granted first. The APB access waits
-in the same cycle                    and is granted in the next cycle without a refill
-                                     request. Refills of all eight channels at one boundary
-                                     take at most 16 cycles.
+APB table access and a refill        The table access is granted first. It waits only
+in the same cycle                    for refills that have already started, and refills
+                                     that have not started wait for it.
 Configuration write during traffic   An NB register write takes effect at the NB cycle that
                                      completes it. NCO_FREQ applies from the next input
                                      sample that the front end processes, BIN_STEP from the

@@ -603,8 +603,10 @@ domain as held data with a request toggle and returns with an acknowledge
 toggle; pready stays low until then. The register map is in the interface
 specification.
 
-Table writes and reads go through the UWB domain and are granted a macro
-cycle only when no refill wants it. A session entry is 64 bits and pwdata 32,
+Table writes and reads go through the UWB domain. A waiting table access is
+granted before any refill that has not started, so only refills already in
+progress delay it, even while the channels catch up after a jump of uwb_time.
+A session entry is 64 bits and pwdata 32,
 so the low word is held in the register file and the whole entry is written
 to u_sched in one access when the high word is written. A refill therefore
 never sees half of an entry.

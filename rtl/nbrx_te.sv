@@ -125,7 +125,7 @@ module nbrx_te (
   logic [7:0]  fetch_pick;
   logic [2:0]  fetch_chan;
   logic        fetch_go;
-  logic        refill_busy;
+  logic        table_want;
   logic        table_go;
   logic        table_done;
   logic        table_wait;
@@ -369,8 +369,11 @@ module nbrx_te (
   end
 
   // refill start, one session read per cycle, lowest channel first
-  assign fetch_pick = refill_want & (~refill_want + 8'd1);
-  assign fetch_go = |refill_want;
+  // a waiting table access holds off new refills, so that a catch-up after a jump of uwb_time
+  // cannot starve it
+  assign table_want = tbl_req && !table_done;
+  assign fetch_pick = table_want ? 8'd0 : refill_want & (~refill_want + 8'd1);
+  assign fetch_go = |refill_want && !table_want;
 
   always_comb begin
     fetch_chan = '0;
@@ -379,8 +382,7 @@ module nbrx_te (
     end
   end
 
-  assign refill_busy = fetch_go || rf_valid[2];
-  assign table_go = tbl_req && !table_done && !refill_busy;
+  assign table_go = table_want && !rf_valid[2];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -51,9 +51,12 @@ coming slot is set up.
 * Otherwise the entry stays, the hop index and taken advance by one.
 
 The channel then requests a refill and takes no boundary until the refill is
-complete. After a forward jump of uwb_time, each channel takes one passed
-boundary in the cycle after the jump (strobe 3 cycles later). Further passed
-boundaries follow one per refill, about every 8 cycles.
+complete. After a forward jump of uwb_time, a channel takes the first boundary
+that the jump passed as if uwb_time had shown it, so its strobe comes in the
+cycle in which uwb_time shows the jumped value + 3. Each further passed
+boundary is taken as soon as the refill for the one before is complete, 8 to
+26 cycles later (see Refill), with its hop strobe and hop number. The channel
+is back on time once a refill completes before its next boundary.
 
 Refill
 ^^^^^^
@@ -77,9 +80,19 @@ cycle    action for a refill started in cycle 0
 =======  ========================================================================
 
 A channel is ready 7 cycles after its refill request when no other channel
-waits. When all eight channels take a boundary in the same cycle, the last
-one is ready 14 cycles after the boundary, and the macros are busy for 11 of
-those cycles.
+and no table access waits. When all eight channels take a boundary in the
+same cycle, the last one is ready 14 cycles after the boundary, and the macros
+are busy for 11 of those cycles. A table access can hold back refill starts
+for up to 4 of these cycles.
+
+During a catch-up a channel requests its next refill in the cycle after each
+boundary, so its boundaries are at least 8 cycles apart. Each other channel
+starts at most one refill in any 8 cycles, so a request is served within 8
+cycles when no refill start is held back. A table access holds them back for
+at most 4 cycles, and table accesses come at least 6 pclk cycles (about 30
+clk_uwb cycles) apart, because each one takes a setup cycle and 4 wait states.
+A request can therefore wait at most 7 + 4 + 7 = 18 cycles, and the boundaries
+of one channel are at most 26 cycles apart.
 
 Start and stop
 ^^^^^^^^^^^^^^
@@ -97,9 +110,10 @@ channel that is not armed give no epoch.
 Table access
 ^^^^^^^^^^^^
 
-A table request is granted in a cycle with no refill request, that is, when
-no channel wants a refill and no refill will load the u_hop address in the
-next edge. A request granted in cycle G loads the macro flops at the end of G,
+While a table request waits, no refill starts. The request is granted in the
+first cycle in which no refill will load the u_hop address in the next edge,
+at most 3 cycles after it arrives, and refills start again in the cycle after
+the grant. A request granted in cycle G loads the macro flops at the end of G,
 the macro is accessed one edge later, and tbl_ack is high in cycle G+3 with
 tbl_rdata (hop reads return zero in bits 63:32). A session write stores all
 64 bits in one access. tbl_wdata goes to the macros directly from the
