@@ -72,7 +72,12 @@ view. A hop strobe must come in the cycle after the rising edge of clk_uwb that
 samples uwb_time = B + 2 (the timing engine takes B at the end of the second
 cycle after it shows B), with hop_chan holding the hop number of the slot that
 starts at B. A boundary that passes without its strobe, and a strobe on a
-stopped channel, fail the run.
+stopped channel, fail the run. When the bench makes uwb_time jump forward, a
+channel whose next boundary the jump passed must strobe for it as for a
+boundary at the jumped value, and then for every further passed boundary in
+order, each 8 to 26 cycles after the strobe before, with its hop number. The
+usual rule holds again once 26 cycles pass without a strobe and no passed
+boundary is left.
 
 The epoch port is sampled at every falling edge of clk_uwb, with the same
 valid/ready rule as the frame port. Bits 55:54 must be zero. The full
@@ -176,10 +181,19 @@ tables         Every written table entry is read back right after a hop
                one of the two files and then have that file's slot length. It
                must follow the new entry once the rewrite completed before the
                previous boundary, the old one while the rewrite had not
-               started, and never return to the old one. Finally every
-               channel is restarted far behind uwb_time, so that refills hold
-               the table port, a hop read is cut by presetn, and a bus write
-               follows. The entry read must come back unchanged.
+               started, and never return to the old one. Every channel is
+               then restarted far behind uwb_time, a hop read is cut by
+               presetn in its second access cycle while the channels catch
+               up, and a bus write follows. The entry read must come back
+               unchanged. Finally all channels are stopped and restarted on
+               one session of 1,024-cycle slots, 37 cycles apart, and
+               uwb_time jumps forward by 4,096, 65,536 and 262,144 cycles,
+               each time halfway between boundaries. Thirty table accesses
+               follow each jump back to back (hop reads, hop writes read
+               back, and a session entry written and read). Each must return
+               its data with at most 8 wait states (4 pclk wait states plus
+               16 clk_uwb cycles, rounded up to pclk), and the catch-up must
+               give at least 8 strobes per 1,024 cycles of the jump.
 =============  ==============================================================
 
 Reset runs

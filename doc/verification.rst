@@ -57,7 +57,8 @@ scan_clk_idle       Functional mode with scan_clk held high and then held low fr
                     power-up.
 tables              Session entries rewritten on live channels and table accesses
                     against refills. Every slot follows either the whole old or the
-                    whole new entry.
+                    whole new entry. Forward jumps of uwb_time with all channels
+                    catching up, and table accesses within their bound meanwhile.
 ==================  ===================================================================
 
 Case files

@@ -162,6 +162,7 @@ module nbrx_tb;
   `include "nbrx_tb_frames.svh"
   `include "nbrx_tb_runs.svh"
   `include "nbrx_tb_drift.svh"
+  `include "nbrx_tb_jump.svh"
 
   // clocks
   initial begin

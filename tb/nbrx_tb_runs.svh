@@ -1217,6 +1217,7 @@
         fail($sformatf("tables: channel %0d never followed the rewritten entry", c));
     end
     abandoned_read();
+    uwb_jump();
   endtask
 
   // hop strobes of any channel, also while the monitors are suspended
@@ -1225,8 +1226,8 @@
   always @(posedge clk_uwb)
     strobe_total += $countones(hop_strobe);
 
-  // a hop table read cut short by presetn while catch-up refills hold the table port, and a write on the bus
-  // before the engine serves that read, which must leave the entry as it was
+  // a hop table read cut short by presetn during a catch-up, and a write on the bus after it, which must leave the
+  // entry as it was
   localparam longint CatchUp = 64'd524288;
 
   task automatic abandoned_read();
@@ -1256,7 +1257,7 @@
     for (int c = 0; c < 8; c++)
       apb_write(RegChCtrl + 12'(4 * c), {23'h0, 1'b1, reg_shadow[int'(RegChCtrl[11:2]) + c][7:0]});
 
-    // the read, with write data that differs from the entry in every bit, dropped with presetn in its access phase
+    // the read, with write data that differs from the entry in every bit, dropped with presetn in its second access cycle
     while (apb_lock)
       @(negedge pclk);
     apb_lock = 1'b1;
@@ -1268,10 +1269,10 @@
     penable = 1'b0;
     @(negedge pclk);
     penable = 1'b1;
-    repeat (4)
+    repeat (1)
       @(negedge pclk);
     if (pready === 1'b1)
-      fail("tables: the hop read was served during the catch-up, so presetn cannot cut it");
+      fail("tables: the hop read completed within two access cycles, so presetn cannot cut it");
     psel = 1'b0;
     penable = 1'b0;
     go_safe(ResetMin);

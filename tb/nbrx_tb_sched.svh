@@ -20,6 +20,15 @@
   int          hop_lag = 2;
   int          hops_seen;
 
+  // channels catching up after a jump of uwb_time
+  localparam int CatchGapMin = 8;
+  localparam int CatchGapMax = 26;
+  bit          catching [8];
+  bit          catch_first [8];
+  longint      catch_last [8];
+  int          catch_strobes;
+  int          catch_gap_worst;
+
   // channels of the tables run whose session entry is rewritten
   bit          mix [8];
   int          mix_i [8];
@@ -200,6 +209,10 @@
         if (!ch_run[c])
           continue;
         late = sdiff48(now, bq[c][hp[c]]);
+        if (catching[c]) begin
+          catch_check(c, late);
+          continue;
+        end
         if (hop_strobe[c] === 1'b1) begin
           if (hop_lag < 0) begin
             if (late >= 0 && late <= 8) begin
@@ -224,6 +237,39 @@
       end
     end
   end
+
+  // after a jump the first passed boundary keeps the usual lag, and each further one follows the refill of the one before
+  task automatic catch_check(int c, longint late);
+    longint gap;
+    gap = uwb_abs - catch_last[c];
+    if (hop_strobe[c] === 1'b1) begin
+      if (catch_first[c] && gap != hop_lag)
+        fail($sformatf("hop_strobe[%0d] %0d cycles after the jump of uwb_time, expected %0d", c, gap, hop_lag));
+      else if (!catch_first[c] && (gap < CatchGapMin || gap > CatchGapMax))
+        fail($sformatf("hop_strobe[%0d] of the catch-up %0d cycles after the one before, expected %0d to %0d",
+                       c, gap, CatchGapMin, CatchGapMax));
+      else if (late < hop_lag)
+        fail($sformatf("hop_strobe[%0d] for boundary 0x%012h ahead of it", c, bq[c][hp[c]]));
+      else if (hop_chan[6 * c +: 6] !== hq[c][hp[c]])
+        fail($sformatf("hop_chan[%0d] is %0d at boundary 0x%012h of the catch-up, expected %0d",
+                       c, hop_chan[6 * c +: 6], bq[c][hp[c]], hq[c][hp[c]]));
+      if (!catch_first[c] && gap > catch_gap_worst)
+        catch_gap_worst = int'(gap);
+      catch_first[c] = 1'b0;
+      catch_last[c] = uwb_abs;
+      catch_strobes++;
+      hops_seen++;
+      hp[c]++;
+    end else if (hop_strobe[c] !== 1'b0) begin
+      fail($sformatf("hop_strobe[%0d] is unknown", c));
+    end else if (gap > (catch_first[c] ? hop_lag : CatchGapMax)) begin
+      if (late >= hop_lag) begin
+        fail($sformatf("no hop strobe on channel %0d for boundary 0x%012h, passed by the jump", c, bq[c][hp[c]]));
+        hp[c]++;
+      end
+      catching[c] = 1'b0;
+    end
+  endtask
 
   // epoch port, sampled between edges
   always @(negedge clk_uwb) begin
