@@ -163,6 +163,7 @@ module nbrx_tb;
   `include "nbrx_tb_runs.svh"
   `include "nbrx_tb_drift.svh"
   `include "nbrx_tb_phases.svh"
+  `include "nbrx_tb_jump.svh"
 
   // clocks
   initial begin
