@@ -137,6 +137,8 @@ SLVT share    cells whose master name ends in ``_SL``, over all standard cells,
               at most 35%
 utilization   standard cells, taps and macros over the core area, 53% within 3
               points
+input pins    every input port other than the four clocks that has a load
+              drives exactly one cell, a buffer (its port buffer)
 ============  ===================================================================
 
 Standard cells are every instance that is neither a macro nor a physical
@@ -187,6 +189,8 @@ turned_die   die turned to stand taller than wide                         ``must
 sparse       standard cells removed until a tenth of the core area is     ``outside 53 +- 3%``, below
              freed
 crowded      core cut by its top fifth                                    ``outside 53 +- 3%``, above
+pin_load     the last load of presetn's port buffer moved onto the        ``presetn loads 2 cells``
+             presetn pin
 ===========  ===========================================================  ==============================
 
 Runs so far

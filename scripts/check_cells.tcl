@@ -101,6 +101,26 @@ if {abs($utilization - $utilization_target) > $utilization_tolerance} {
   fail [format "utilization: %.1f%% is outside %.0f +- %.0f%%" $utilization $utilization_target $utilization_tolerance]
 }
 
+# input pins
+# every data input's only load is its port buffer, so that hold and long-wire buffers hang behind it
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_nb clk_uwb pclk scan_clk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  incr pins
+  set first [lindex $loads 0]
+  set master [[$first getInst] getMaster]
+  if {[llength $loads] > 1} {
+    fail "input pins: [$bterm getName] loads [llength $loads] cells, [[$first getInst] getName] among them"
+  } elseif {![string match BUF* [$master getName]]} {
+    fail "input pins: [$bterm getName] loads [[$first getInst] getName] ([$master getName]), not a buffer"
+  }
+}
+puts "input pins: $pins read pins checked for a lone port buffer"
+
 # verdict
 if {$violations} {
   puts "check_cells: $violations violations"

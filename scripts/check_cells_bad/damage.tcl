@@ -5,6 +5,11 @@ set damage $::env(DAMAGE)
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# the tree stage marks the input pin nets dont_touch, which stops every edit below
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
 switch $damage {
   slvt_swap {
     # rvt and lvt logic cells become their slvt twins until 40% of the logic is slvt
@@ -62,6 +67,15 @@ switch $damage {
     set height [expr {[$core dy] - [$core dy] / 5}]
     $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $height}]]
     puts "damage: core height cut to [ord::dbu_to_microns $height] um"
+  }
+  pin_load {
+    # a load of the presetn port buffer is moved onto the input pin, the shape of a hold buffer ahead of it
+    set bterm [$block findBTerm presetn]
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set moved [lindex [[[$buffer findITerm Y] getNet] getITerms] end]
+    $moved disconnect
+    $moved connect [$bterm getNet]
+    puts "damage: [[$moved getInst] getName] moved onto presetn"
   }
   default {
     error "unknown damage $damage"

@@ -20,6 +20,7 @@ cases=(
   "turned_die|FAIL outline: the long side must lie south"
   "sparse|FAIL utilization: [1-4][0-9].[0-9]% is outside 53 +- 3%"
   "crowded|FAIL utilization: [5-9][0-9].[0-9]% is outside 53 +- 3%"
+  "pin_load|FAIL input pins: presetn loads 2 cells"
 )
 
 missed=0
