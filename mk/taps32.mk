@@ -20,4 +20,4 @@ taps32:
 	  > $(TAPS32)/compile.log 2>&1 || { tail -20 $(TAPS32)/compile.log; exit 1; }
 	$(TAPS32)/obj/bench +verilator+seed+1 +test=rate +corr_taps=32 +period_ns=1 > $(TAPS32)/rate.log 2>&1; \
 	  grep "BENCH\|^phases\|^frames:\|^decisions:" $(TAPS32)/rate.log | tail -30; \
-	  tail -n 1 $(TAPS32)/rate.log | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $(TAPS32)/rate.log
+	  grep "^BENCH" $(TAPS32)/rate.log | tail -n 1 | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" $(TAPS32)/rate.log
