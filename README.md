@@ -125,22 +125,30 @@ Done so far:
     the typical corner is 59.0 ps against 60 ps (37.7 ps in release 1.0),
     at a clk_uwb synchronizer in u_apb.u_uwb.
 
+Since run 12:
+- Three RTL faults are mended, each with a testbench phase: an APB access
+  set up in the first pclk cycle after presetn hung the bus (the register
+  file now decodes an access on psel while none is open); a table access
+  waited for the whole catch-up after a forward jump of uwb_time (a waiting
+  table access now holds off new refills); and the demodulator's timing
+  tracking walked the window away on clean half-sine frames (it now moves
+  the window when the early or late correlation of the decided chips beats
+  the on-time one). The APB and table phases fail on the RTL before the
+  mend and pass after it. The demodulator's phase sweep (48 clean frames in
+  the rate run) passes on both, so no test shows that fault yet (a listed
+  miss).
+- The tree stage sizes each leaf and clone group buffer down to the
+  smallest of BUFx12f and BUFx16f whose load slew stays within 2 ps of the
+  BUFx24's (the second power attempt).
+- The cell check counts the loads of every read input pin.
+- The two-state form of the four-state reset check compares whole lines
+  again, the epoch field included.
+
 Open:
-- Release 1.1 is not signed off. Run 12's ECO stage was stopped, so it has
-  no final database or GDS, and its sign-off ran four checks only. The next
-  step is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-  with an empty build folder.
-- Two flow changes since run 12 are not yet routed: a port buffer on every
-  read input pin (48 APB and reset pins of run 12 drove a long-wire buffer
-  and had none) and a port buffer on every functional output (the two slew
-  misses above).
-- The power targets are missed by run 12, the first attempt: 91.4 mW
-  against at most 89 mW, and 39.1 mW in the clock network and registers
-  against at most 35 mW. Of the clock network's 23.3 mW, 13.5 mW go to the
-  602 BUFx24 leaf buffers and 3.9 mW to the 125 BUFx24 buffers that feed the
-  clone groups, which drive far less than a BUFx24 is sized for. Smaller
-  leaf and group buffers are the next attempt; the clock pin slew (59.0 of
-  60 ps) and clk_nb's insertion (328.9 of 350 ps) bound how far they can go.
+- Release 1.1 is not signed off yet. Run 13 (runs/run13_release.rst), one
+  `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a fresh clone of
+  commit 80010f2 with an empty build folder, is its build; the sections
+  above and the table still give run 12 and release 1.0 until it ends.
 - The integration notes, the hand-off views and runs/signoff.csv still give
   release 1.0.
 
