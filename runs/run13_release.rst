@@ -79,12 +79,12 @@ It lowers no SRAM clock, puts one delay cell on 1,571 SRAM inputs, and ends
 at +6.2 ps of setup and +14.4 ps of hold. Measured as in run 12's trials
 (placement parasitics, clock wires on M5):
 
-=======  ========================  ========================
-clock    run 12 (ps)               run 13 (ps)
-=======  ========================  ========================
-clk_nb   295.0 to 351.9, skew 56.8  272.9 to 342.4, skew 69.5
-clk_uwb  175.4 to 226.3, skew 50.9  173.4 to 221.3, skew 47.9
-=======  ========================  ========================
+=======  ==========================  ==========================
+clock    run 12 (ps)                 run 13 (ps)
+=======  ==========================  ==========================
+clk_nb   295.0 to 351.9, skew 56.8   272.9 to 342.4, skew 69.5
+clk_uwb  175.4 to 226.3, skew 50.9   173.4 to 221.3, skew 47.9
+=======  ==========================  ==========================
 
 The earliest clk_nb sink is u_slice[2]'s SRAM, whose clock keeps its lead,
 and the latest a Viterbi path-metric flop behind a clone.
