@@ -51,6 +51,39 @@ foreach net [$block getNets] {
 # nothing is routed again. pin swaps are left out, because the resizer then keeps the old pins' parasitics
 # and foresaw +4.6 ps where extraction after routing gave -24.5 ps (run 05). buffering and repair_design
 # build their trees along global routes, which a routed database does not have (RSZ-0074)
+# an sram clock that leads its clock's latest register by more than 77 ps takes a slower flavour of its buffer,
+# which keeps the buffer's outline, pins and wires. the tree stage sets the lead before hold repair and scan
+# stitching, which moved clk_nb's latest register later: u_slice[2] led by 80.8 ps once routed (run 13)
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set latest [dict create]
+foreach clock {clk_nb clk_uwb} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  dict set latest $clock [tcl::mathfunc::max {*}$arrivals]
+}
+foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
+  set pin [get_pins [get_full_name $cell]/clk]
+  set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+  set limit [expr {[dict get $latest $clock] - 77.0}]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set buffer [get_cells -of_objects $driver]
+  foreach flavour {L R} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival >= $limit} break
+    set master [get_property $buffer ref_name]
+    regsub {_(SL|L)$} $master _$flavour slower
+    if {$slower eq $master} break
+    replace_cell $buffer $slower
+    puts "eco: [get_full_name $cell] clock at [format %.1f $arrival] ps against [format %.1f $limit] ps, [get_full_name $buffer] now $slower"
+  }
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+
 global_route -start_incremental
 repair_timing -setup -setup_margin 3.0 -sequence "vt_swap,sizeup"
 repair_timing -hold -hold_margin 0.0

@@ -13,6 +13,19 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# each port's net takes the port's name. the tree stage moves an output port onto the new net behind its port
+# buffer, and the netlist writer then joined the buffer's input net, which kept the port's name, to the port:
+# 228 loops through the output buffers in run 13's netlist
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getName] eq [$bterm getName]} continue
+  set namesake [$block findNet [$bterm getName]]
+  if {$namesake ne "NULL"} {
+    $namesake rename [$net getName]_in
+  }
+  $net rename [$bterm getName]
+}
+
 # hand-off views
 write_db $results_dir/6_final.odb
 write_def $results_dir/6_final.def
