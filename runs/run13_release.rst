@@ -93,6 +93,56 @@ Global routing left no overflow (17.7% of the resources used, 836,263 um).
 Its repair took setup from -35.5 to +22.2 ps and hold from -7.3 to
 +10.1 ps with 6 buffers, 70 resized cells and 79 hold buffers.
 
-Synthesis through placement took 42 minutes, the tree 10 and global
-routing 18. Detailed routing started at 21:03; its first pass took 50
-minutes and left 29,131 violations to its later passes.
+Detailed routing ended with no violation and 647,021 um of wire (run 12:
+647,029 um) after 92 minutes of routing (peak 38.9 GB), against 57 minutes
+in run 12; its first pass left 29,131 violations. The ECO stage read
++34.2 ps of setup and +5.9 ps of hold on the extracted routed database and
+found nothing to repair.
+
+Synthesis took 7 minutes, floorplan to scan swap 3, placement 28, the tree
+11, global routing 21, detailed routing 106 with pin access, extraction 3,
+the ECO stage 5 and the final stage with the GDS 2.
+
+First sign-off and two mends
+----------------------------
+
+The first sign-off run on this database failed structure::
+
+    FAIL  structure    4 of 7 items passed, 125 s
+          fail loop: 228 combinational loops not listed under [[allow]] what = "loop": (epoch_data_0_port_buf), ...
+          fail drivers: 228 nets with drivers that can fight not listed under [[allow]] what = "drivers": epoch_data[0], ...
+
+The tree stage moves each functional output port onto a new net behind its
+BUFx4 (commit d1fb120, first routed here), and the buffer's input net kept
+the port's name. write_verilog then wrote ``assign epoch_data[0] =
+epoch_data_0_port_net`` with the buffer's A on ``epoch_data[0]``, a loop
+through every output buffer. The database itself was connected as intended.
+The final stage now names each port's net after its port (244 nets, the
+scan outputs included), and the netlist has no assign left.
+
+The clock tree check, run beside it on the same database, read clk_nb 252.6
+to 333.4 ps, 80.8 ps of skew against 80 ps. The earliest sink was
+u_slice[2]'s SRAM, whose clock kept its lead in the tree stage (the stage
+measured it within its 60 ps band), and the latest a Viterbi path-metric
+flop that hold repair and scan stitching had moved later. The ECO stage now
+gives an SRAM clock buffer the next slower flavour while its SRAM leads its
+clock's latest register by more than 77 ps. The flavours share outline and
+pins, so no wire changes.
+
+The sign-off run was stopped, and ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8`` ran again in the same build folder at commit 7aaf2f7. By their
+content stamps only the ECO stage and what follows ran again::
+
+    eco: u_corr/u_slice[2].u_sram/u_mem clock at 252.6 ps against 256.4 ps, u_corr_u_slice_2__u_sram_u_mem_clkbuf now BUFx12f_ASAP7_75t_L
+    eco: 1 cells changed threshold voltage in place
+    eco: 0 cells added, resized or moved, 0 nets to route again
+
+On the final database the clock tree check (scripts/check_clock_tree.tcl,
+extracted) passes in func and capture:
+
+=======  ==========  ==========  ===========  =======
+clock    min (ps)    mean (ps)   max (ps)     skew
+=======  ==========  ==========  ===========  =======
+clk_nb   257.4       292.6       333.4        76.0
+clk_uwb  163.6       194.9       215.0        51.4
+=======  ==========  ==========  ===========  =======
