@@ -6,30 +6,23 @@ Lukuga-NBRX integration notes
 and M5 at its edges. It is implemented and checked at SS, 0.63 V and 100 C, with clk_nb at
 1.000 GHz and clk_uwb at 998.4 MHz. This manual states what the chip must
 provide at the pins and what it can expect there. Every figure names the run
-that produced it. Run 09 is the release run (see the run records). It was
-built from an empty build folder, and the figures come from its sign-off
-run, its release run, its own checks and the hand-off that ``make views``
-built from its final database. The few figures that run 09 did not produce
-again name the earlier run or database that did.
+that produced it. Run 13 is the release run of release 1.1 (see the run
+records). It was built in a fresh clone of commit 80010f2 with an empty build
+folder through detailed routing, and its ECO and final stages ran at commit
+7aaf2f7. The figures come from its flow reports, its sign-off run, its own
+checks and the hand-off that ``make views`` built from its final database. A
+figure that run 13 did not measure again is that of run 09 (release 1.0),
+and the text says so where it is given.
 
-On run 09's database, ``signoff run signoff/nbrx.toml --release`` passed
-every check and met the release bars::
-
-    SIGNOFF PASS nbrx: 30 passed; not applicable: frozen, antenna, levels, faults
-
-Every setup, hold, pulse width and minimum period item passed in every mode
-and corner, as did the electrical check (no pin over the 320 ps slew limit)
-and the clocks check, with its slew at the register clock pins (37.7 ps at
-TT against 60 ps) and its port skew items. Every own check passed: the
-four-state reset check, the OCC simulation on the RTL and on the netlist,
-the scan shift simulation, the clock tree check and the cell, outline and
-utilization check. A later ``make signoff`` on the same database, at
-commit a1fa0d1, passed as a whole: the sign-off command ended SIGNOFF PASS
-and every own check passed. An earlier one, at commit f2826c1, failed one
-check, rtl, which did not pair 1,636 registers with the RTL; the rtl checks
-of the release run, of a second run of the whole command and of the later
-``make signoff`` proved every register, output and macro input equal (see
-the README, section Status).
+The verdict of run 13's sign-off run, the one that ``make signoff`` starts,
+is not yet available. Of its checks, lock,
+rebuilt, placement, size, design, structure, grid, equiv and lvs had passed
+when these notes were written. Its timing reports of every mode at SS and
+TT, and of the functional mode at FF, show no setup, hold or minimum period
+miss and no pin over the 320 ps slew limit. Of the own checks, the clock
+tree check and the cell, outline and utilization check passed on the final
+database. The four-state reset check, the OCC simulation and the scan shift
+simulation had not yet run on the final netlist.
 
 Hand-off
 --------
@@ -75,7 +68,7 @@ The kit has no layout for these macros, so they are empty in the GDS.
 The parasitics are extracted by OpenRCX with the kit's ``rcx_patterns.rules``
 and the via resistances held in the database, which is how the sign-off run
 extracts them. The rules hold a single process corner, so the three files are
-equal. For run 09 each equals the sign-off run's SS, TT and FF parasitics
+equal. For run 13 each equals the sign-off run's SS, TT and FF parasitics
 apart from the date line. The block is flat and its instance names contain
 ``/``, so the files use ``|`` as the hierarchy divider.
 
@@ -84,19 +77,17 @@ Ports
 
 In every mode each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output
 is loaded with 4 fF. Delays are in ps, counted from the clock's mean arrival
-at the block's registers (see Port budgets). Run 09's sign-off run found no
-port that meets logic without a buffer between, and each scan_out pin is
-driven by a BUFx4. The first cell behind an input pin is not always the
-BUFx4 port buffer, read from run 09's final netlist. At 174 pins (dfe_i,
-dfe_q, 43 of the uwb_time bits and three scan_in pins) a hold buffer
-(HB4xp67) sits between the pin and its port buffer, and at scan_in[3] the
-ECO stage's hold buffer (a BUFx2) does. At 59 pins (the APB inputs,
-presetn, rst_nb_n, epoch_ready and 11 scan_in pins) repair upsized the port
-buffer to a BUFx12f or BUFx16f. dfe_strobe[2], [5] and [7] each drive a
-BUFx2 that synthesis left beside their port buffer, test_mode a BUFx16f
-beside its port buffer, and scan_en the root of its enable tree and a
-BUFx8. The pin capacitances of the timing models are those of the cells
-there.
+at the block's registers (see Port budgets). Every input pin that the block
+reads drives its own port buffer and nothing else, so the chip's driver sees
+one known load, and the hold and long-wire buffers hang behind it. In run
+13's final database this holds at all 252 read pins, as the cell check
+counts. The port buffer is a ``BUFx4_ASAP7_75t_R`` at 251 of them and a
+``BUFx12f_ASAP7_75t_SL`` at epoch_ready, which timing repair upsized. The clock pins
+are described under Clocks, and paddr[1:0] are not read, so they have no
+load. Every output pin, scan_out included, is driven by a
+``BUFx4_ASAP7_75t_R``. The pin capacitances of the timing models are those
+of the port buffers with their short wires (0.64 to 0.87 fF at the slow
+corner, 2.5 fF at epoch_ready).
 
 ==============  ============================================  ===  =========  ===========  ============
 interface       ports                                         dir  clock      input delay  output delay
@@ -137,7 +128,7 @@ fails sign-off until the copy is renewed (``make pin-order``).
 
 The south edge carries the radio subsystem's buses in the order of the
 interface specification (section Ports), each bus from bit 0 at its west end.
-The positions below are those of run 09.
+The positions below are those of run 13.
 
 ===========  =====  =========  ===============
 bus          bits   order      x (um)
@@ -168,90 +159,92 @@ Clocks
 ==========  ==========  ===========  =====  =====================  ===================
 port        period      edge         layer  centre (um)            capacitance, slow
 ==========  ==========  ===========  =====  =====================  ===================
-clk_nb      1.000 ns    north        M5     x = 121.260            3.4 fF
-clk_uwb     1.0016 ns   east         M4     y = 80.220             3.0 fF
-pclk        5.000 ns    west         M4     y = 2.268              6.8 fF
+clk_nb      1.000 ns    north        M5     x = 121.260            3.2 fF
+clk_uwb     1.0016 ns   east         M4     y = 80.220             3.3 fF
+pclk        5.000 ns    west         M4     y = 2.268              5.6 fF
 scan_clk    10.000 ns   west         M4     y = 43.932             2.6 fF
 ==========  ==========  ===========  =====  =====================  ===================
 
-The capacitance is that of the run 09 models. clk_nb and clk_uwb each enter
+The capacitance is that of the run 13 models. clk_nb and clk_uwb each enter
 their OCC, which stands directly under the pin, and the block's own tree
 starts at the OCC output. pclk and scan_clk meet at the pclk test
 multiplexer. The four clocks are asynchronous to one another, and every
-crossing is bounded in the constraints. In run 09 scan_clk passes seven SLVT
+crossing is bounded in the constraints. In run 13 scan_clk passes seven SLVT
 buffers (BUFx16f): one at the pin, two repeaters on the trunk, one where the
 net forks, one at each OCC and one at the scan side of the test multiplexer.
 Its pin therefore carries 2.6 fF, where run 04's unbuffered net carried
 69 fF. pclk drives a single BUFx16f beside the pclk gate of the test
-multiplexer, about 47 um north of the pin.
+multiplexer, about 43 um north of the pin.
 
-Two clock trunks ahead of the trees are long wires. One is scan_clk from
-the pin buffer to the fork buffer, about 205 um east and 64 um north. The
-other is the pclk branch of the test multiplexer, which an AND2x2 at the
-west edge drives to the multiplexer's output OR beside the root of the pclk
-tree, about 230 um east. The tree stage places a BUFx16f repeater about
-every 90 um on each, two per trunk. Without them, in run 07, the far ends
-read 330 ps and 440 ps of slew at SS against the 320 ps limit. Run 09's
-sign-off run finds no pin over that limit in any mode or corner, and its
-worst slew on any pin is 266.6 ps at SS, on a signal net.
+The tree stage places a BUFx16f repeater every 90 um on the two clock
+trunks ahead of the trees. One is scan_clk from the pin buffer to the fork
+buffer, 202 um in run 13 (about 166 um east and 51 um north), which has two
+repeaters. The other is the pclk branch of the test multiplexer, from its
+AND2x2 to the multiplexer's output OR beside the root of the pclk tree,
+which is 20 um in run 13 and has none. Without repeaters, in run 07, the far
+ends of trunks of about 270 um read 330 ps and 440 ps of slew at SS against
+the 320 ps limit. Run 13's sign-off run finds no pin over that limit, and
+its worst slew on any pin is 303.4 ps at SS, on a signal net (the scan input
+of u_demod/u_ring/pair_a[15]).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The insertion delay is the time from the clock's edge at the pin to a
-register's clock pin, OCC and tree included. The mean is the sign-off run's
-mean arrival over the registers of each clock (run 09, func mode, scan_clk
-in shift mode). The minimum and maximum are the clock tree paths that the
-run 09 timing models state (``min_clock_tree_path`` and
-``max_clock_tree_path``). Neither contains a derate.
+register's clock pin, OCC and tree included. The mean is that of the
+arrivals that run 13's sign-off run records at the clock sinks of each clock
+(func mode, scan_clk in shift mode, which at FF was not yet reported). The
+minimum and maximum are the clock tree paths that the run 13 timing models
+state (``min_clock_tree_path`` and ``max_clock_tree_path``). Neither
+contains a derate.
 
 ==========  ========  ======  =======  ======
 clock       corner    min ps  mean ps  max ps
 ==========  ========  ======  =======  ======
-clk_nb      slow      23.3    277.7    298.0
-clk_nb      typical   18.0    223.9    245.8
-clk_nb      fast      15.1    197.0    220.3
-clk_uwb     slow      23.1    181.6    189.3
-clk_uwb     typical   17.9    144.0    154.3
-clk_uwb     fast      15.0    125.3    137.3
-pclk        slow      19.2    289.3    282.2
-pclk        typical   16.4    225.4    224.0
-pclk        fast      15.0    192.1    193.5
-scan_clk    slow      156.9   460.1    189.5
-scan_clk    typical   130.1   376.8    160.9
-scan_clk    fast      116.3   334.6    146.0
+clk_nb      slow      22.8    271.3    306.2
+clk_nb      typical   17.7    218.0    252.6
+clk_nb      fast      14.7    191.2    226.5
+clk_uwb     slow      23.0    178.7    193.2
+clk_uwb     typical   17.8    140.8    156.2
+clk_uwb     fast      14.9    121.8    138.3
+pclk        slow      17.9    322.1    339.1
+pclk        typical   15.1    249.4    267.7
+pclk        fast      13.8    212.2    231.5
+scan_clk    slow      177.5   453.7    209.1
+scan_clk    typical   149.3   369.7    179.0
+scan_clk    fast      134.6   n/a      163.2
 ==========  ========  ======  =======  ======
 
 The minimum of clk_nb and clk_uwb is at the OCC's own control registers
 (``pll_open``, ``step`` and the synchronizers), which hang on a BUFx4
-beside the pin. Run 09's clock tree check reads the latest of them at
-38.5 ps (clk_nb) and 37.1 ps (clk_uwb) with the SS parasitics. That of pclk is the first synchronizer stage in the test multiplexer. None
+beside the pin. Run 13's clock tree check reads the latest of them at
+37.7 ps (clk_nb) and 38.1 ps (clk_uwb) with the SS parasitics. That of pclk
+is the first synchronizer stage in the test multiplexer. None
 of these is a port register. The models take scan_clk in the functional
 mode, where it reaches only the scan-gate registers of the OCCs and of the
 test multiplexer. Its mean in shift, where it clocks every register, is far
 later than the model's maximum. The sign-off means include the delay of the
 constraints' ``BUFx4`` driver into the pin and the models' paths do not, so
-the two columns are not strictly comparable. For pclk, whose registers are
-closely balanced, the mean even lies above the model's maximum at the slow
-and typical corners.
+the two columns are not strictly comparable.
 
-With OCV derates and late arrivals at SS, run 09's own clock tree check
-read 281.4 to 325.2 ps for clk_nb (43.8 ps skew over 16,119 sinks) and 169.3
-to 210.1 ps for clk_uwb (40.8 ps skew over 3,903 sinks), against the
+With OCV derates and late arrivals at SS, run 13's own clock tree check
+reads 257.4 to 333.4 ps for clk_nb (76.0 ps skew over 16,232 sinks) and
+163.6 to 215.0 ps for clk_uwb (51.4 ps skew over 3,903 sinks), against the
 specification's 350 ps and 80 ps, in the functional and capture modes. The
 registers on port paths lie closer to the mean. In the functional and
-capture modes of the run 09 sign-off none was more than 7.9 ps (clk_nb),
-11.9 ps (clk_uwb) or 6.3 ps (pclk) from it at SS, and none more than 9.6,
-12.8 and 6.3 ps at any corner. In shift the sign-off run counts 16,112 clk_nb
-registers as port registers, and these lie up to 24.1 ps from the mean.
+capture modes of the run 09 sign-off (release 1.0, not yet measured on run
+13) none was more than 7.9 ps (clk_nb), 11.9 ps (clk_uwb) or 6.3 ps (pclk)
+from it at SS, and none more than 9.6, 12.8 and 6.3 ps at any corner. In
+shift that run counted 16,112 clk_nb registers as port registers, and these
+lay up to 24.1 ps from the mean.
 
 The chip's tree must treat each clock pin as a sink whose registers see the
 edge one mean insertion delay after the pin, and balance its own registers
-that exchange data with the block to that point. In run 09 the insertion
-shrinks from SS to FF by 81 ps for clk_nb and 56 ps for clk_uwb. Any part of
+that exchange data with the block to that point. In run 13 the insertion
+shrinks from SS to FF by 80 ps for clk_nb and 57 ps for clk_uwb. Any part of
 that change that the chip's own tree does not follow appears as skew at the
-interface and must fit in the port margins below, which at FF are 13.2 ps
-for hold into the block and 36.1 ps out of it on the functional ports.
+interface and must fit in the port margins below, which at FF are 10.4 ps
+for hold into the block and 47.2 ps out of it on the functional ports.
 
 Port budgets
 ------------
@@ -266,23 +259,23 @@ insertion delay rather than at the clock port. The hand-off constraints do
 not need that procedure, because each mode is written out by ``write_sdc`` from
 the final database with its parasitics loaded, and every delay carries the
 reference pin that it chose at the slow corner. The sign-off run
-chooses again at each corner, but in run 09 every port register of the
-functional and capture modes lies within 9.6 ps (clk_nb), 12.8 ps (clk_uwb)
-and 6.3 ps (pclk) of the mean at every corner, so the choice moves a budget
-by less than that. The flow's stages choose the reference pins in the same
+chooses again at each corner, but in run 09 (release 1.0, not yet measured
+on run 13) every port register of the functional and capture modes lay
+within 9.6 ps (clk_nb), 12.8 ps (clk_uwb) and 6.3 ps (pclk) of the mean at
+every corner, so the choice moved a budget by less than that. The flow's stages choose the reference pins in the same
 way, once the parasitics of their stage are loaded.
 
 =========  ========  ==========================================================
-clock      modes     reference pin (run 09)
+clock      modes     reference pin (run 13)
 =========  ========  ==========================================================
-clk_nb     all       ``u_corr/u_slice[2].u_update/wdata[140]$_DFF_P_/CLK``
-clk_uwb    all       ``u_te/s1_next[34]$_DFF_P_/CLK``
-pclk       func      ``u_apb/hold_word[8]$_DFFE_PP_/CLK``
+clk_nb     all       ``u_corr/prep_sums[9]$_DFF_P_/CLK``
+clk_uwb    all       ``u_te/s4_prev[46]$_DFF_P_/CLK``
+pclk       func      ``u_apb/hold_write$_DFFE_PP_/CLK``
 pclk       shift,    ``u_pclk_mux/u_pclk_open/meta$_DFF_P_/CLK``
            capture
-scan_clk   func      ``u_occ_uwb/scan_open$_DFF_N_/CLK``
-scan_clk   shift     ``u_demod/u_ring/ring[1575]$_DFF_P_/CLK``
-scan_clk   capture   ``u_apb/hold_word[8]$_DFFE_PP_/CLK``
+scan_clk   func      ``u_pclk_mux/scan_open$_DFF_N_/CLK``
+scan_clk   shift     ``u_demod/u_ring/ring[87]$_DFF_P_/CLK``
+scan_clk   capture   ``u_apb/hold_write$_DFFE_PP_/CLK``
 =========  ========  ==========================================================
 
 The reference moves with the clock's registers in each mode. In shift and
@@ -304,16 +297,16 @@ the block's parasitics. Read each file after the netlist and
 ``nbrx_slow.spef`` (or the corner's own file). With ideal clocks every
 reference pin has no latency and the budgets count from the clock port.
 ``make views`` reads each file back in a session that holds only the kit's
-libraries, ``nbrx.v`` and ``nbrx_slow.spef``. For run 09 every query matched,
+libraries, ``nbrx.v`` and ``nbrx_slow.spef``. For run 13 every query matched,
 the parasitics annotated the same drivers as on the database, and the worst
 slack at the slow corner equalled the sign-off run's at SS.
 
 =========  ============  ===========
 mode       setup SS ps   hold SS ps
 =========  ============  ===========
-func       19.9          31.1
-shift      19.9          31.1
-capture    19.9          31.1
+func       34.0          33.8
+shift      34.0          32.9
+capture    34.0          33.8
 =========  ============  ===========
 
 Timing models
@@ -344,22 +337,19 @@ The models assume the following about clocks and ports:
   hides hold misses at the chip. On an unrouted clock-tree database that
   preceded run 04's routed one, the ``BUFx4_ASAP7_75t_R`` of the constraints
   added 10 to 23 ps to every clock-to-output arc at SS. This was not measured
-  again on run 09. The session therefore removes that driver from every
-  input and stops if any input still has a slew. In run 09 the session's
-  worst hold slack without the driver is 31.1 ps (slow), 17.6 ps (typical)
-  and 3.6 ps (fast). At every corner this equals the sign-off run's in the
-  functional mode, because these paths run between registers
-  (u_demod/u_ring/ring[1185] to ring[1207], and at fast
-  u_corr/u_slice[1].u_update/wdata[244] into the write data of its SRAM).
-  The worst input path without the driver is uwb_time[4] into
-  u_te/time_now[4], which has 34.8 ps with the driver and 32.1 ps without it
-  at slow (run 04: uwb_time[13], 38.1 and 16.2 ps). The chip's own driver
-  and wire into the pin take the removed driver's place and must supply
-  that delay.
+  again on a later database. The session therefore removes that driver from
+  every input and stops if any input still has a slew. In run 13 the
+  session's worst hold slack without the driver is 31.1 ps at slow
+  (uwb_time[21] into u_te/time_now[21], 33.8 ps with the driver), 18.0 ps at
+  typical (epoch_ready into u_te/epoch_data[49], 21.5 ps with the driver) and
+  5.9 ps at fast, between registers (u_vit/store_word[0][2] into the scan
+  input of u_vit/best1_idx[3]), which equals the sign-off run's in the
+  functional mode. The chip's own driver and wire into the pin take the
+  removed driver's place and must supply that delay.
 * Each input arc starts from an ideal edge at the pin. With a 20 ps edge at
   every input instead, the setup arcs moved by -3.7 to +5.6 ps and the hold
   arcs by -5.7 to +3.6 ps at SS on that same earlier database, which was not
-  measured again on run 09. A chip path into the block can therefore be off
+  measured again on a later one. A chip path into the block can therefore be off
   by about 6 ps either way.
 * The arcs contain no clock uncertainty and no OCV derate. The chip applies
   its own, as the block's constraints do (5% on cells and nets, 10% on the
@@ -369,66 +359,71 @@ The models assume the following about clocks and ports:
 Timing margins
 --------------
 
-The run 09 sign-off run met setup and hold in every mode and corner. The
-worst setup slack is 19.9 ps at SS (epoch_ready into u_te/epoch_data[56]),
-149.8 ps at TT (epoch_ready into u_te/held_stamp[0][15]) and 212.0 ps at FF
-(epoch_ready into u_te/held_stamp[6][15]), in every mode. The worst hold
-slack is 31.1 ps at SS and 17.6 ps at TT (u_demod/u_ring/ring[1185] into
-ring[1207]) and 3.6 ps at FF, from u_corr/u_slice[1].u_update/wdata[244]
-into the write data of its SRAM, which is an estimate (see below), in every
-mode. The ECO stage of run 09 read +19.8 ps setup and -3.5 ps hold on the
-extracted parasitics before repair, with the flow's constraints. It put one
-hold buffer on the failing path, scan_in[3] into
-u_binrot/g_bin[3].u_rotate/is_low[11], and routed its two nets again.
+The run 13 sign-off run meets setup and hold in every mode at SS and TT and
+in the functional mode at FF. The worst setup slack is 34.0 ps at SS
+(epoch_ready into u_te/epoch_data[40]), 169.4 ps at TT (epoch_ready into
+u_te/epoch_data[15]) and 232.7 ps at FF (epoch_ready into
+u_te/epoch_data[35]). The worst hold slack is 33.8 ps at SS and 19.8 ps at
+TT (uwb_time[21] into u_te/time_now[21]), 32.9 ps in shift at SS (scan_in[4]
+into the first flop of chain 4) and 5.9 ps at FF (u_vit/store_word[0][2]
+into the scan input of u_vit/best1_idx[3]). The shift and capture modes at
+FF were not yet reported. The ECO stage of run 13 read +34.2 ps setup and +5.9 ps hold on the
+extracted parasitics before repair, with the flow's constraints, and found
+nothing to repair. It gave the clock buffer of u_corr/u_slice[2].u_sram
+(u_corr_u_slice_2__u_sram_u_mem_clkbuf) the LVT flavour in place of SLVT,
+because that SRAM's clock led the latest clk_nb register by more than
+77 ps. The flavours share outline and pins, so no wire changed, and the
+SRAM's clock moved from 252.6 to 257.4 ps at SS.
 
 The port registers' margins below are the worst slack of the paths from or
 to each interface's ports in the functional mode, with the committed
 constraints, the BUFx4 drivers and the extracted parasitics. ``make views``
-prints them for run 09 in the log of each corner's model session, before
+prints them for run 13 in the log of each corner's model session, before
 the drivers are removed. The scan ports were read in shift and capture at
-every corner in OpenROAD sessions that load the sign-off run's layout,
-parasitics and libraries and read each mode's constraints after them, as
-sign-off does, and the table gives the lower of the two modes.
+every corner in OpenROAD sessions that load run 13's final database, the
+corner's hand-off parasitics (equal to the sign-off run's) and libraries and
+read each mode's constraints after them, as sign-off does, and the table
+gives the lower of the two modes.
 
 ====================  =========  =========  =========  =========
 interface             hold SS    hold TT    hold FF    setup SS
 ====================  =========  =========  =========  =========
-dfe_i, dfe_q,         63.3       35.1       16.7       154.6
+dfe_i, dfe_q,         59.5       32.9       16.0       240.8
 dfe_strobe
-frame_ready           145.7      95.0       60.5       79.2
-uwb_time              34.8       22.6       13.2       234.9
-epoch_ready           91.8       59.6       36.3       19.9
-APB inputs            119.6      91.1       71.8       2163.1
-frame_data,           108.7      75.7       55.9       307.6
+frame_ready           58.5       30.4       13.7       174.7
+uwb_time              33.8       19.8       10.4       170.3
+epoch_ready           40.9       21.5       11.9       34.0
+APB inputs            69.4       49.5       33.8       2205.7
+frame_data,           173.1      120.4      88.9       139.2
 frame_valid
-epoch_data,           90.8       60.1       42.4       276.6
+epoch_data,           114.1      78.1       55.6       235.7
 epoch_valid
-hop_chan, hop_strobe  79.3       51.9       36.1       432.8
-APB outputs           211.4      160.4      123.8      2479.2
-scan_in, scan_en      36.5       23.3       7.9        151.8
-scan_out              105.4      53.1       20.3       5288.8
+hop_chan, hop_strobe  104.9      69.7       47.2       392.3
+APB outputs           138.7      94.9       69.5       2555.3
+scan_in, scan_en      32.9       21.0       11.5       121.0
+scan_out              133.9      90.0       64.3       5266.0
 ====================  =========  =========  =========  =========
 
-All figures are in ps. The hold of scan_in is the shift mode's, into the
-first flop of a chain (u_corr/u_slice[4].u_update/wdata[189] at SS,
-u_binrot/g_bin[3].u_rotate/is_low[11] at TT and FF), which lies below the
-capture mode's (scan_in[14] into u_apb/prdata[3], 36.8, 27.9 and 20.0 ps)
-at every corner. The setup of scan_en is the shift mode's, into the
-scan-gate register of u_occ_nb. The hold of scan_out is the shift mode's at
-scan_out[15], and its setup the shift mode's at scan_out[7]. The thinnest
-margins are scan_in's hold at FF (7.9 ps), uwb_time's hold at FF (13.2 ps
-into u_te/time_now[4]), dfe_strobe's hold at FF (16.7 ps into u_fe/held_q)
-and epoch_ready's setup at SS (19.9 ps into u_te/epoch_data). The chip's
-clock skew between its own registers and the block's must stay within
-these margins at each corner.
+All figures are in ps. The hold of scan_in is the shift mode's, from
+scan_in[4] into the first flop of chain 4
+(u_corr/u_slice[4].u_update/old_word[247]), which lies below the capture
+mode's (115.4, 70.2 and 37.1 ps, into u_apb registers) at every corner. The
+setup of scan_en is the shift mode's, into the scan-gate register of
+u_occ_uwb. The hold of scan_out is the capture mode's at scan_out[15], and
+its setup the shift mode's at scan_out[10]. The thinnest margins are the
+holds at FF of uwb_time (10.4 ps into u_te/time_now[21]), scan_in
+(11.5 ps), epoch_ready (11.9 ps into u_te/epoch_data[49]) and frame_ready
+(13.7 ps into u_framer/frame_valid), and epoch_ready's setup at SS (34.0 ps
+into u_te/epoch_data[40]). The chip's clock skew between its own registers
+and the block's must stay within these margins at each corner.
 
 The SRAM Liberty of the kit is typical only and is read at every corner, so
 every figure that rests on an SRAM arc is an estimate: any path into or out
 of an SRAM in any corner, the minimum period check at the SRAM clock pins
 (0.157 ns against the 1 ns period, so 0.843 ns of slack at every corner in
-run 09), the insertion delay of the SRAM clock pins (in run 09 the
-timing engine's two SRAMs are the earliest clk_uwb sinks, at 169.3 and
-171.2 ps, ahead of the earliest register at 183.6 ps), every
+run 13), the insertion delay of the SRAM clock pins (in run 13's clock tree
+check the timing engine's two SRAMs are at 167.7 and 168.7 ps, and the
+earliest clk_uwb register at 163.6 ps), every
 arc of the models that passes through an SRAM, and the SRAMs' share of the
 power and therefore of the IR drop. The constraints give the SRAMs twice the
 derate of the other cells for this reason. No port path in the tables above
@@ -461,41 +456,35 @@ to 4 ns). The tester waveform of the specification changes scan_en and
 scan_in 4 ns after a rising edge and samples scan_out before the next one. Each OCC samples
 scan_en on the falling edge of scan_clk, so a fall of scan_en at 4 ns shuts
 both scan gates at 5 ns, before the next rising edge. The shift mode leaves
-scan_en free so that these paths are timed. In run 09 the worst scan_en path,
-into the scan-gate register of u_occ_nb, met setup with 151.8 ps at SS, and
-the shift mode met setup at every corner.
+scan_en free so that these paths are timed. In run 13 the worst scan_en path,
+into the scan-gate register of u_occ_uwb, meets setup with 121.0 ps at SS,
+and the shift mode meets setup at every corner.
 
-The scan enables are buffered from the scan_en pin. In run 09 the clock tree
-stage removed the chain of 831 buffers that placement had strung along the
-20,144 enable pins and built a tree of 10 region and 122 tile buffers in its
-place.
+The scan enables are buffered from the scan_en pin's port buffer. In run 13
+the clock tree stage removed the chain of 840 buffers that placement had
+strung along the 20,918 enable pins and built a tree of 8 region and 113 tile
+buffers in its place.
 
 Chains
 ~~~~~~
 
-Chain i runs from scan_in[i] to scan_out[i]. Lengths are those of run 09's
-final netlist, in which the clock tree stage stitched the chains again along
-the trees and each chain's last flop drives its scan_out pin through a
-BUFx4. An inverting chain delivers each bit inverted at scan_out.
+Chain i runs from scan_in[i] to scan_out[i]. Lengths are those of run 13's
+final netlist, traced from each scan_out pin by the scan shift simulation's
+chain tracer. The clock tree stage stitches the chains again along the trees,
+and each chain's last flop drives its scan_out pin through a BUFx4. An
+inverting chain delivers each bit inverted at scan_out.
 
 =======  ========  ========  ==========  ===========
 chain    flops     clock     domain      inverting
 =======  ========  ========  ==========  ===========
-0        1342      clk_nb    u_occ_nb    no
-1, 2     1343      clk_nb    u_occ_nb    yes
-3        1342      clk_nb    u_occ_nb    no
-4, 5     1343      clk_nb    u_occ_nb    yes
-6        1342      clk_nb    u_occ_nb    no
-7, 8     1343      clk_nb    u_occ_nb    yes
-9        1342      clk_nb    u_occ_nb    no
-10, 11   1343      clk_nb    u_occ_nb    yes
+0 to 10  1352      clk_nb    u_occ_nb    no
+11       1353      clk_nb    u_occ_nb    yes
 12       1950      clk_uwb   u_occ_uwb   no
 13       1951      clk_uwb   u_occ_uwb   yes
-14       65        pclk      u_pclk_mux  yes
-15       66        pclk      u_pclk_mux  no
+14, 15   66        pclk      u_pclk_mux  no
 =======  ========  ========  ==========  ===========
 
-The 16 chains hold 20,144 flops. A full load takes 1,951 shift cycles
+The 16 chains hold 20,258 flops. A full load takes 1,951 shift cycles
 (19.51 us at 10 ns). The registers of the OCCs and of the test
 multiplexer are not scanned.
 
@@ -504,7 +493,7 @@ Pulse masks and capture window
 
 OCC_MASK (offset 0x008, pclk domain) holds the NB pulse mask in bits 3:0 and
 the UWB mask in bits 7:4. Its eight flops are the last of chain 15, the
-second pclk chain, in run 09. Each pattern therefore loads the masks by
+second pclk chain, in run 13. Each pattern therefore loads the masks by
 shift. They keep their value through capture, because APB is idle during
 test, and presetn clears them to 0. Mask bit i lets PLL edge 7 + i after the
 scan gate closes through, counted from the first PLL edge after the closing
@@ -525,12 +514,14 @@ A capture pattern proceeds as the specification's tester waveform states:
 #. scan_en rises 4 ns after a rising edge, at least 200 ns after it fell, and
    shifting resumes with the first rising edge after the next falling edge.
 
-The zero-delay OCC simulation of run 09's own checks ran 1,960 patterns over
-every scan_en phase with scan_clk idle low and high, once on the RTL
-(``make occ-sim``) and once on both OCCs and the test multiplexer as cut
-from the final netlist (``make occ-sim-netlist``). In both, mask bit 0's
-pulse came 6.00 to 7.01 ns after the scan gate closed, every pulse fell on
-PLL edge 7 + i, and no pulse was a runt or merged with another. The last
+The zero-delay OCC simulation runs 1,960 patterns over every scan_en phase
+with scan_clk idle low and high, on the RTL (``make occ-sim``) and on both
+OCCs and the test multiplexer as cut from the final netlist (``make
+occ-sim-netlist``). On run 13's RTL mask bit 0's pulse came 6.00 to 7.01 ns
+after the scan gate closed, every pulse fell on PLL edge 7 + i, and no pulse
+was a runt or merged with another. The simulation of the cut netlist had
+not yet run on run 13's final netlist. On run 09's (release 1.0) it gave
+the same figures. The last
 masked pulse therefore ends about 11 ns after the gate closes, well inside
 the 200 ns window. The window itself is set by the tester and is not timed.
 
@@ -586,7 +577,8 @@ Power and supply
 The block has one supply, VDD at 0.63 V at the slow corner, and ground VSS.
 Power was measured only at SS, the sign-off power corner, on the bench's
 workload at the sign-off periods in the functional mode. TT and FF were
-not measured.
+not measured. The figures below are run 09's (release 1.0), because run
+13's sign-off run had not yet reported its power and drop.
 
 ==============================  ========
 run 09, SS, workload            mW
@@ -619,11 +611,11 @@ The chip's own drop from its supply to the block's M9 pins adds to these,
 on each rail. The supply left to a cell inside the block is 0.63 V less the
 chip's VDD drop, the block's VDD drop, the chip's VSS rise and the block's
 VSS rise. Whatever static budget the chip sets per rail, its grid has that
-budget less 8.55 mV (VDD) and 11.9 mV (VSS) at run 09's layout. Run 04, whose
+budget less 8.55 mV (VDD) and 11.9 mV (VSS) at run 09's layout (release 1.0). Run 04, whose
 M8 and M9 straps repeated every 21.6 um and which had 15 M9 pin shapes per
 net, dropped 26.8 mV and 28.7 mV and missed the limit.
 
-The grid of run 09 has M1 and M2 rails, M5, M6 and M7 straps at a 5.4 um
+The grid of run 13 has M1 and M2 rails, M5, M6 and M7 straps at a 5.4 um
 pitch (M7 every 2.7 um over the survivor SRAM), and an M8 and M9 mesh of
 1.6 um straps at a 10.8 um pitch, with VSS and VDD 3.2 um apart from centre
 to centre.
@@ -710,7 +702,7 @@ read_*.log      nothing printed while the file was read, the same unannotated dr
                 of the database session with the committed constraints
 ==============  ==============================================================================
 
-Some drivers stay unannotated on the database too (121 in run 09). The 115
+Some drivers stay unannotated on the database too (94 in run 13). The 115
 of run 04 drove no load and were mostly the dummy clock loads. The check
 also prints each clock's tree path range at each corner as the models state
 it.
@@ -740,6 +732,6 @@ swapped_pins    dfe_i[3] and dfe_i[4] exchanged in pin_order.csv              ``
                                                                               dfe_i[3] is due``
 ==============  ============================================================  ================================================
 
-For run 09, ``make views`` on the final database and GDS passed its check
+For run 13, ``make views`` on the final database and GDS passed its check
 (502 ports, 242 clock-to-output arcs compared at each step from slow to
 fast) and rejected all 13 damaged copies.
