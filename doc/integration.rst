@@ -15,14 +15,14 @@ figure that run 13 did not measure again is that of run 09 (release 1.0),
 and the text says so where it is given.
 
 The verdict of run 13's sign-off run, the one that ``make signoff`` starts,
-is not yet available. Of its checks, lock,
-rebuilt, placement, size, design, structure, grid, equiv and lvs had passed
-when these notes were written. Its timing reports of every mode at SS and
-TT, and of the functional mode at FF, show no setup, hold or minimum period
-miss and no pin over the 320 ps slew limit. Of the own checks, the clock
-tree check and the cell, outline and utilization check passed on the final
-database. The four-state reset check, the OCC simulation and the scan shift
-simulation had not yet run on the final netlist.
+is not yet available. Of its checks, lock, rebuilt, placement, size, design,
+structure, grid, equiv, lvs, parasitics, electrical, corners and slack had
+passed when these notes were written, so every setup, hold, pulse width and
+minimum period item passed in every mode and corner, and no pin exceeds the
+320 ps slew limit. Of the own checks, the clock tree check and the cell,
+outline and utilization check passed on the final database, and the
+four-state reset check and the OCC simulation passed on the RTL. On the
+final netlist these two and the scan shift simulation had not yet run.
 
 Hand-off
 --------
@@ -193,10 +193,9 @@ Insertion delay
 The insertion delay is the time from the clock's edge at the pin to a
 register's clock pin, OCC and tree included. The mean is that of the
 arrivals that run 13's sign-off run records at the clock sinks of each clock
-(func mode, scan_clk in shift mode, which at FF was not yet reported). The
-minimum and maximum are the clock tree paths that the run 13 timing models
-state (``min_clock_tree_path`` and ``max_clock_tree_path``). Neither
-contains a derate.
+(func mode, scan_clk in shift mode). The minimum and maximum are the clock
+tree paths that the run 13 timing models state (``min_clock_tree_path`` and
+``max_clock_tree_path``). Neither contains a derate.
 
 ==========  ========  ======  =======  ======
 clock       corner    min ps  mean ps  max ps
@@ -212,7 +211,7 @@ pclk        typical   15.1    249.4    267.7
 pclk        fast      13.8    212.2    231.5
 scan_clk    slow      177.5   453.7    209.1
 scan_clk    typical   149.3   369.7    179.0
-scan_clk    fast      134.6   n/a      163.2
+scan_clk    fast      134.6   326.8    163.2
 ==========  ========  ======  =======  ======
 
 The minimum of clk_nb and clk_uwb is at the OCC's own control registers
@@ -359,21 +358,20 @@ The models assume the following about clocks and ports:
 Timing margins
 --------------
 
-The run 13 sign-off run meets setup and hold in every mode at SS and TT and
-in the functional mode at FF. The worst setup slack is 34.0 ps at SS
-(epoch_ready into u_te/epoch_data[40]), 169.4 ps at TT (epoch_ready into
-u_te/epoch_data[15]) and 232.7 ps at FF (epoch_ready into
-u_te/epoch_data[35]). The worst hold slack is 33.8 ps at SS and 19.8 ps at
-TT (uwb_time[21] into u_te/time_now[21]), 32.9 ps in shift at SS (scan_in[4]
-into the first flop of chain 4) and 5.9 ps at FF (u_vit/store_word[0][2]
-into the scan input of u_vit/best1_idx[3]). The shift and capture modes at
-FF were not yet reported. The ECO stage of run 13 read +34.2 ps setup and +5.9 ps hold on the
-extracted parasitics before repair, with the flow's constraints, and found
-nothing to repair. It gave the clock buffer of u_corr/u_slice[2].u_sram
-(u_corr_u_slice_2__u_sram_u_mem_clkbuf) the LVT flavour in place of SLVT,
-because that SRAM's clock led the latest clk_nb register by more than
-77 ps. The flavours share outline and pins, so no wire changed, and the
-SRAM's clock moved from 252.6 to 257.4 ps at SS.
+The run 13 sign-off run meets setup and hold in every mode and corner. The
+worst setup slack is 34.0 ps at SS (epoch_ready into u_te/epoch_data[40]),
+169.4 ps at TT (epoch_ready into u_te/epoch_data[15]) and 232.7 ps at FF
+(epoch_ready into u_te/epoch_data[35]), in every mode. The worst hold slack
+is 33.8 ps at SS and 19.8 ps at TT (uwb_time[21] into u_te/time_now[21]),
+except 32.9 ps in shift at SS (scan_in[4] into the first flop of chain 4),
+and 5.9 ps at FF in every mode (u_vit/store_word[0][2] into the scan input
+of u_vit/best1_idx[3]). The ECO stage of run 13 read +34.2 ps setup and +5.9
+ps hold on the extracted parasitics before repair, with the flow's
+constraints, and found nothing to repair. It gave the clock buffer of
+u_corr/u_slice[2].u_sram (u_corr_u_slice_2__u_sram_u_mem_clkbuf) the LVT
+flavour in place of SLVT, because that SRAM's clock led the latest clk_nb
+register by more than 77 ps. The flavours share outline and pins, so no wire
+changed, and the SRAM's clock moved from 252.6 to 257.4 ps at SS.
 
 The port registers' margins below are the worst slack of the paths from or
 to each interface's ports in the functional mode, with the committed
