@@ -75,16 +75,16 @@ apart from the date line. The block is flat and its instance names contain
 Ports
 -----
 
-In every mode each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output
-is loaded with 4 fF. Delays are in ps, counted from the clock's mean arrival
-at the block's registers (see Port budgets). Every input pin that the block
-reads drives its own port buffer and nothing else, so the chip's driver sees
-one known load, and the hold and long-wire buffers hang behind it. In run
-13's final database this holds at all 252 read pins, as the cell check
-counts. The port buffer is a ``BUFx4_ASAP7_75t_R`` at 251 of them and a
-``BUFx12f_ASAP7_75t_SL`` at epoch_ready, which timing repair upsized. The clock pins
-are described under Clocks, and paddr[1:0] are not read, so they have no
-load. Every output pin, scan_out included, is driven by a
+In every mode each input is driven by a ``BUFx4_ASAP7_75t_R`` and each
+output is loaded with 4 fF. Delays are in ps, counted from the clock's mean
+arrival at the block's registers (see Port budgets). Every input pin that
+the block reads drives its own port buffer and nothing else, so the chip's
+driver sees one known load, and the hold and long-wire buffers hang behind
+it. In run 13's final database this holds at all 252 read pins, as the cell
+check counts. The port buffer is a ``BUFx4_ASAP7_75t_R`` at 251 of them and
+a ``BUFx12f_ASAP7_75t_SL`` at epoch_ready, which timing repair upsized. The
+clock pins are described under Clocks, and paddr[1:0] are not read, so they
+have no load. Every output pin, scan_out included, is driven by a
 ``BUFx4_ASAP7_75t_R``. The pin capacitances of the timing models are those
 of the port buffers with their short wires (0.64 to 0.87 fF at the slow
 corner, 2.5 fF at epoch_ready).
@@ -248,21 +248,22 @@ for hold into the block and 47.2 ps out of it on the functional ports.
 Port budgets
 ------------
 
-The committed constraints place each port budget with the sign-off
-command's procedure ``at_mean_arrival`` (in ``constraints/ports.sdc``). Once
-the tree is built, it finds the register clock pin whose arrival is
-nearest the clock's mean arrival and gives it to ``set_input_delay`` and
+The committed constraints place each port budget with the sign-off command's
+procedure ``at_mean_arrival`` (in ``constraints/ports.sdc``). Once the tree
+is built, it finds the register clock pin whose arrival is nearest the
+clock's mean arrival and gives it to ``set_input_delay`` and
 ``set_output_delay`` as a reference pin. A delay with a reference pin counts
 from the clock's arrival at that pin, so the budget starts at the mean
 insertion delay rather than at the clock port. The hand-off constraints do
-not need that procedure, because each mode is written out by ``write_sdc`` from
-the final database with its parasitics loaded, and every delay carries the
-reference pin that it chose at the slow corner. The sign-off run
-chooses again at each corner, but in run 09 (release 1.0, not yet measured
-on run 13) every port register of the functional and capture modes lay
-within 9.6 ps (clk_nb), 12.8 ps (clk_uwb) and 6.3 ps (pclk) of the mean at
-every corner, so the choice moved a budget by less than that. The flow's stages choose the reference pins in the same
-way, once the parasitics of their stage are loaded.
+not need that procedure, because each mode is written out by ``write_sdc``
+from the final database with its parasitics loaded, and every delay carries
+the reference pin that it chose at the slow corner. The sign-off run chooses
+again at each corner, but in run 09 (release 1.0, not yet measured on run
+13) every port register of the functional and capture modes lay within 9.6
+ps (clk_nb), 12.8 ps (clk_uwb) and 6.3 ps (pclk) of the mean at every
+corner, so the choice moved a budget by less than that. The flow's stages
+choose the reference pins in the same way, once the parasitics of their
+stage are loaded.
 
 =========  ========  ==========================================================
 clock      modes     reference pin (run 13)
@@ -330,26 +331,26 @@ The models assume the following about clocks and ports:
 
 * The block's insertion delay is contained in every arc, so the chip times
   the block from the clock's arrival at the pin.
-* No input has a driving cell. ``write_timing_model`` counts a port's driving
-  cell into each arc, and the chip times its own driver into the pin again.
-  On a clock port the doubled driver delay lengthens clock-to-output, which
-  hides hold misses at the chip. On an unrouted clock-tree database that
-  preceded run 04's routed one, the ``BUFx4_ASAP7_75t_R`` of the constraints
-  added 10 to 23 ps to every clock-to-output arc at SS. This was not measured
-  again on a later database. The session therefore removes that driver from
-  every input and stops if any input still has a slew. In run 13 the
-  session's worst hold slack without the driver is 31.1 ps at slow
+* No input has a driving cell. ``write_timing_model`` counts a port's
+  driving cell into each arc, and the chip times its own driver into the pin
+  again. On a clock port the doubled driver delay lengthens clock-to-output,
+  which hides hold misses at the chip. On an unrouted clock-tree database
+  that preceded run 04's routed one, the ``BUFx4_ASAP7_75t_R`` of the
+  constraints added 10 to 23 ps to every clock-to-output arc at SS. This was
+  not measured again on a later database. The session therefore removes that
+  driver from every input and stops if any input still has a slew. In run 13
+  the session's worst hold slack without the driver is 31.1 ps at slow
   (uwb_time[21] into u_te/time_now[21], 33.8 ps with the driver), 18.0 ps at
-  typical (epoch_ready into u_te/epoch_data[49], 21.5 ps with the driver) and
-  5.9 ps at fast, between registers (u_vit/store_word[0][2] into the scan
-  input of u_vit/best1_idx[3]), which equals the sign-off run's in the
+  typical (epoch_ready into u_te/epoch_data[49], 21.5 ps with the driver)
+  and 5.9 ps at fast, between registers (u_vit/store_word[0][2] into the
+  scan input of u_vit/best1_idx[3]), which equals the sign-off run's in the
   functional mode. The chip's own driver and wire into the pin take the
   removed driver's place and must supply that delay.
 * Each input arc starts from an ideal edge at the pin. With a 20 ps edge at
   every input instead, the setup arcs moved by -3.7 to +5.6 ps and the hold
   arcs by -5.7 to +3.6 ps at SS on that same earlier database, which was not
-  measured again on a later one. A chip path into the block can therefore be off
-  by about 6 ps either way.
+  measured again on a later one. A chip path into the block can therefore be
+  off by about 6 ps either way.
 * The arcs contain no clock uncertainty and no OCV derate. The chip applies
   its own, as the block's constraints do (5% on cells and nets, 10% on the
   SRAMs).
