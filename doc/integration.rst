@@ -16,11 +16,13 @@ and the text says so where it is given.
 
 The verdict of run 13's sign-off run, the one that ``make signoff`` starts,
 is not yet available. Of its checks, lock, rebuilt, placement, size, design,
-structure, grid, equiv, lvs, parasitics, electrical, corners and slack had
-passed when these notes were written, so every setup, hold, pulse width and
-minimum period item passed in every mode and corner, and no pin exceeds the
-320 ps slew limit. Of the own checks, the clock tree check and the cell,
-outline and utilization check passed on the final database, and the
+structure, grid, equiv, lvs, parasitics, electrical, corners, slack and
+bench had passed when these notes were written, and frozen and antenna do
+not apply. So every setup, hold, pulse width and minimum period item passed
+in every mode and corner, and no pin exceeds the 320 ps slew limit. The
+clocks check, with its slew at the register clock pins and its port skew
+items, had not yet reported. Of the own checks, the clock tree check and the
+cell, outline and utilization check passed on the final database, and the
 four-state reset check and the OCC simulation passed on the RTL. On the
 final netlist these two and the scan shift simulation had not yet run.
 
