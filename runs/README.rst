@@ -143,3 +143,13 @@ and holds the figures that later sign-off runs are compared with.
      - 0
      - 26,806 (global routing)
      - run12_gated.rst
+   * - 13
+     - 80010f2, 7aaf2f7 (ECO and final)
+     - GDS, whole sign-off run
+     - +34.0 (sign-off)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0
+     - 0
+     - 26,773 (final: cells, taps and macros)
+     - run13_release.rst
