@@ -146,3 +146,30 @@ clock    min (ps)    mean (ps)   max (ps)     skew
 clk_nb   257.4       292.6       333.4        76.0
 clk_uwb  163.6       194.9       215.0        51.4
 =======  ==========  ==========  ===========  =======
+
+Own checks on the final database
+--------------------------------
+
+Beside the sign-off run, the own checks ran on a copy of the final results
+in a second clone at commit 7aaf2f7. The clock tree check (above), the cell
+check with its input pin count (252 read pins, each with its port buffer
+alone, SLVT 19.1%, utilization 52.4%), the scan shift simulation (16
+chains) and the OCC simulation on the netlist pass, and so does the
+four-state reset check on the RTL.
+
+The four-state reset check on run 13's synthesized netlist fails in all four
+runs::
+
+    XCHECK FAIL 1944.862 ns: hop_chan[35:30] is unknown (with its hop_strobe high), 1924.862 ns after the end of reset
+
+Its two-state form passes on the same netlist, four pairs of power-up
+states with equal whole-line traces. 17 flops are unknown at the end of
+reset in the netlist only (16 bin rotator sine and cosine flops, which the
+check has let pass before, and u_demod.a_step[1], whose reset the check
+proves). Release 1.0's and run 12's synthesized netlists passed this check,
+so one of the three RTL repairs is the first suspect; the cause has not
+been traced.
+
+flow/hold_buffers.tcl on the final database counts 2,681 hold cells: 1,578
+on SRAM inputs, 533 on scan links and 570 others (release 1.0: 2,833, with
+1,938, 413 and 482).

@@ -130,6 +130,14 @@ Closed by run 13:
   rejects all 13 damaged copies, and the pin order equals the committed one.
 
 Open:
+- The four-state reset check fails on run 13's synthesized netlist: in all
+  four runs hop_chan[35:30] is unknown while its hop_strobe is high, about
+  1.92 us after reset ends. Its two-state form passes on the same netlist
+  (the outputs after reset do not depend on the power-up state), and the
+  check on the RTL passes, so the unknown may be gate-level pessimism, but
+  its cause has not been traced. Release 1.0's and run 12's netlists
+  passed, so one of the three RTL repairs is the first suspect. `make
+  signoff` fails on this own check.
 - The sign-off run of release 1.1 had not ended at this commit, so release 1.1 is not signed off, and the power targets are not yet measured on run 13 (run 12, the first attempt, read 91.4 mW and 39.1 mW). runs/signoff.csv still holds release 1.0's figures.
 - The demodulator's timing fault has no test that fails on the RTL before
   its mend. The rate run's sweep (48 clean frames, half-sine and
