@@ -173,3 +173,26 @@ been traced.
 flow/hold_buffers.tcl on the final database counts 2,681 hold cells: 1,578
 on SRAM inputs, 533 on scan links and 570 others (release 1.0: 2,833, with
 1,938, 413 and 482).
+
+Power
+-----
+
+The sign-off power check passes. Its per-instance figures on the workload
+at SS (power/instances.tsv), summed by the groups of its clock log, plus
+the configured 21 mW of the SRAMs, against run 12:
+
+==========================  =======  =======  ========
+part                        run 12   run 13   target
+==========================  =======  =======  ========
+clock network               23.3 mW  16.6 mW
+registers                   15.7 mW  15.7 mW
+clock network and registers 39.1 mW  32.3 mW  35 mW
+other logic                 5.6 mW   5.5 mW
+SRAMs                       46.7 mW  46.7 mW
+total                       91.4 mW  84.6 mW  89 mW
+==========================  =======  =======  ========
+
+In the clock network the 574 BUFx12f leaf buffers take 6.9 mW (602 BUFx24
+took 13.5 mW in run 12). The 80 clone group buffers that stayed BUFx24 take
+2.7 mW, the 37 smaller ones 0.6 mW, the branch buffers 3.9 mW and the 666
+gates and clones 1.5 mW. Both power targets are met at the second attempt.

@@ -45,7 +45,7 @@ the configured macro power, so they are estimates.
 | port register skew, clock pin slew at TT | 50 ps, 60 ps | not yet reported | 24.1 ps, 37.7 ps | signoff clocks |
 | slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items) | met | signoff electrical |
 | clock-gating checks (OCC gates and the 223 inferred gates) | met in every mode | met (in the slack check) | met (OCC gates only) | signoff slack |
-| power, workload at 1 GHz, SS | at most 89 mW (release 1.1) | not yet reported | 104.5 mW | signoff power |
+| power, workload at 1 GHz, SS | at most 89 mW (release 1.1) | 84.6 mW (46.7 mW in the SRAMs); power check passes | 104.5 mW | signoff power |
 | SLVT share | at most 35% of cells | 19.1% | 20.0% | scripts/check_cells.tcl |
 | outline and utilization | 2:1, long side south, 53% | 322.92 x 161.46 um (frozen), 52.4% | same outline, 54.7% | scripts/check_cells.tcl |
 | signal routing | M1 to M7 | 647,021 um, no router violation | 656,854 um | flow, signoff routing |
@@ -76,14 +76,20 @@ buffer alone, and every functional output is driven by a BUFx4 at its pin.
 
 | release 1.1 target | limit | run 13 | release 1.0 |
 |---|---|---|---|
-| total power, workload at SS | at most 89 mW | not yet reported | 104.5 mW |
-| clock network and registers | at most 35 mW | not yet reported | 51.8 mW |
+| total power, workload at SS | at most 89 mW | 84.6 mW, met | 104.5 mW |
+| clock network and registers | at most 35 mW | 32.3 mW (clock network 16.6, registers 15.7), met | 51.8 mW |
 | hold cells in the final netlist, by class | fewer than 2,815 | 2,681: 1,578 on SRAM inputs, 533 on scan links, 570 others | 2,833: 1,938, 413, 482 |
 | input pins loaded by more than their port buffer | 0 | 0 of 252 read pins | 174 |
 | every release 1.0 target | met | see the table above | met |
 
-The hold cells are counted by flow/hold_buffers.tcl on the final database,
-and the input pins by scripts/check_cells.tcl, which now checks them.
+Power is the sign-off power check's, on the workload run at SS: its
+per-instance figures (power/instances.tsv) summed by the clock check's
+groups, plus the configured 21 mW of the SRAMs, as for run 12. Against
+run 12 (91.4 and 39.1 mW) the clock network fell from 23.3 to 16.6 mW, most
+of it in the leaf buffers (574 BUFx12f now take 6.9 mW, where 602 BUFx24
+took 13.5 mW). The hold cells are counted by flow/hold_buffers.tcl on the
+final database, and the input pins by scripts/check_cells.tcl, which now
+checks them.
 
 
 Three RTL faults are mended, each at its cause:
@@ -113,16 +119,18 @@ Run 13's sign-off, `make signoff SIGNOFF_FLAGS=--record THREADS=8` at
 commit 7aaf2f7 in the build folder of the clean run:
 
     PASS  lock, rebuilt, placement, size, design, structure, grid, equiv, lvs,
-          parasitics, electrical, corners, slack, bench, coverage, rtl, crossings
+          parasitics, electrical, corners, slack, bench, coverage, rtl, crossings,
+          power
     N/A   frozen, antenna
-    not yet reported at this commit: mutants, gatesim, power, clocks, ir, drc and the rest
+    not yet reported at this commit: mutants, gatesim, clocks, ir, drc and the rest
 
 Closed by run 13:
 - Every release 1.0 target that the run has reported holds on the gated
   design; the clock tree, slack, electrical, equiv, rtl, LVS, bench and
   coverage checks pass.
-- Hold cells (2,681 against 2,815) and input pins loaded by more than their
-  port buffer (0 against 174).
+- The release 1.1 targets: power 84.6 mW (at most 89), clock network and
+  registers 32.3 mW (at most 35), hold cells 2,681 (fewer than 2,815), and
+  no input pin loaded by more than its port buffer (174 in release 1.0).
 - The netlist simulations on run 13's final netlist: the scan shift
   simulation passes (16 chains), and so does the OCC simulation on the netlist. Both ran on a copy of the final results in a second clone, beside the sign-off run.
 - The hand-off views of run 13 (`make views`): every view has the 502
@@ -138,7 +146,7 @@ Open:
   its cause has not been traced. Release 1.0's and run 12's netlists
   passed, so one of the three RTL repairs is the first suspect. `make
   signoff` fails on this own check.
-- The sign-off run of release 1.1 had not ended at this commit, so release 1.1 is not signed off, and the power targets are not yet measured on run 13 (run 12, the first attempt, read 91.4 mW and 39.1 mW). runs/signoff.csv still holds release 1.0's figures.
+- The sign-off run of release 1.1 had not ended at this commit (clocks, ir, drc, sdc, gatesim, mutants and the rest had not reported), so release 1.1 is not signed off. runs/signoff.csv still holds release 1.0's figures.
 - The demodulator's timing fault has no test that fails on the RTL before
   its mend. The rate run's sweep (48 clean frames, half-sine and
   rectangular chips, twelve carrier phases, the bin centre and 2.5 kHz off
