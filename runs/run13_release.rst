@@ -181,16 +181,16 @@ The sign-off power check passes. Its per-instance figures on the workload
 at SS (power/instances.tsv), summed by the groups of its clock log, plus
 the configured 21 mW of the SRAMs, against run 12:
 
-==========================  =======  =======  ========
-part                        run 12   run 13   target
-==========================  =======  =======  ========
-clock network               23.3 mW  16.6 mW
-registers                   15.7 mW  15.7 mW
-clock network and registers 39.1 mW  32.3 mW  35 mW
-other logic                 5.6 mW   5.5 mW
-SRAMs                       46.7 mW  46.7 mW
-total                       91.4 mW  84.6 mW  89 mW
-==========================  =======  =======  ========
+============================  =======  =======  ========
+part                          run 12   run 13   target
+============================  =======  =======  ========
+clock network                 23.3 mW  16.6 mW
+registers                     15.7 mW  15.7 mW
+clock network and registers   39.1 mW  32.3 mW  35 mW
+other logic                   5.6 mW   5.5 mW
+SRAMs                         46.7 mW  46.7 mW
+total                         91.4 mW  84.6 mW  89 mW
+============================  =======  =======  ========
 
 In the clock network the 574 BUFx12f leaf buffers take 6.9 mW (602 BUFx24
 took 13.5 mW in run 12). The 80 clone group buffers that stayed BUFx24 take
