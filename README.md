@@ -38,7 +38,7 @@ the configured macro power, so they are estimates.
 | correlator samples dropped | 0 | 0 | 0 | bench, workload run |
 | decision to slot epoch | at most 14 clk_uwb cycles | 10 | 10 | bench, workload run |
 | size | about 50,000 placed instances | 103,493 standard cells placed, 9 macros (size check passes) | 116,920 cells synthesized, 117,472 placed, 20,167 registers | signoff size, placement |
-| setup and hold, every mode and corner | met | met (slack check, 54 of 54 items) | met, setup +19.9 ps, hold +3.6 ps at FF | signoff slack |
+| setup and hold, every mode and corner | met | met (slack check, 54 of 54 items): setup +34.0 ps at SS, hold +5.9 ps at FF, read from its timing reports | met, setup +19.9 ps, hold +3.6 ps at FF | signoff slack |
 | clk_nb insertion from the port, OCC included | 350 ps | 257.4 to 333.4 ps (mean 292.6) | 281.4 to 325.2 ps | scripts/check_clock_tree.tcl, extracted |
 | clk_uwb insertion from the port, OCC included | 350 ps | 163.6 to 215.0 ps (mean 194.9) | 169.3 to 210.1 ps | same |
 | skew over every sink, SRAMs and clones included | 80 ps | 76.0 ps (clk_nb), 51.4 ps (clk_uwb) | 43.8 ps, 40.8 ps | same |
@@ -54,6 +54,7 @@ the configured macro power, so they are estimates.
 | netlist against the RTL | proved | equiv passes (6 of 6); rtl passes (6 of 6) | proved | signoff equiv, rtl |
 | OCC simulation, routed netlist | programmed pulses, no runt | passes | passes | scripts/occ_sim_netlist.sh |
 | scan shift, routed netlist | every chain shifts | passes, 16 chains | passes | scripts/scan_sim.sh |
+| no control output unknown after reset | four-state simulation passes | RTL passes; synthesized netlist fails (hop_chan[35:30] unknown, see Status), its two-state form passes | passes | scripts/xcheck.sh |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | 99.6%, 99.3% | signoff coverage |
 | gate-level bench | every run on both netlists | not yet reported | 24 of 24 | signoff gatesim |
 | mutants | 85% (all), 70% (control) | not yet reported | 28 of 30, 19 of 20 | signoff mutants |
