@@ -42,7 +42,7 @@ the configured macro power, so they are estimates.
 | clk_nb insertion from the port, OCC included | 350 ps | 257.4 to 333.4 ps (mean 292.6) | 281.4 to 325.2 ps | scripts/check_clock_tree.tcl, extracted |
 | clk_uwb insertion from the port, OCC included | 350 ps | 163.6 to 215.0 ps (mean 194.9) | 169.3 to 210.1 ps | same |
 | skew over every sink, SRAMs and clones included | 80 ps | 76.0 ps (clk_nb), 51.4 ps (clk_uwb) | 43.8 ps, 40.8 ps | same |
-| port register skew, clock pin slew at TT | 50 ps, 60 ps | not yet reported | 24.1 ps, 37.7 ps | signoff clocks |
+| port register skew, clock pin slew at TT | 50 ps, 60 ps | met (clocks check, 33 of 33 items) | 24.1 ps, 37.7 ps | signoff clocks |
 | slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items) | met | signoff electrical |
 | clock-gating checks (OCC gates and the 223 inferred gates) | met in every mode | met (in the slack check) | met (OCC gates only) | signoff slack |
 | power, workload at 1 GHz, SS | at most 89 mW (release 1.1) | 84.6 mW (46.7 mW in the SRAMs); power check passes | 104.5 mW | signoff power |
@@ -121,9 +121,9 @@ commit 7aaf2f7 in the build folder of the clean run:
 
     PASS  lock, rebuilt, placement, size, design, structure, grid, equiv, lvs,
           parasitics, electrical, corners, slack, bench, coverage, rtl, crossings,
-          power
+          power, exceptions, clocks, constrained, sdc
     N/A   frozen, antenna
-    not yet reported at this commit: mutants, gatesim, clocks, ir, drc and the rest
+    not yet reported at this commit: mutants, gatesim, ir, drc, macros, routing, goals, record
 
 Closed by run 13:
 - Every release 1.0 target that the run has reported holds on the gated
@@ -147,7 +147,7 @@ Open:
   its cause has not been traced. Release 1.0's and run 12's netlists
   passed, so one of the three RTL repairs is the first suspect. `make
   signoff` fails on this own check.
-- The sign-off run of release 1.1 had not ended at this commit (clocks, ir, drc, sdc, gatesim, mutants and the rest had not reported), so release 1.1 is not signed off. runs/signoff.csv still holds release 1.0's figures.
+- The sign-off run of release 1.1 had not ended at this commit (ir, drc, gatesim, mutants, macros, routing, goals and record had not reported), so release 1.1 is not signed off. runs/signoff.csv still holds release 1.0's figures.
 - The demodulator's timing fault has no test that fails on the RTL before
   its mend. The rate run's sweep (48 clean frames, half-sine and
   rectangular chips, twelve carrier phases, the bin centre and 2.5 kHz off
