@@ -121,9 +121,9 @@ commit 7aaf2f7 in the build folder of the clean run:
 
     PASS  lock, rebuilt, placement, size, design, structure, grid, equiv, lvs,
           parasitics, electrical, corners, slack, bench, coverage, rtl, crossings,
-          power, exceptions, clocks, constrained, sdc
+          power, exceptions, clocks, constrained, sdc, macros
     N/A   frozen, antenna
-    not yet reported at this commit: mutants, gatesim, ir, drc, macros, routing, goals, record
+    not yet reported at this commit: mutants, gatesim, ir, drc, routing, goals, record
 
 Closed by run 13:
 - Every release 1.0 target that the run has reported holds on the gated
@@ -147,7 +147,7 @@ Open:
   its cause has not been traced. Release 1.0's and run 12's netlists
   passed, so one of the three RTL repairs is the first suspect. `make
   signoff` fails on this own check.
-- The sign-off run of release 1.1 had not ended at this commit (ir, drc, gatesim, mutants, macros, routing, goals and record had not reported), so release 1.1 is not signed off. runs/signoff.csv still holds release 1.0's figures.
+- The sign-off run of release 1.1 had not ended at this commit (ir, drc, gatesim, mutants, routing, goals and record had not reported), so release 1.1 is not signed off. runs/signoff.csv still holds release 1.0's figures.
 - The demodulator's timing fault has no test that fails on the RTL before
   its mend. The rate run's sweep (48 clean frames, half-sine and
   rectangular chips, twelve carrier phases, the bin centre and 2.5 kHz off
