@@ -297,6 +297,44 @@ case of nbrx_fe_sincos takes its default on the x angle, so that both signs of
 magnitude 127 give bit 0 as 1. The netlist leaves these bits x, which is what
 the circuit does, and they stay x.
 
+Proven loads
+------------
+
+The same pessimism can strike after the reset, where a register without a
+reset is loaded with a constant. In the synthesized netlist of run 13, the D
+input of bit 4 of a timing engine channel's hop_index is (r OR NOT q) AND (q
+OR s), with q its own state. When TE_CH_CTRL starts the channel, r and s are
+0, so D is q AND NOT q, which is 0, but q is still x from power-up and Icarus
+gives x. The RTL loads 0. The x reaches the hop address of the channel's
+first refill and then hop_chan, about 1.9 us after the release.
+
+When a four-state run stops at an unknown output, scripts/xcheck.sh runs it
+again with ``+dump=FILE``, which dumps the nets of every module of the
+netlist (scripts/xcheck_resolve.py scopes), and traces the unknown with
+scripts/xcheck_resolve.py trace. From the output at the failing time the
+trace follows the x inputs of each gate back to flop outputs, SRAM outputs
+and ports. For a flop it finds the clock edge that loaded the x, passing over
+edges at which D is x only through the flop's own output (a hold). For an
+SRAM it follows an x ce_in, we_in or addr_in at the read edge. At each load
+edge the x part of the D cone is taken, with every net that the simulation
+knows at that edge as a constant, since a known value in four-state
+simulation is the value of the circuit. If D takes one value for every value
+of the x inputs of that cone, the flop is a proven load. Otherwise the trace
+goes on from those x inputs. Cones with up to 16 x inputs are evaluated for
+every combination, from the cell functions in cells.json, and larger ones go
+to ``sat -prove`` in Yosys with the simulation models (60 s limit).
+
+Each proven load is forced on D at its clock edge in the next build, for the
+named run only (``+load=RUN``), and released 0.06 ns later. The testbench
+fails the run if the flop's edge is not at the proven time. The failing runs
+are repeated, with at most eight rounds. The check fails when a trace finds
+no proven load (an x input port, a flop or SRAM word x since the dump began,
+an x that no edge loaded), when it finds a load that is forced already, when
+a trace fails or times out (1,800 s), and when unknown outputs remain after
+eight rounds. Each load is printed with its proof::
+
+   power_up_known.a: u_te.hop_addr[4]$_DFF_P_ takes x at 665.314 ns, where D is 0 for every value of its 1 unknown inputs, proven over 11 gates
+
 SRAM contents
 -------------
 
@@ -356,7 +394,7 @@ options. It passes only when every run fails and names epoch_valid. The
 unreset bits make epoch_valid x from the first clk_uwb cycle after the
 synchronized release of rst_uwb_n.
 
-``make xcheck-netlist-bad`` runs scripts/xcheck_bad/netlist.sh twice.
+``make xcheck-netlist-bad`` runs scripts/xcheck_bad/netlist.sh three times.
 
 =======  ====================================  =================================
 copy     damage                                required result
@@ -372,10 +410,15 @@ reset    in module u_demod, the D input of     the four-state form fails because
          a_step[1] is ORed with the flop's     a_step[1] is x after reset and
          own state, so that a 1 survives the   has no proof
          reset (reset_damage.py)
+load     in channel 5 of u_te, the D input of  the four-state form fails, a run
+         hop_strobe is ANDed with a net that   stops at an unknown hop_strobe,
+         nothing drives (load_damage.py), so   and its trace ends at the
+         the flop resets but its first load    undriven net with no proven load
+         of a 1 is unknown
 =======  ====================================  =================================
 
 count is an unpacked array, so the count[0] flops are not in the state
-comparison, and the gate copy is found by its output. Both damages are found by register and module name, so they apply to the
+comparison, and the gate copy is found by its output. All three damages are found by register and module name, so they apply to the
 hierarchical synthesized netlist only.
 
 Results on the gated netlist
@@ -488,6 +531,33 @@ Icarus simulates the netlist at about 40 ns of simulated time per second, so a
 four-state run of 10 us takes about 4.5 minutes. A Verilator run of 10 us
 takes about 2 s.
 
+The synthesized netlist of run 13 (100,148 cell instances in 97 modules, 223
+gates) was checked with proven loads, beside a sign-off run on the machine.
+
+========================  ============  ==============================================
+check                     time          result
+========================  ============  ==============================================
+netlist four-state,       730 s         fails in all eight runs: hop_chan[35:30]
+without proven loads                    unknown with its strobe high, 1,924.9 ns
+                                        after the release (66 s build, 361 s
+                                        comparison with proofs, 303 s runs)
+netlist four-state        3,657 s       passes after two rounds: 49 s build, 290 s
+                                        comparison with proofs, 3,318 s for the runs,
+                                        traces and rounds. Round 1 forces
+                                        u_te.hop_addr[4] (D 0 for both values of its
+                                        one x input, 11 gates) in every run, and
+                                        round 2 forces bit 4 of channel 5's
+                                        hop_index at its first session load (10 x
+                                        inputs, 28 gates) and hop_addr[4] at the
+                                        channel's next refill. Each trace took about
+                                        a minute. 21,984 sampled lines equal for
+                                        seeds 1 and 2 in every run
+load copy four-state      1,011 s       rejected in round 1: hop_strobe[5] unknown
+                                        1,924.9 ns after the release, and its trace
+                                        (one capture, enumerated) ends at the
+                                        undriven net of the copy with no proven load
+========================  ============  ==============================================
+
 What the check does not cover
 -----------------------------
 
@@ -508,9 +578,12 @@ What the check does not cover
   in the VCD file (about 11,000 of 20,167). Flops of unpacked RTL arrays, such
   as the event counters of u_apb.u_nb, are left out, so a reset that the
   netlist loses there is seen only when it reaches an output.
-* Proofs and forces are made only at the end of the first reset. Pessimism
-  that arises later, in running logic, is not treated, except for the stale
-  correlator words of SRAM contents.
+* Pessimism after the reset is treated only where it reaches a checked
+  output, because proven loads are found by tracing back from a failing
+  output. The trace passes over an edge at which D is x only through the
+  flop's own output, even where D is then one value. Bit 4 of channel 5's
+  hop_index is such a case when the channel starts, so its load is found at
+  the channel's first session load instead.
 * The netlist's four-state runs never see an x SRAM word. Only the RTL form
   checks that x words are masked, and in the netlist a stale word that reaches
   an output is found only as a difference between the two seeds, which two

@@ -23,11 +23,13 @@ xcheck-netlist:
 	exit $$status
 
 # both forms on a copy whose count[0] clock gate in u_apb.u_nb no longer opens for the reset, and the
-# four-state form on a copy in which u_demod.a_step[1] keeps a 1 through the reset
+# four-state form on a copy in which u_demod.a_step[1] keeps a 1 through the reset and on one in which an
+# undriven net reaches hop_strobe[5]
 xcheck-netlist-bad:
 	status=0; \
 	NETLIST=$(XCHECK_NETLIST) bash scripts/xcheck_bad/netlist.sh gate || status=1; \
 	NETLIST=$(XCHECK_NETLIST) bash scripts/xcheck_bad/netlist.sh reset || status=1; \
+	NETLIST=$(XCHECK_NETLIST) bash scripts/xcheck_bad/netlist.sh load || status=1; \
 	exit $$status
 
 # the correlator update of the synthesized netlist and of the rtl ignores a stale sram word while its valid bit is 0

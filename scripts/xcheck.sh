@@ -9,6 +9,7 @@ open_flops=('u_binrot\.g_bin\[[0-7]\]\.u_rotate\.[cs]\[0\]\$_DFF_P_')
 
 netlist_build() {
   iverilog -g2012 -DXCHECK_PROVEN="\"$out/proven_reset.svh\"" -DXCHECK_SRAMS="\"$out/sram_fill.svh\"" \
+    -DXCHECK_LOADS="\"$out/proven_load.svh\"" -DXCHECK_SCOPES="\"$out/scopes.svh\"" \
     -o "$out/xcheck.vvp" -s nbrx_xcheck_tb $sources \
     > "$out/compile.log" 2>&1
   local status=$?
@@ -92,6 +93,77 @@ for name in files:
 EOF
 }
 
+# Four-state runs that stopped at an unknown output run again with their nets dumped, and each unknown is
+# traced back to the flops that took it. A flop whose D is one value for every value of the unknown inputs
+# of its cone takes that value by a force in the next build, and the runs are repeated without the dump,
+# which would double the time of a run that passes. The check fails when a trace finds no such flop or one
+# that is forced already, and when unknown outputs remain after eight rounds.
+proven_loads() {
+  local round log failing traced status
+  for round in 1 2 3 4 5 6 7 8; do
+    failing=()
+    for log in $(ls "$out"/*.status | xargs -n 1 basename | sed 's/\.status$//'); do
+      grep -q "^XCHECK FAIL .* is unknown" "$out/$log.log" && failing+=($log)
+    done
+    [ ${#failing[@]} -eq 0 ] && return 0
+    echo "xcheck: round $round of proven loads, unknown outputs in ${failing[*]}"
+    mkdir -p "$out/dump"
+    for log in "${failing[@]}"; do
+      while [ $(jobs -rp | wc -l) -ge 3 ]; do
+        wait -n
+      done
+      ( mapfile -t arguments < "$out/$log.args"
+        netlist_run $log "${arguments[@]}" +dump=$out/dump/$log.vcd
+        if grep -q "^XCHECK FAIL .* is unknown" "$out/$log.log"; then
+          timeout 1800 python3 scripts/xcheck_resolve.py trace --netlist "$netlist" --cells "$out/cells/cells.json" \
+            --models "$out/cells/cells.v" --models sim/kit_cells.sv --vcd "$out/dump/$log.vcd" --log "$out/$log.log" \
+            --run $log --work "$out/dump/$log" --out "$out/dump/$log.loads" > "$out/dump/$log.trace.log" 2>&1
+          echo $? > "$out/dump/$log.trace.status"
+        fi
+        rm -f "$out/dump/$log.vcd" ) &
+    done
+    wait
+    traced=0
+    for log in "${failing[@]}"; do
+      [ -f "$out/dump/$log.trace.status" ] || continue
+      sed "s/^xcheck_resolve/$log/" "$out/dump/$log.trace.log" | grep -v ": x source " | head -20
+      grep -c ": x source " "$out/dump/$log.trace.log" | sed "s/^/$log: x sources without a proof: /"
+      status=$(cat "$out/dump/$log.trace.status")
+      rm -f "$out/dump/$log.trace.status"
+      if [ "$status" != 0 ]; then
+        echo "xcheck: FAIL, $log: the unknown output is not traced to proven loads, see $out/dump/$log.trace.log"
+        return 1
+      fi
+      while read -r line; do
+        if grep -qxF "$line" "$out/loads.txt"; then
+          echo "xcheck: FAIL, $log: the trace found a load that is already forced: $line"
+          return 1
+        fi
+        echo "$line" >> "$out/loads.txt"
+      done < "$out/dump/$log.loads"
+      rm -f "$out/dump/$log.loads"
+      traced=$((traced + 1))
+    done
+    [ $traced -eq 0 ] && continue
+    python3 scripts/xcheck_resolve.py force --loads "$out/loads.txt" --out "$out/proven_load.svh" | sed 's/^xcheck_resolve/xcheck/'
+    [ ${PIPESTATUS[0]} -eq 0 ] || return 1
+    netlist_build || { echo "xcheck: FAIL, icarus does not build the netlist with the proven loads, see $out/compile.log"; return 1; }
+    for log in "${failing[@]}"; do
+      while [ $(jobs -rp | wc -l) -ge 3 ]; do
+        wait -n
+      done
+      ( mapfile -t arguments < "$out/$log.args"; netlist_run $log "${arguments[@]}" ) &
+    done
+    wait
+  done
+  for log in $(ls "$out"/*.status | xargs -n 1 basename | sed 's/\.status$//'); do
+    if grep -q "^XCHECK FAIL .* is unknown" "$out/$log.log"; then
+      echo "xcheck: FAIL, unknown outputs remain after 8 rounds of proven loads"
+      return 1
+    fi
+  done
+}
+
 # a synthesized or final netlist with the kit cell models, or in two-state form the rtl as well
 netlist_check() {
   local simulator=icarus limit=1800 design=netlist
@@ -131,6 +203,10 @@ netlist_check() {
     status=$?
   else
     printf 'task automatic proven_reset();\nendtask\n' > "$out/proven_reset.svh"
+    : > "$out/loads.txt"
+    python3 scripts/xcheck_resolve.py force --loads "$out/loads.txt" --out "$out/proven_load.svh" > /dev/null || return 1
+    python3 scripts/xcheck_resolve.py scopes --netlist "$netlist" --out "$out/scopes.svh" | sed 's/^xcheck_resolve/xcheck/'
+    [ ${PIPESTATUS[0]} -eq 0 ] || return 1
     python3 scripts/xcheck_state.py srams --netlist "$netlist" --out "$out/sram_fill.svh" | sed 's/^xcheck_state/xcheck/'
     [ ${PIPESTATUS[0]} -eq 0 ] || return 1
     netlist_build
@@ -161,7 +237,8 @@ netlist_check() {
     if [ $two_state -eq 1 ]; then
       timeout $limit "$out/obj/Vnbrx_xcheck_tb" "$@" > "$out/$name.log" 2>&1
     else
-      timeout $limit vvp -n "$out/xcheck.vvp" "$@" > "$out/$name.log" 2>&1
+      [ -f "$out/$name.args" ] || printf '%s\n' "$@" > "$out/$name.args"
+      timeout $limit vvp -n "$out/xcheck.vvp" "$@" +load=$name > "$out/$name.log" 2>&1
     fi
     echo $? > "$out/$name.status"
   }
@@ -191,6 +268,9 @@ netlist_check() {
   netlist_pair running_known +seed=3
   netlist_pair running_free +seed=4 +dont_care
   wait
+  if [ $two_state -eq 0 ]; then
+    proven_loads || return 1
+  fi
   local failed=0 log pair_failed
   for run in $runs; do
     pair_failed=0

@@ -1,6 +1,7 @@
 #!/bin/bash
 # the netlist checks must reject a netlist whose count[0] clock gate in u_apb.u_nb no longer opens for the reset,
-# and the four-state check one in which u_demod.a_step[1] keeps a 1 through the reset
+# and the four-state check one in which u_demod.a_step[1] keeps a 1 through the reset and one in which an
+# undriven net reaches hop_strobe[5]
 set -u
 cd "${PROJECT_DIR:-$(pwd)}"
 netlist=${NETLIST:-build/flow/results/asap7/nbrx/base/1_2_yosys.v}
@@ -33,6 +34,30 @@ if [ "$damage" = reset ]; then
   fi
   echo "xcheck_bad: $(grep -m 1 -F 'u_demod.a_step[1]$_SDFFE_PP0P_: D can be' "$out/four_state.log" | sed 's/^xcheck: //')"
   echo "xcheck_bad: a_step[1] without its reset is rejected, ${line#xcheck: }"
+  exit 0
+fi
+
+# the hop_strobe flop of channel 5 takes an undriven net into its D after the reset; the four-state check must
+# trace the unknown hop strobe to that net and find no proven load on the way
+if [ "$damage" = load ]; then
+  python3 scripts/xcheck_bad/load_damage.py --netlist "$netlist" --out "$out/damaged.v" \
+    || { echo "xcheck_bad: FAIL, could not damage $netlist"; exit 1; }
+  bash scripts/xcheck.sh --netlist "$out/damaged.v" --out "$out/four_state" > "$out/four_state.log" 2>&1
+  status=$?
+  grep -E "^xcheck: (built|reset state|round)" "$out/four_state.log"
+  if [ $status -eq 0 ]; then
+    echo "xcheck_bad: FAIL, the four-state check passed with an undriven net in the D cone of hop_strobe[5]"
+    exit 1
+  fi
+  line=$(grep -m 1 "^xcheck: FAIL, .*: the unknown output is not traced to proven loads" "$out/four_state.log")
+  log=$(echo "$line" | sed -n 's/^xcheck: FAIL, \([a-z_]*\.[ab]\): .*/\1/p')
+  if [ -z "$log" ] || ! grep -q "^XCHECK FAIL .*: hop_strobe is unknown" "$out/four_state/$log.log" || \
+      ! grep -q "x source input: u_te.g_chan\[5\].u_chan.damage_open" "$out/four_state/dump/$log.trace.log"; then
+    echo "xcheck_bad: FAIL, the four-state check did not trace hop_strobe to the undriven net, see $out/four_state.log"
+    grep -m 3 "XCHECK FAIL\|xcheck: FAIL" "$out/four_state.log"
+    exit 1
+  fi
+  echo "xcheck_bad: the undriven net in the D cone of hop_strobe[5] is rejected, $log: $(grep -m 1 "^XCHECK FAIL" "$out/four_state/$log.log")"
   exit 0
 fi
 

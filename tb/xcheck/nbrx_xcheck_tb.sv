@@ -177,6 +177,18 @@ module nbrx_xcheck_tb;
   `include `XCHECK_PROVEN
 `endif
 
+  // Flops that take an x in the netlist simulation after the reset although their D
+  // input is proven to be one value whatever the unknown inputs of its cone are. The
+  // generated file forces that value on D at that clock edge of the named run.
+`ifdef XCHECK_LOADS
+  `include `XCHECK_LOADS
+`endif
+
+  // the nets of every netlist module, for tracing an unknown output to its sources
+`ifdef XCHECK_SCOPES
+  `include `XCHECK_SCOPES
+`endif
+
   // sram_fill(seed), generated for the netlist's four-state runs
 `ifdef XCHECK_SRAMS
   `include `XCHECK_SRAMS
@@ -552,6 +564,22 @@ module nbrx_xcheck_tb;
     end
 `ifdef XCHECK_PROVEN
     proven_reset();
+`endif
+`ifdef XCHECK_LOADS
+    begin
+      string load_name;
+      if ($value$plusargs("load=%s", load_name))
+        proven_load(load_name);
+    end
+`endif
+`ifdef XCHECK_SCOPES
+    begin
+      string dump_name;
+      if ($value$plusargs("dump=%s", dump_name)) begin
+        $dumpfile(dump_name);
+        dump_scopes();
+      end
+    end
 `endif
 
     fork
