@@ -14,17 +14,13 @@ checks and the hand-off that ``make views`` built from its final database. A
 figure that run 13 did not measure again is that of run 09 (release 1.0),
 and the text says so where it is given.
 
-The verdict of run 13's sign-off run, the one that ``make signoff`` starts,
-is not yet available. Of its checks, lock, rebuilt, placement, size, design,
-structure, grid, equiv, lvs, parasitics, electrical, corners, slack and
-bench had passed when these notes were written, and frozen and antenna do
-not apply. So every setup, hold, pulse width and minimum period item passed
-in every mode and corner, and no pin exceeds the 320 ps slew limit. The
-clocks check, with its slew at the register clock pins and its port skew
-items, had not yet reported. Of the own checks, the clock tree check and the
-cell, outline and utilization check passed on the final database, and the
-four-state reset check and the OCC simulation passed on the RTL. On the
-final netlist these two and the scan shift simulation had not yet run.
+Run 13's database is signed off. ``make signoff SIGNOFF_FLAGS=--record``,
+run again at commit 9da0f86 in the same build folder, found every stage up to
+date by content and ended SIGNOFF PASS (29 checks passed, and frozen,
+antenna, levels, faults and record do not apply). So every setup, hold,
+pulse width and minimum period item passed in every mode and corner, no pin
+exceeds the 320 ps slew limit, and the clock slew and port skew items of
+the clocks check passed.
 
 Hand-off
 --------
@@ -233,11 +229,11 @@ reads 257.4 to 333.4 ps for clk_nb (76.0 ps skew over 16,232 sinks) and
 163.6 to 215.0 ps for clk_uwb (51.4 ps skew over 3,903 sinks), against the
 specification's 350 ps and 80 ps, in the functional and capture modes. The
 registers on port paths lie closer to the mean. In the functional and
-capture modes of the run 09 sign-off (release 1.0, not yet measured on run
-13) none was more than 7.9 ps (clk_nb), 11.9 ps (clk_uwb) or 6.3 ps (pclk)
-from it at SS, and none more than 9.6, 12.8 and 6.3 ps at any corner. In
-shift that run counted 16,112 clk_nb registers as port registers, and these
-lay up to 24.1 ps from the mean.
+capture modes of run 13's sign-off none was more than 19.2 ps (clk_nb), 14.0
+ps (clk_uwb) or 38.1 ps (pclk) from it at SS, and none more than 19.2, 16.4
+and 38.1 ps at any corner. In shift, where the scan paths make most
+registers port registers, they lay up to 35.3 ps (clk_nb) and 27.7 ps
+(clk_uwb) from the mean.
 
 The chip's tree must treat each clock pin as a sink whose registers see the
 edge one mean insertion delay after the pin, and balance its own registers
@@ -260,10 +256,10 @@ insertion delay rather than at the clock port. The hand-off constraints do
 not need that procedure, because each mode is written out by ``write_sdc``
 from the final database with its parasitics loaded, and every delay carries
 the reference pin that it chose at the slow corner. The sign-off run chooses
-again at each corner, but in run 09 (release 1.0, not yet measured on run
-13) every port register of the functional and capture modes lay within 9.6
-ps (clk_nb), 12.8 ps (clk_uwb) and 6.3 ps (pclk) of the mean at every
-corner, so the choice moved a budget by less than that. The flow's stages
+again at each corner, but in run 13 every port register of the functional
+and capture modes lay within 19.2 ps (clk_nb), 16.4 ps (clk_uwb) and 38.1 ps
+(pclk) of the mean at every corner, so the choice moved a budget by less
+than that. The flow's stages
 choose the reference pins in the same way, once the parasitics of their
 stage are loaded.
 
@@ -520,9 +516,9 @@ with scan_clk idle low and high, on the RTL (``make occ-sim``) and on both
 OCCs and the test multiplexer as cut from the final netlist (``make
 occ-sim-netlist``). On run 13's RTL mask bit 0's pulse came 6.00 to 7.01 ns
 after the scan gate closed, every pulse fell on PLL edge 7 + i, and no pulse
-was a runt or merged with another. The simulation of the cut netlist had
-not yet run on run 13's final netlist. On run 09's (release 1.0) it gave
-the same figures. The last
+was a runt or merged with another. The simulation of the cut netlist gave
+the same figures on run 13's final netlist, and a clock gate behind each
+OCC passed pulses only with its enable set. The last
 masked pulse therefore ends about 11 ns after the gate closes, well inside
 the 200 ns window. The window itself is set by the tester and is not timed.
 
@@ -578,19 +574,20 @@ Power and supply
 The block has one supply, VDD at 0.63 V at the slow corner, and ground VSS.
 Power was measured only at SS, the sign-off power corner, on the bench's
 workload at the sign-off periods in the functional mode. TT and FF were
-not measured. The figures below are run 09's (release 1.0), because run
-13's sign-off run had not yet reported its power and drop.
+not measured.
 
-==============================  ========
-run 09, SS, workload            mW
-==============================  ========
-total                           104.5
-SRAMs                           46.8
-clock network                   28.2
-sequential                      23.6
-combinational                   6.0
-leakage (included above)        3.8
-==============================  ========
+==============================  ========  ========
+SS, workload                    run 13    run 09
+==============================  ========  ========
+total                           84.6      104.5
+SRAMs                           46.7      46.8
+clock network                   16.6      28.2
+sequential                      15.7      23.6
+combinational                   5.5       6.0
+leakage (included above)        3.6       3.8
+==============================  ========  ========
+
+Run 13 is release 1.1, with 223 clock gates, and run 09 is release 1.0.
 
 The SRAMs take 45% of the total. Their figure is the fakeram Liberty's own
 power plus a fixed allowance in the sign-off configuration (3 mW for each
@@ -598,21 +595,21 @@ of the six 64x256 macros and 1 mW for each of the other three, 21 mW in
 all), so it is an estimate. Glitch power is not counted, because the
 activity comes from a simulation without cell delays.
 
-The static drop of the block alone was measured by the sign-off run with
-ideal supplies at its 30 M9 pin shapes per net, at the SS power above.
+The static drop of the block alone was measured by run 13's sign-off run
+with ideal supplies at its 30 M9 pin shapes per net, at the SS power above.
 
 =====  =========  =========  ======================  =========================
 net    drop       of 0.63 V  worst point             limit
 =====  =========  =========  ======================  =========================
-VDD    8.55 mV    1.36%      clkbuf_leaf_170_nb_clk  12.6 mV (2%), met
-VSS    11.9 mV    1.89%      clkbuf_6_24_0_nb_clk    12.6 mV (2%), met
+VDD    8.32 mV    1.32%      u_vit/u_surv/u_mem      12.6 mV (2%), met
+VSS    8.95 mV    1.42%      u_vit/u_surv/u_mem      12.6 mV (2%), met
 =====  =========  =========  ======================  =========================
 
 The chip's own drop from its supply to the block's M9 pins adds to these,
 on each rail. The supply left to a cell inside the block is 0.63 V less the
 chip's VDD drop, the block's VDD drop, the chip's VSS rise and the block's
 VSS rise. Whatever static budget the chip sets per rail, its grid has that
-budget less 8.55 mV (VDD) and 11.9 mV (VSS) at run 09's layout (release 1.0). Run 04, whose
+budget less 8.32 mV (VDD) and 8.95 mV (VSS) at run 13's layout. Run 04, whose
 M8 and M9 straps repeated every 21.6 um and which had 15 M9 pin shapes per
 net, dropped 26.8 mV and 28.7 mV and missed the limit.
 

@@ -144,8 +144,8 @@ and holds the figures that later sign-off runs are compared with.
      - 26,806 (global routing)
      - run12_gated.rst
    * - 13
-     - 80010f2, 7aaf2f7 (ECO and final)
-     - GDS, whole sign-off run
+     - 80010f2, 7aaf2f7 (ECO and final), 9da0f86 (sign-off)
+     - GDS, SIGNOFF PASS
      - +34.0 (sign-off)
      - 0
      - +5.9 (sign-off, FF)

@@ -157,18 +157,35 @@ alone, SLVT 19.1%, utilization 52.4%), the scan shift simulation (16
 chains) and the OCC simulation on the netlist pass, and so does the
 four-state reset check on the RTL.
 
-The four-state reset check on run 13's synthesized netlist fails in all four
-runs::
+The four-state reset check on run 13's synthesized netlist failed in all
+four runs::
 
     XCHECK FAIL 1944.862 ns: hop_chan[35:30] is unknown (with its hop_strobe high), 1924.862 ns after the end of reset
 
 Its two-state form passes on the same netlist, four pairs of power-up
-states with equal whole-line traces. 17 flops are unknown at the end of
-reset in the netlist only (16 bin rotator sine and cosine flops, which the
-check has let pass before, and u_demod.a_step[1], whose reset the check
-proves). Release 1.0's and run 12's synthesized netlists passed this check,
-so one of the three RTL repairs is the first suspect; the cause has not
-been traced.
+states with equal whole-line traces. Traced through a dump of every
+module's nets, the x comes from gate-level pessimism. When TE_CH_CTRL starts
+channel 5, the D input of bit 4 of its hop_index is (r OR NOT q) AND (q OR
+s) with r and s at 0, which is 0 for either value of q, but q is still x
+from power-up. The x passes the channel's first session load into the hop
+address of its refill, and the hop number read at an x address reaches
+hop_chan. The RTL loads 0. Run 12's netlist passed the check, and which
+change of synthesis input brought this cone into run 13's was not
+traced.
+
+Commit 504a26c adds proven loads to the check (doc/xcheck.rst): a failing
+output is traced back to the clock edges that loaded the x, and where D is
+one value for every value of the x inputs of its cone, that value is forced
+at that edge in the next round. On this netlist the check passes after two
+rounds, with three loads in each run::
+
+    power_up_known.a: u_te.hop_addr[4]$_DFF_P_ takes x at 665.314 ns, where D is 0 for every value of its 1 unknown inputs, proven over 11 gates
+    power_up_known.a: u_te.g_chan[5].u_chan.hop_index[4]$_SDFFE_PP0P_ takes x at 665.314 ns, where D is 0 for every value of its 10 unknown inputs, proven over 28 gates
+    power_up_known.a: u_te.hop_addr[4]$_DFF_P_ takes x at 1953.376 ns, where D is 0 for every value of its 1 unknown inputs, proven over 11 gates
+    xcheck: PASS, in 4 runs with two sets of sram words no control output of the netlist unknown after reset, data outputs known while valid and equal for both sets
+
+A damaged copy in which hop_strobe[5] takes an undriven net into its D is
+rejected, its trace ending at that net with no proven load.
 
 flow/hold_buffers.tcl on the final database counts 2,681 hold cells: 1,578
 on SRAM inputs, 533 on scan links and 570 others (release 1.0: 2,833, with
@@ -196,3 +213,50 @@ In the clock network the 574 BUFx12f leaf buffers take 6.9 mW (602 BUFx24
 took 13.5 mW in run 12). The 80 clone group buffers that stayed BUFx24 take
 2.7 mW, the 37 smaller ones 0.6 mW, the branch buffers 3.9 mW and the 666
 gates and clones 1.5 mW. Both power targets are met at the second attempt.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran again at commit
+9da0f86 in the same build folder. Every stage was up to date by content, so
+only the sign-off command and the own checks ran. The command took 9,388 s
+beside other work on the machine and ended::
+
+    PASS  slack        54 of 54 items passed, 2926 s
+    PASS  ir           2 of 2 items passed, 7967 s
+    PASS  drc          3 of 3 items passed, 8788 s
+    PASS  gatesim      24 of 24 items passed, 8806 s
+    PASS  mutants      2 of 2 items passed, 9388 s
+    SIGNOFF PASS nbrx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+=====================  ==========================================================
+check                  run 13
+=====================  ==========================================================
+slack                  setup +34.0 ps at SS (epoch_ready to u_te/epoch_data[40]),
+                       hold +5.9 ps at FF, in every mode
+clocks                 port register skew at most 19.2 ps (clk_nb), 16.4 ps
+                       (clk_uwb) and 38.1 ps (pclk) in func; clock pin slew
+                       42.3 ps at TT
+power                  84.6 mW (clock 16.6, sequential 15.7, combinational 5.5,
+                       SRAMs 46.7, leakage 3.6)
+ir                     VDD 8.32 mV (1.32%), VSS 8.95 mV (1.42%), worst at
+                       u_vit/u_surv/u_mem
+drc                    0 violations in the 113 windows drawn of 561
+coverage               99.65% of lines, 99.31% of branches
+mutants                28 of 30 (all), 18 of 20 (control, 3 more proved
+                       equivalent)
+=====================  ==========================================================
+
+The mutants check passes, but four mutants survive. Three are those that no
+test can reach (doc/verification.rst, Mutants). The fourth, the table
+access condition of u_apb.u_uwb (tbl_we and the other table request
+registers loading in every cycle), was caught by the tables run while table
+accesses waited behind refills, and survives since the timing engine
+repair.
+
+Of the own checks, the four-state reset check on the RTL, the two-state
+check on the netlist, the OCC simulations on the RTL and on the netlist, the
+scan shift simulation (16 chains), the clock tree check (as above) and the
+cell check passed. The four-state check on the netlist failed as above,
+because this command ran before commit 504a26c. runs/signoff.csv holds the
+figures that this run recorded.
