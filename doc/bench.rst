@@ -166,10 +166,19 @@ rate           CORR_DROPS = 0, CORR_UPDATES = 8 per sample, and at least 500
                centre and 2.5 kHz above it, and at carrier phases 0 to 330
                degrees in steps of 30. They are built and predicted as the
                drift frames of lag0, at the highest input rate (a strobe
-               every 48 cycles). Every frame must arrive with its payload,
-               and no other frame may appear, so timing tracking must hold
-               the window on a clean signal. ``+phase_preamble=N`` (1 to 8)
-               and ``+phase_bytes=N`` (1 to 5) change the frames.
+               every 48 cycles). Each frame's first chip edge is at input
+               sample 2 of its slot, so every chip edge lies midway between
+               two 4 MS/s samples, and the half-sine is sampled from the chip
+               edge, which gives a zero sample at every edge. The amplitude
+               is three quarters up the range that decides at the end of the
+               first preamble symbol, or a quarter lower each time the
+               frame's end would reach the threshold. A timing detector that
+               compares the sizes of the rails' transitions, not
+               correlations, walks the window late under this alignment and
+               amplitude. Every frame must arrive with its payload, and no
+               other frame may appear, so timing tracking must hold the
+               window on a clean signal. ``+phase_preamble=N`` (1 to 8) and
+               ``+phase_bytes=N`` (1 to 5) change the frames.
 reset_nb       See below.
 reset_uwb      See below.
 reset_all      See below.

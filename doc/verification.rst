@@ -40,8 +40,9 @@ rate                Sample arrivals on both cycle parities and in bursts. Checks
                     update rate, that no sample is dropped at the rated load, and
                     that each COUNT_CLEAR bit clears its own counter only. Then
                     clean uncoded frames at twelve carrier phases, with half-sine
-                    and rectangular chips, on and off the bin centre, each of which
-                    must be received whole (timing tracking on a clean signal).
+                    and rectangular chips, on and off the bin centre, and chip
+                    edges midway between 4 MS/s samples, each of which must be
+                    received whole (timing tracking on a clean signal).
 reset_nb            rst_nb_n alone at its minimum length, in mid-traffic and in each
                     cycle of an event transfer. Checks that no epoch comes from a
                     discarded record, that partial sums from before the reset give no

@@ -1,6 +1,9 @@
   // clean uncoded frames built by the bench at carrier phases 0 to 330 degrees, half-sine and rectangular chips,
-  // at the bin centre and 2.5 kHz above it, six frames a channel one slot apart
+  // at the bin centre and 2.5 kHz above it, six frames a channel one slot apart.
+  // chip edges fall midway between 4 MS/s samples and the amplitude is high, because under these a timing detector
+  // that weighs the sizes of the rails' transitions walks the window late
   localparam int  PhaseFrames  = 48;
+  localparam int  PhaseLead    = 2;
   localparam int  PhaseMost    = 5;
   localparam int  PhaseLong    = 8;
   localparam real PhaseOffset  = 2500.0 / 16.0e6;
@@ -21,6 +24,7 @@
   int phase_bytes;
   int phase_preamble;
   int phase_slot;
+  int phase_lower;
 
   // frame f: shape, offset and phase from its number, channel f mod 8, slot f / 8
   function automatic void phase_pick(int f);
@@ -48,14 +52,16 @@
     return phase_preamble + 2 * (2 + phase_bytes);
   endfunction
 
+  // half-sine sampled from the chip edge, so every edge has a zero sample
   function automatic real phase_pulse(int n);
-    return (phase_shape == 0) ? $sin(Pi * ((n % 16) + 0.5) / 16.0) : 1.0;
+    return (phase_shape == 0) ? $sin(Pi * (n % 16) / 16.0) : 1.0;
   endfunction
 
-  // the frame of channel c from input sample 0, as drift_wave builds its frames
+  // the frame of channel c, its first chip edge at input sample PhaseLead
   function automatic void phase_wave(int c, real amplitude, int count);
     int chips;
     int index;
+    int k;
     real rail_i;
     real rail_q;
     real turns;
@@ -65,12 +71,13 @@
     for (int n = 0; n < count; n++) begin
       rail_i = 0.0;
       rail_q = 0.0;
-      index = n / 16;
-      if (2 * index < chips)
-        rail_i = ((chip(phase_symbol(2 * index / 32), (2 * index) % 32) != 0) ? 1.0 : -1.0) * phase_pulse(n);
-      index = (n - 8) / 16;
-      if (n >= 8 && 2 * index + 1 < chips)
-        rail_q = ((chip(phase_symbol((2 * index + 1) / 32), (2 * index + 1) % 32) != 0) ? 1.0 : -1.0) * phase_pulse(n - 8);
+      k = n - PhaseLead;
+      index = k / 16;
+      if (k >= 0 && 2 * index < chips)
+        rail_i = ((chip(phase_symbol(2 * index / 32), (2 * index) % 32) != 0) ? 1.0 : -1.0) * phase_pulse(k);
+      index = (k - 8) / 16;
+      if (k >= 8 && 2 * index + 1 < chips)
+        rail_q = ((chip(phase_symbol((2 * index + 1) / 32), (2 * index + 1) % 32) != 0) ? 1.0 : -1.0) * phase_pulse(k - 8);
       turns = ((2 * drift_bin[c] - 7) * StepReset / 262144.0 + phase_tone * PhaseOffset) * n + phase_degrees / 360.0;
       drift_i[c].push_back(quantize(amplitude * (rail_i * $cos(2.0 * Pi * turns) - rail_q * $sin(2.0 * Pi * turns))));
       drift_q[c].push_back(quantize(amplitude * (rail_i * $sin(2.0 * Pi * turns) + rail_q * $cos(2.0 * Pi * turns))));
@@ -92,38 +99,47 @@
     at_end = drift_best(63, bin);
   endtask
 
-  // amplitude in the middle of the range that decides at the end of the preamble symbol, found from the metrics at
-  // amplitude 64 and then checked, and the whole frame at that amplitude
+  // amplitude three quarters up the range that decides at the end of the preamble symbol, or a quarter lower each time
+  // the frame's end reaches the threshold, found from the metrics at amplitude 64 and then checked, and the whole
+  // frame at that amplitude
   task automatic phase_fit(int c, output int metric, output int bin);
     int pre;
     int at_end;
     int low;
     int high;
+    int top;
     int amplitude;
     int last;
     int best_bin;
+    string problem;
     metric = 0;
     phase_metrics(c, 64, pre, at_end, bin);
     low = (64 * phase_thresh + at_end - 1) / at_end;
     high = (pre == 0) ? 127 : (64 * phase_thresh - 1) / pre;
-    amplitude = (low + ((high > 127) ? 127 : high)) / 2;
-    phase_metrics(c, amplitude, pre, at_end, bin);
-    if (low > high || pre >= phase_thresh || at_end < phase_thresh) begin
-      fail($sformatf("phases: no amplitude decides channel %0d at the end of its preamble symbol (shape %0d, offset %0d, %0d deg)",
-                     c, phase_shape, phase_tone, phase_degrees));
-      return;
-    end
+    top = (high > 127) ? 127 : high;
     last = 63 + 64 * (phase_symbols() - 1);
-    phase_wave(c, real'(amplitude), 4 * (last + 1) + 8);
-    drift_front(c, last + 130);
-    metric = drift_best(63, best_bin);
-    for (int m = last - 16; m < last + 130; m++) begin
-      if (drift_best(m, best_bin) >= phase_thresh) begin
-        fail($sformatf("phases: the frame on channel %0d reaches the threshold again at its end (sample %0d)", c, m));
-        metric = 0;
-        return;
+    for (int quarters = 3; quarters >= 0 && metric == 0; quarters--) begin
+      amplitude = low + quarters * (top - low) / 4;
+      phase_metrics(c, amplitude, pre, at_end, bin);
+      if (low > high || pre >= phase_thresh || at_end < phase_thresh) begin
+        problem = $sformatf("no amplitude decides channel %0d at the end of its preamble symbol (shape %0d, offset %0d, %0d deg)",
+                            c, phase_shape, phase_tone, phase_degrees);
+        continue;
       end
+      phase_wave(c, real'(amplitude), 4 * (last + 1) + 8);
+      drift_front(c, last + 130);
+      metric = drift_best(63, best_bin);
+      for (int m = last - 16; m < last + 130 && metric != 0; m++) begin
+        if (drift_best(m, best_bin) >= phase_thresh) begin
+          problem = $sformatf("the frame on channel %0d reaches the threshold again at its end (sample %0d)", c, m);
+          metric = 0;
+        end
+      end
+      if (metric != 0 && quarters < 3)
+        phase_lower++;
     end
+    if (metric == 0)
+      fail({"phases: ", problem});
   endtask
 
   // strobes, decisions and frame words of all frames; frames start on a multiple of 256 4 MS/s samples, where the
@@ -145,6 +161,7 @@
     dec_count = 0;
     frame_count = 0;
     left_out = 0;
+    phase_lower = 0;
     drift_reference();
     for (int f = 0; f < phase_frames; f++) begin
       phase_pick(f);
@@ -199,8 +216,8 @@
     foreach (strobes[k])
       dfe_mem[k + 1] = strobes[k];
     dfe_count = strobes.size();
-    $display("phases: %0d frames of %0d bytes, %0d left out for their decided bin, %0d strobes from cycle %0d", PhaseFrames,
-             phase_bytes, left_out, dfe_count, base);
+    $display("phases: %0d frames of %0d bytes, %0d at a lower amplitude, %0d left out for their decided bin, %0d strobes from cycle %0d",
+             PhaseFrames, phase_bytes, phase_lower, left_out, dfe_count, base);
     if (drift_taps == 64 && left_out != 0)
       fail("phases: with 64 taps every frame must be decided on its own bin");
   endtask
