@@ -72,7 +72,7 @@ specification allows, and runs rate with ``+corr_taps=32``, so that the
 testbench predicts the decisions of its own frames with 32 taps. With 32 taps
 the detector decides some frames on a neighbouring bin, a whole bin more
 offset than the demodulator follows, so the testbench leaves out the frames
-that its model decides so (17 of the 48). The target fails unless the run
+that its model decides so (16 of the 48). The target fails unless the run
 ends with ``BENCH PASS``.
 
 Case files
