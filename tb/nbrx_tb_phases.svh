@@ -126,7 +126,7 @@
                             c, phase_shape, phase_tone, phase_degrees);
         continue;
       end
-      phase_wave(c, real'(amplitude), 4 * (last + 1) + 8);
+      phase_wave(c, real'(amplitude), 4 * (last + 1) + 8 + PhaseLead);
       drift_front(c, last + 130);
       metric = drift_best(63, best_bin);
       for (int m = last - 16; m < last + 130 && metric != 0; m++) begin
