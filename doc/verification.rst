@@ -40,8 +40,9 @@ rate                Sample arrivals on both cycle parities and in bursts. Checks
                     update rate, that no sample is dropped at the rated load, and
                     that each COUNT_CLEAR bit clears its own counter only. Then
                     clean uncoded frames at twelve carrier phases, with half-sine
-                    and rectangular chips, on and off the bin centre, each of which
-                    must be received whole (timing tracking on a clean signal).
+                    and rectangular chips, on and off the bin centre, and chip
+                    edges midway between 4 MS/s samples, each of which must be
+                    received whole (timing tracking on a clean signal).
 reset_nb            rst_nb_n alone at its minimum length, in mid-traffic and in each
                     cycle of an event transfer. Checks that no epoch comes from a
                     discarded record, that partial sums from before the reset give no
@@ -71,7 +72,7 @@ specification allows, and runs rate with ``+corr_taps=32``, so that the
 testbench predicts the decisions of its own frames with 32 taps. With 32 taps
 the detector decides some frames on a neighbouring bin, a whole bin more
 offset than the demodulator follows, so the testbench leaves out the frames
-that its model decides so (17 of the 48). The target fails unless the run
+that its model decides so (16 of the 48). The target fails unless the run
 ends with ``BENCH PASS``.
 
 Case files
