@@ -1278,6 +1278,7 @@
     end
     abandoned_read();
     uwb_jump();
+    cut_write();
   endtask
 
   // hop strobes of any channel, also while the monitors are suspended
@@ -1353,6 +1354,93 @@
     if (guard >= 40)
       fail("tables: the channels were still catching up after 40 us");
     apb_expect(RegHop + 12'(4 * entry), '1, word);
+  endtask
+
+  // a hop write cut by rst_uwb_n after the uwb side took it, with clk_uwb stopped before the macro write, and a
+  // write of another entry refused during the reset, which must not lend the cut write its data
+  task automatic cut_write();
+    int first;
+    int second;
+    longint setup_edge;
+    longint take;
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit write_done;
+    bit pulse_done;
+    real restart;
+    first = -1;
+    second = -1;
+    for (int i = 255; i >= 0 && second < 0; i--) begin
+      if (hop_ok[i])
+        continue;
+      if (first < 0)
+        first = i;
+      else
+        second = i;
+    end
+    if (second < 0) begin
+      fail("cut_write: no two unused hop entries");
+      return;
+    end
+
+    // every channel stopped, so that no refill delays the grant
+    armed = 1'b0;
+    for (int c = 0; c < 8; c++)
+      apb_write(RegChCtrl + 12'(4 * c), 32'(c));
+    apb_write(RegHop + 12'(4 * first), 32'h0C);
+    apb_write(RegHop + 12'(4 * second), 32'h15);
+    #200.0;
+
+    // the setup phase ends at a pclk edge clear of clk_uwb edges, and the uwb side takes the write at the third
+    // clk_uwb edge after it
+    setup_edge = pclk_abs + 2;
+    while (edge_distance(pclk_edge_time(setup_edge + 1), UwbPhase, UwbPeriod) < 0.25)
+      setup_edge++;
+    take = uwb_edge_after(pclk_edge_time(setup_edge + 1)) + 2;
+    apb_at_edge = setup_edge;
+    write_done = 1'b0;
+    fork
+      begin
+        apb_xfer(RegHop + 12'(4 * first), 1'b1, 32'h33, rdata, err, cycles);
+        write_done = 1'b1;
+      end
+    join_none
+    #(uwb_edge_time(take) + 0.5 * UwbPeriod - $realtime);
+    uwb_stopped = 1'b1;
+
+    // the reset while clk_uwb stands, long enough to outlast the restart by its minimum length
+    go_safe(0.5);
+    pulse_done = 1'b0;
+    fork
+      begin
+        reset_pulse(1'b0, 1'b1, 1'b0, 4.0 * ResetMin);
+        pulse_done = 1'b1;
+      end
+    join_none
+    while (!write_done)
+      @(negedge pclk);
+    if (!err)
+      fail("cut_write: the hop write cut by rst_uwb_n completed without pslverr");
+    apb_xfer(RegHop + 12'(4 * second), 1'b1, 32'h2A, rdata, err, cycles);
+    if (!err || cycles != 1)
+      fail($sformatf("cut_write: hop write during the uwb reset gave pslverr %0d after %0d access cycles", err, cycles));
+    restart = $realtime;
+    uwb_stopped = 1'b0;
+    if (uwb_rst_at + 4.0 * ResetMin - restart < ResetMin)
+      fail("cut_write: rst_uwb_n held for less than its minimum length after clk_uwb restarted");
+    while (!pulse_done)
+      @(negedge pclk);
+    repeat (4)
+      @(negedge pclk);
+
+    // the write taken before the reset reached the uwb side lands whole, and the refused one not at all
+    apb_read(RegHop + 12'(4 * first), rdata);
+    if (rdata != 32'h33)
+      fail($sformatf("cut_write: HOP[%0d] reads 0x%08h after its write was cut, expected 0x00000033", first, rdata));
+    apb_expect(RegHop + 12'(4 * second), '1, 32'h15);
+    $display("cut_write: hop write at entry %0d cut by rst_uwb_n with clk_uwb stopped from %0.1f to %0.1f ns",
+             first, uwb_edge_time(take), restart);
   endtask
 
   task automatic run_main();
