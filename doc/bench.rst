@@ -199,7 +199,7 @@ tables         Every written table entry is read back right after a hop
                then restarted far behind uwb_time, a hop read is cut by
                presetn in its second access cycle while the channels catch
                up, and a bus write follows. The entry read must come back
-               unchanged. Finally all channels are stopped and restarted on
+               unchanged. Then all channels are stopped and restarted on
                one session of 1,024-cycle slots, 37 cycles apart, and
                uwb_time jumps forward by 4,096, 65,536 and 262,144 cycles,
                each time halfway between boundaries. Thirty table accesses
@@ -208,6 +208,18 @@ tables         Every written table entry is read back right after a hop
                its data with at most 8 wait states (4 pclk wait states plus
                16 clk_uwb cycles, rounded up to pclk), and the catch-up must
                give at least 8 strobes per 1,024 cycles of the jump.
+               Finally every channel is stopped and a write of an unused hop
+               entry is timed so that the UWB side takes it at the third
+               clk_uwb edge after its setup phase. clk_uwb is stopped right
+               after that edge, before the timing engine grants the write,
+               and rst_uwb_n is asserted. The write must end with PSLVERR,
+               and a write of another entry during the reset must be refused
+               in its first access cycle. That refused write changes the
+               held request while the table request still waits. clk_uwb
+               then restarts, and rst_uwb_n stays low for at least 20 ns
+               after that. The cut write must have landed with its own data
+               (the grant and the macro write come before the reset reaches
+               the UWB domain), and the other entry must be unchanged.
 =============  ==============================================================
 
 Reset runs

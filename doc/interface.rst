@@ -74,9 +74,11 @@ states for a register and 4 for a table, and a table access may wait a further
 16 clk_uwb cycles for refills. pslverr is high only for an access to an NB or
 UWB register or table whose domain is in reset when the access starts or is
 reset while the access waits. An access that starts during the reset has no
-effect and completes in its first access cycle. While presetn is asserted the
-bus must be idle, as APB requires, and the slave holds pready low. An access
-may start as soon as presetn is high. One whose setup phase ends at the
+effect and completes in its first access cycle. An access that a reset cuts
+short while it waits is performed whole, with its own address and data, or
+not at all. While presetn is asserted the bus must be idle, as APB
+requires, and the slave holds pready low. An access may start as soon as
+presetn is high. One whose setup phase ends at the
 second pclk edge that samples presetn high finds the register file still in
 reset and takes one wait state more. Unmapped addresses read 0 and ignore
 writes without error. A write to a read-only register has no effect.

@@ -209,8 +209,10 @@ pending register of the event crossing (frames stops clk_uwb across five
 decisions, so records wait there), the load condition of the sign of the
 winner's real part in the symbol picker (lag0's frames with a slow chip
 clock need offset and timing tracking to work), and the table access
-condition (tables cuts a hop read with presetn while refills hold the
-port). No test can reach the three that remain. Bit 11 of the decision
+condition of the table request fields (tables stops clk_uwb between the
+take and the grant of a hop write, cuts it with rst_uwb_n, and lets a
+refused write change the held request before the write reaches the
+macro). No test can reach the three that remain. Bit 11 of the decision
 metric is never set, because 64 taps of samples saturated at ±15 give at
 most 1,920. A stale write of a correlator macro lands on the word being
 read, and the right word overwrites it three cycles later, long before the
