@@ -54,20 +54,32 @@ or the late correlation of the decided chips beats the on-time one, which
 only the samples beside each chip transition decide (commit 13f2aba). The
 track field of each channel grows from 19 to 32 bits.
 
-The phase sweep in the rate run sends 48 clean uncoded frames (eight
+The phases frames in the rate run send 48 clean uncoded frames (eight
 preamble symbols, PHR 0x03, four 3-byte payloads) at carrier phases 0 to
 330 degrees in steps of 30, with half-sine and rectangular chips, at the
-bin centre and 2.5 kHz off it, and ``make taps32`` runs it on a 32-tap
-build. It passes on the mended RTL, 48 of 48 frames (31 of 31 at 32 taps,
-where 17 frames decided on a neighbouring bin are left out). It also
-passes on the RTL before the mend, and so does every variation of the
-fault's own case that was built in the testbench (amplitude 108 on channel
-2, +18.09 kHz, 90 degrees, PDET_HOLDOFF = 3000, strobes 48 cycles apart,
-frame starts moved by single samples, half-sine sampled at two offsets,
-twelve frames in a row). A trace of the window in a copy of the old RTL
-flipped between bases 38 and 39 and never walked on. No test therefore
-shows the fault, and the demodulator's mend rests on the analysis above.
-This is a listed miss.
+bin centre and 2.5 kHz off it. As first built, with each chip edge on a 4
+MS/s sample and the half-sine sampled at sample centres, they passed on the
+RTL before the mend too, and a trace of the old window only flipped between
+bases 38 and 39. A bit model of the old demodulator, matched to a probed
+copy of its RTL window by window, showed that the fault needs the chip
+edges midway between two 4 MS/s samples and the half-sine sampled from the
+chip edge. The frames now start so (commit 0f6d032), and on the RTL before
+the mend the first case of the fault walks the window from base 38 to 42
+and loses the frame.
+
+============================  ==============================  ==============
+rate run                      RTL before the mend             mended RTL
+============================  ==============================  ==============
+CORR_TAPS 64                  fails, 13 errors: 8 of the 24   passes, 48 of
+                              half-sine frames wrong, one     48
+                              with PHR 0x83, one stuck in a
+                              long frame after PHR 0x75
+CORR_TAPS 32 (make taps32)    fails, 12 errors, 5 frames      passes, 32 of
+                              wrong                           32
+============================  ==============================  ==============
+
+At 32 taps 16 frames decided on a neighbouring bin are left out. Every
+rectangular-chip frame is received by both RTLs.
 
 Synthesis to global routing
 ---------------------------
@@ -252,7 +264,20 @@ test can reach (doc/verification.rst, Mutants). The fourth, the table
 access condition of u_apb.u_uwb (tbl_we and the other table request
 registers loading in every cycle), was caught by the tables run while table
 accesses waited behind refills, and survives since the timing engine
-repair.
+repair. A presetn cut cannot reach it within the reset rules, because the
+timing engine ends a table access within about 7 clk_uwb cycles. Commit
+9c40233 adds a check to the tables run: a hop write is cut by rst_uwb_n
+while clk_uwb is stopped after the UWB side took it, and a write refused
+during the reset loads the held request. The RTL passes, and a copy with
+the mutant applied by hand fails::
+
+    cut_write: HOP[249] reads 0x0000002a after its write was cut, expected 0x00000033
+
+Reading the RTL for that check showed a weakness that is not simulated. If
+clk_uwb stops one edge earlier, after the request has crossed into the UWB
+side but before the UWB side acts on it, the refused write's request would
+be acted on for two edges after the clock starts again, before the reset
+reaches the UWB side, and would land in the table.
 
 Of the own checks, the four-state reset check on the RTL, the two-state
 check on the netlist, the OCC simulations on the RTL and on the netlist, the
