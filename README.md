@@ -142,7 +142,9 @@ three commits changed checks and the testbench:
   5's hop_index, whose D is (r OR NOT q) AND (q OR s) with r and s at 0 when
   the channel starts. On run 13's synthesized netlist the check passes in two
   rounds, and a copy with an undriven net in the D cone of hop_strobe[5] is
-  rejected (runs/run13_release.rst).
+  rejected (runs/run13_release.rst). `make xcheck-netlist` at 504a26c, in a
+  second clone holding run 13's synthesized netlist, passes both forms in
+  63 minutes.
 - 0f6d032: the rate run's phases frames show the demodulator's timing fault
   on the old RTL (above).
 - 9c40233: the tables run cuts a hop write with rst_uwb_n while clk_uwb is
@@ -163,8 +165,7 @@ Closed:
 
 Open:
 - The bench-dependent checks (bench, coverage, gatesim, mutants) have not
-  yet been run by the sign-off command at 9c40233, and `make
-  xcheck-netlist` at 504a26c had not ended when this was written.
+  yet been run by the sign-off command at 9c40233.
 - Three mutants of the draw survive that no test can reach
   (doc/verification.rst, Mutants).
 - Found by reading the RTL, not simulated: if clk_uwb stops after a table
