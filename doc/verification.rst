@@ -194,16 +194,20 @@ Mutants
 
 ``signoff run signoff/nbrx.toml --only mutants`` draws 30 mutants over all
 modules and 20 more in control logic, and every run of the testbench must
-pass without them. Run 05's sign-off run gave the results below.
+pass without them. Run 13's sign-off run gave the results below, and the
+sign-off command gave the same at commit 9c40233.
 
 =============  ===========  ========  =====
 draw           caught       share     bar
 =============  ===========  ========  =====
 all modules    28 of 30     93.3%     85%
-control logic  19 of 20     95.0%     70%
+control logic  18 of 20     90.0%     70%
 =============  ===========  ========  =====
 
-Four survivors of the earlier draw are now caught: the carry bit of the
+Three more mutants of the control draw are proved equivalent by the
+command and are not counted.
+
+Three survivors of the earlier draw are now caught, and a fourth is caught only in part: the carry bit of the
 timestamp conversion (reset_nb puts a boundary 200 cycles after the last
 decision, so the epoch must be exact), the bin of a record held in the
 pending register of the event crossing (frames stops clk_uwb across five
@@ -213,7 +217,12 @@ clock need offset and timing tracking to work), and the table access
 condition of the table request fields (tables stops clk_uwb between the
 take and the grant of a hop write, cuts it with rst_uwb_n, and lets a
 refused write change the held request before the write reaches the
-macro). No test can reach the three that remain. Bit 11 of the decision
+macro). That check fails on a copy in which every table request field loads
+in every cycle, but the draw's mutant 100 makes only tbl_we load so, and it
+survives. tbl_we is taken into the macro request at the first clk_uwb edge
+after the restart, before it reloads, so a refused read as the last access
+does not catch it either (tried on a hand-built copy, not committed). No
+test can reach the three others that remain. Bit 11 of the decision
 metric is never set, because 64 taps of samples saturated at ±15 give at
 most 1,920. A stale write of a correlator macro lands on the word being
 read, and the right word overwrites it three cycles later, long before the

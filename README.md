@@ -149,9 +149,12 @@ three commits changed checks and the testbench:
   on the old RTL (above).
 - 9c40233: the tables run cuts a hop write with rst_uwb_n while clk_uwb is
   stopped after the UWB side took it, and a refused write changes the held
-  request. Mutant 100 of the sign-off draw (the table request fields loading
-  in every cycle), which had survived since the timing engine repair, fails
-  this check in a hand-built copy.
+  request. A hand-built copy in which every table request field loads in
+  every cycle fails this check, but mutant 100 of the sign-off draw, which
+  makes only tbl_we load so, still survives (see Open).
+- `signoff run --only bench,coverage,gatesim,mutants` at 9c40233: all four
+  pass (bench 18 of 18, runs 76 s in all; gatesim 24 of 24; mutants 28 of
+  30 and 18 of 20).
 
 Closed:
 - The release 1.1 targets: power 84.6 mW and clock network and
@@ -164,10 +167,12 @@ Closed:
   rejects all 13 damaged copies, and the pin order equals the committed one.
 
 Open:
-- The bench-dependent checks (bench, coverage, gatesim, mutants) have not
-  yet been run by the sign-off command at 9c40233.
-- Three mutants of the draw survive that no test can reach
-  (doc/verification.rst, Mutants).
+- Four mutants of the draw survive. Three no test can reach
+  (doc/verification.rst, Mutants). Mutant 100 (tbl_we of u_apb.u_uwb
+  loading in every cycle) survives since the timing engine repair and has
+  no test yet: a refused read as the last access before clk_uwb restarts
+  did not catch it, because tbl_we is taken at the first edge after the
+  restart.
 - Found by reading the RTL, not simulated: if clk_uwb stops after a table
   request has crossed into the UWB side but before the UWB side acts on it,
   and rst_uwb_n is then asserted, a write refused during the reset still
