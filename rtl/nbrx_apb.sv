@@ -125,16 +125,32 @@ module nbrx_apb (
     endcase
   end
 
-  // held request, shared by both crossings
-  logic [9:0]  hold_word;
-  logic        hold_write;
-  logic [31:0] hold_wdata;
+  // held requests, one per crossing, each loaded only when its crossing
+  // starts a request: a refused or local access, or a request on the other
+  // crossing, leaves it as it is, since a request that a reset cut short may
+  // still be taken by its domain when that domain's clock starts
+  logic [5:0]  nb_hold_word;
+  logic        nb_hold_write;
+  logic [15:0] nb_hold_wdata;
+  logic [9:0]  uwb_hold_word;
+  logic        uwb_hold_write;
+  logic [31:0] uwb_hold_wdata;
+  logic        nb_start;
+  logic        uwb_start;
 
   always_ff @(posedge p_clk) begin
-    if (decode) begin
-      hold_word <= word;
-      hold_write <= pwrite;
-      hold_wdata <= pwdata;
+    if (nb_start) begin
+      nb_hold_word <= word[5:0];
+      nb_hold_write <= pwrite;
+      nb_hold_wdata <= pwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge p_clk) begin
+    if (uwb_start) begin
+      uwb_hold_word <= word;
+      uwb_hold_write <= pwrite;
+      uwb_hold_wdata <= pwdata;
     end
   end
 
@@ -144,7 +160,6 @@ module nbrx_apb (
   logic        nb_ack;
   logic        nb_ack_sync;
   logic [31:0] nb_rdata;
-  logic        nb_start;
   logic        nb_done;
   logic        nb_abort;
 
@@ -178,7 +193,6 @@ module nbrx_apb (
   logic        uwb_ack;
   logic        uwb_ack_sync;
   logic [31:0] uwb_rdata;
-  logic        uwb_start;
   logic        uwb_done;
   logic        uwb_abort;
 
@@ -235,9 +249,9 @@ module nbrx_apb (
     .rst             (nb_rst),
     .link_rst        (p_rst_n),
     .req             (nb_req),
-    .addr            (hold_word[5:0]),
-    .write           (hold_write),
-    .wdata           (hold_wdata[15:0]),
+    .addr            (nb_hold_word),
+    .write           (nb_hold_write),
+    .wdata           (nb_hold_wdata),
     .ack             (nb_ack),
     .rdata           (nb_rdata),
     .cfg_rx_enable   (cfg_rx_enable),
@@ -267,9 +281,9 @@ module nbrx_apb (
     .rst              (uwb_rst),
     .link_rst         (p_rst_u),
     .req              (uwb_req),
-    .addr             (hold_word),
-    .write            (hold_write),
-    .wdata            (hold_wdata),
+    .addr             (uwb_hold_word),
+    .write            (uwb_hold_write),
+    .wdata            (uwb_hold_wdata),
     .low_word         (sched_low),
     .ack              (uwb_ack),
     .rdata            (uwb_rdata),

@@ -18,6 +18,13 @@ module nbrx_corr #(
   output logic        corr_drop_inc
 );
 
+  // 64 is the one allowed value: with fewer taps the lag-0 sum spans less than
+  // a symbol, and a clean frame can be decided on a neighbouring bin, a whole
+  // bin more offset than the demodulator tracks
+  if (CORR_TAPS != 64) begin : g_taps_not_allowed
+    $fatal(1, "nbrx_corr: CORR_TAPS is %0d, and only 64 is allowed", CORR_TAPS);
+  end
+
   // sample queue
   logic [2:0]  queue_chan [8];
   logic [5:0]  queue_idx [8];
