@@ -428,10 +428,12 @@ register file's LAST_STAMP and LAST_METRIC. A decision's timestamp lies between
 1 and 256 clk_nb cycles after the strobe of the DFE sample that completed the
 correlation window.
 
-A frame whose last symbol is 0 (a PHR of 0x00, or an uncoded payload whose
-last byte is below 0x10) can give a decision when its demodulator returns to
-idle, because that symbol correlates like a preamble symbol. The decision
-then gives a slot epoch and starts an SFD search with no preamble.
+A frame whose last symbol k is 0 to 7 (a PHR of 0x00, or an uncoded payload
+whose last byte is below 0x80) can give a decision after it ends: that symbol
+is symbol 0 delayed by 8k samples, so the window that ends 8k samples after
+the frame holds the first 64 - 8k samples of a preamble symbol. If M_best
+reaches PDET_THRESH there, with the demodulator idle, the decision gives a
+slot epoch and starts an SFD search with no preamble.
 
 Demodulator (nbrx_demod)
 ~~~~~~~~~~~~~~~~~~~~~~~~
