@@ -8,9 +8,6 @@ reads its case files from tests/cases/NAME/ and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. A case file that the run needs and that is missing fails the
 run with a message that names it. ``+case_dir=PATH`` reads the case files from
 PATH in place of tests/cases/NAME/, for damaged copies of a case.
-``+corr_taps=N`` (default 64) sets the tap count of the testbench's own
-detector model, which predicts the decisions of the frames that the
-testbench builds itself, and must match CORR_TAPS of the RTL under test.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -223,12 +220,18 @@ tables         Every written table entry is read back right after a hop
                after that edge, before the timing engine grants the write,
                and rst_uwb_n is asserted. The write must end with PSLVERR,
                and a write of another entry during the reset must be refused
-               in its first access cycle. That refused write changes the
-               held request while the table request still waits. clk_uwb
-               then restarts, and rst_uwb_n stays low for at least 20 ns
-               after that. The cut write must have landed with its own data
-               (the grant and the macro write come before the reset reaches
-               the UWB domain), and the other entry must be unchanged.
+               in its first access cycle, while the table request still
+               waits. clk_uwb then restarts, and rst_uwb_n stays low for at
+               least 20 ns after that. The cut write must have landed with
+               its own data (the grant and the macro write come before the
+               reset reaches the UWB domain), and the other entry must be
+               unchanged. The same is then done with clk_uwb stopped half a
+               period after the second clk_uwb edge that follows the setup
+               phase, with the request at the UWB synchronizer's output but
+               not yet taken (entries written 0x16 and 0x3C, the cut write
+               0x31, the refused one 0x15). After the restart the refused
+               write's entry must read 0x3C, and the cut write's entry 0x16
+               or 0x31.
 =============  ==============================================================
 
 Reset runs

@@ -250,9 +250,8 @@ about 48,000 placed instances after scan, clock trees and repair. The first
 synthesis of the whole RTL gave 106,172 cells, 20,122 of them flops (see the
 run records, run 01), because every flop needs an inverter where its inverted
 output cannot be folded into logic, and because the per-channel state of the
-demodulator, timing engine and bin rotator is held in flops. CORR_TAPS stays
-at 64: below 54 taps the highest lags leave the sixth macro unused, and 54
-taps would save about 1,500 cells, far from closing the gap.
+demodulator, timing engine and bin rotator is held in flops. CORR_TAPS is 64,
+the one value that the correlator allows (Correlator), so it offers no saving.
 
 Die. With 10,478 um2 of macros and 15,060 um2 of cells (flops counted as their
 scan twins), the first synthesis needed a 314.28 by 157.14 um outline at 53%
@@ -383,8 +382,11 @@ for every lag k below CORR_TAPS::
 where lag CORR_TAPS takes the value 0. The new lag 0 is the completed
 correlation of the last 64 samples against the preamble symbol and goes to the
 detector. Because every p lies within -30 to 30, a lag sums at most 64 terms and stays within
-±1,920, inside its 12-bit fields. CORR_TAPS is a parameter from 32 to 64,
-default 64, and lags at and above CORR_TAPS are neither computed nor written.
+±1,920, inside its 12-bit fields. CORR_TAPS is a parameter whose one
+allowed value is 64, and any other value stops elaboration: with fewer taps
+the lag-0 sum spans less than a symbol, bins are told apart less well, and a
+clean frame can be decided on a neighbouring bin, a whole bin more offset than
+the demodulator tracks.
 
 The partial sums live in SRAM, which no reset clears. The correlator therefore
 keeps one valid bit per word, cleared by the NB reset. The first update of a

@@ -66,14 +66,12 @@ tables              Session entries rewritten on live channels and table accesse
                     catching up, and table accesses within their bound meanwhile.
 ==================  ===================================================================
 
-The runs use the default CORR_TAPS of 64. ``make taps32`` builds the
-testbench on a copy of the RTL with CORR_TAPS at 32, the other value that the
-specification allows, and runs rate with ``+corr_taps=32``, so that the
-testbench predicts the decisions of its own frames with 32 taps. With 32 taps
-the detector decides some frames on a neighbouring bin, a whole bin more
-offset than the demodulator follows, so the testbench leaves out the frames
-that its model decides so (16 of the 48). The target fails unless the run
-ends with ``BENCH PASS``.
+The runs use CORR_TAPS = 64, the one value that the specification allows,
+and the rate run fails if its detector model decides any of its 48 frames on
+a bin other than the frame's own. ``make taps32`` takes a copy of the RTL
+whose CORR_TAPS default is 32 and passes only if both the synthesis front end
+(read_slang) and Verilator's elaboration stop with the correlator's message
+that only 64 is allowed.
 
 Case files
 ----------

@@ -279,8 +279,6 @@ module nbrx_tb;
       test = "";
     if (!$value$plusargs("case_dir=%s", case_dir))
       case_dir = "";
-    if (!$value$plusargs("corr_taps=%d", drift_taps))
-      drift_taps = 64;
     run_main();
   end
 

@@ -152,7 +152,6 @@
     int c;
     int slot;
     int start;
-    int left_out;
     longint cycle;
     longint done;
     logic [47:0] strobes [$];
@@ -160,7 +159,6 @@
     dfe_count = 0;
     dec_count = 0;
     frame_count = 0;
-    left_out = 0;
     phase_lower = 0;
     drift_reference();
     for (int f = 0; f < phase_frames; f++) begin
@@ -171,11 +169,10 @@
       if (metric == 0)
         return;
 
-      // with 32 taps the detector can take a neighbouring bin, a whole bin more offset than the demodulator follows,
-      // so such a frame is left out
+      // a frame decided on a neighbouring bin starts its demodulator a whole bin more offset than it follows
       if (bin != drift_bin[c]) begin
-        left_out++;
-        continue;
+        fail($sformatf("phases: frame %0d on channel %0d is decided on bin %0d, not its own bin %0d", f, c, bin, drift_bin[c]));
+        return;
       end
       start = slot * phase_slot;
       while (wave_i[c].size() < start) begin
@@ -216,16 +213,14 @@
     foreach (strobes[k])
       dfe_mem[k + 1] = strobes[k];
     dfe_count = strobes.size();
-    $display("phases: %0d frames of %0d bytes, %0d at a lower amplitude, %0d left out for their decided bin, %0d strobes from cycle %0d",
-             PhaseFrames, phase_bytes, phase_lower, left_out, dfe_count, base);
-    if (drift_taps == 64 && left_out != 0)
-      fail("phases: with 64 taps every frame must be decided on its own bin");
+    $display("phases: %0d frames of %0d bytes, %0d at a lower amplitude, %0d strobes from cycle %0d",
+             PhaseFrames, phase_bytes, phase_lower, dfe_count, base);
   endtask
 
-  // after an nb reset, with BIN_STEP and NCO_FREQ at their reset values and PDET_THRESH scaled to the taps
+  // after an nb reset, with BIN_STEP and NCO_FREQ at their reset values
   task automatic run_phases();
     reset_checked(1'b1, 1'b0, 1'b0, 0);
-    phase_thresh = ThreshReset * drift_taps / 64;
+    phase_thresh = ThreshReset;
     apb_write(RegThresh, 32'(phase_thresh));
 
     // a slot holds the frame and 64 samples more, rounded up to 256 samples, the period of the bin rotator phases

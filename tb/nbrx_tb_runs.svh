@@ -1279,6 +1279,7 @@
     abandoned_read();
     uwb_jump();
     cut_write();
+    cut_request();
   endtask
 
   // hop strobes of any channel, also while the monitors are suspended
@@ -1441,6 +1442,100 @@
     apb_expect(RegHop + 12'(4 * second), '1, 32'h15);
     $display("cut_write: hop write at entry %0d cut by rst_uwb_n with clk_uwb stopped from %0.1f to %0.1f ns",
              first, uwb_edge_time(take), restart);
+  endtask
+
+  // a hop write cut by rst_uwb_n while its request is still in the uwb synchronizer, with clk_uwb stopped after the
+  // second clk_uwb edge that follows the request, and a write of another entry refused during the reset. When clk_uwb
+  // starts again the uwb side may take the cut request before the reset reaches it: the cut write then lands whole
+  // or not at all, and the refused write has no effect
+  task automatic cut_request();
+    int first;
+    int second;
+    longint setup_edge;
+    longint take;
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit write_done;
+    bit pulse_done;
+    real stop;
+    real restart;
+    first = -1;
+    second = -1;
+    for (int i = 255; i >= 0 && second < 0; i--) begin
+      if (hop_ok[i])
+        continue;
+      if (first < 0)
+        first = i;
+      else
+        second = i;
+    end
+    if (second < 0) begin
+      fail("cut_request: no two unused hop entries");
+      return;
+    end
+
+    // every channel stopped, so that no refill delays the grant
+    armed = 1'b0;
+    for (int c = 0; c < 8; c++)
+      apb_write(RegChCtrl + 12'(4 * c), 32'(c));
+    apb_write(RegHop + 12'(4 * first), 32'h16);
+    apb_write(RegHop + 12'(4 * second), 32'h3C);
+    apb_expect(RegHop + 12'(4 * first), '1, 32'h16);
+    apb_expect(RegHop + 12'(4 * second), '1, 32'h3C);
+    #200.0;
+
+    // the setup phase ends at a pclk edge clear of clk_uwb edges; the request reaches the uwb side's synchronizer
+    // output at the second clk_uwb edge after it, and the uwb side would take it at the third
+    setup_edge = pclk_abs + 2;
+    while (edge_distance(pclk_edge_time(setup_edge + 1), UwbPhase, UwbPeriod) < 0.25)
+      setup_edge++;
+    take = uwb_edge_after(pclk_edge_time(setup_edge + 1)) + 2;
+    apb_at_edge = setup_edge;
+    write_done = 1'b0;
+    fork
+      begin
+        apb_xfer(RegHop + 12'(4 * first), 1'b1, 32'h31, rdata, err, cycles);
+        write_done = 1'b1;
+      end
+    join_none
+    #(uwb_edge_time(take - 1) + 0.5 * UwbPeriod - $realtime);
+    uwb_stopped = 1'b1;
+    stop = $realtime;
+
+    // the reset while clk_uwb stands, long enough to outlast the restart by its minimum length
+    go_safe(0.5);
+    pulse_done = 1'b0;
+    fork
+      begin
+        reset_pulse(1'b0, 1'b1, 1'b0, 4.0 * ResetMin);
+        pulse_done = 1'b1;
+      end
+    join_none
+    while (!write_done)
+      @(negedge pclk);
+    if (!err)
+      fail("cut_request: the hop write cut by rst_uwb_n completed without pslverr");
+    apb_xfer(RegHop + 12'(4 * second), 1'b1, 32'h15, rdata, err, cycles);
+    if (!err || cycles != 1)
+      fail($sformatf("cut_request: hop write during the uwb reset gave pslverr %0d after %0d access cycles", err, cycles));
+    restart = $realtime;
+    uwb_stopped = 1'b0;
+    if (uwb_rst_at + 4.0 * ResetMin - restart < ResetMin)
+      fail("cut_request: rst_uwb_n held for less than its minimum length after clk_uwb restarted");
+    while (!pulse_done)
+      @(negedge pclk);
+    repeat (4)
+      @(negedge pclk);
+
+    // the refused write left no trace, and the cut one landed whole or not at all
+    apb_expect(RegHop + 12'(4 * second), '1, 32'h3C);
+    apb_read(RegHop + 12'(4 * first), rdata);
+    if (rdata != 32'h16 && rdata != 32'h31)
+      fail($sformatf("cut_request: HOP[%0d] reads 0x%08h after its write was cut, expected 0x00000016 or 0x00000031",
+                     first, rdata));
+    $display("cut_request: hop write at entry %0d cut by rst_uwb_n with clk_uwb stopped from %0.1f to %0.1f ns, reads 0x%02h",
+             first, stop, restart, rdata);
   endtask
 
   task automatic run_main();

@@ -21,8 +21,8 @@ UWB access is launched at the same edge and crosses as follows.
 =====================  =====================================================
 clock edge             action
 =====================  =====================================================
-p_clk, end of setup    hold_word, hold_write and hold_wdata loaded, req
-                       toggled, busy set
+p_clk, end of setup    the crossing's held request (address, direction,
+                       data) loaded, req toggled, busy set
 domain, 1 and 2        req passes the domain's nbrx_sync
 domain, 3              access performed: register written, read word loaded
                        into rdata, ack set equal to req
@@ -32,9 +32,15 @@ p_clk, 3               ack equals req: pready set, prdata loaded from rdata,
 p_clk, 4               access completes
 =====================  =====================================================
 
-The held request is stable from two domain cycles before the domain sees the
-toggle until the access completes, and rdata is stable until the next request,
-so neither needs a synchronizer. A domain register access therefore has three
+Each crossing has its own held request (nb_hold_* and uwb_hold_*), loaded only
+at the edge that starts a request on that crossing. A refused access, an
+access to a pclk register and a request on the other crossing leave it as it
+is, so a request that a domain reset cuts short while the domain's clock is
+stopped, and that the domain takes when its clock starts before the reset
+reaches it, is performed with its own address and data. The held request is
+stable from two domain cycles before the domain sees the toggle until the
+next request on its crossing, and rdata is stable until the next request, so
+neither needs a synchronizer. A domain register access therefore has three
 wait states, or four when a synchronizer resolves late.
 
 A table access (HOP, SCHED) is performed in the UWB domain through the

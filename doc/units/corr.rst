@@ -146,9 +146,9 @@ r_I(s)     r_Q(s)     I field    Q field
 
 The 6-bit sum is sign-extended and added to the 12-bit old field in one cycle.
 Lag CORR_TAPS-1 takes the sum alone, and lags at and above CORR_TAPS are
-written as zero. Slices whose bits all lie at or above 24 x CORR_TAPS write
-constant zero and read nothing, so synthesis removes their macros (slices 3 to
-5 for CORR_TAPS = 32).
+written as zero. Slices whose bits all lie at or above 24 x CORR_TAPS would
+write constant zero and read nothing; at CORR_TAPS = 64, the one allowed
+value, every slice is used.
 
 Valid bits
 ^^^^^^^^^^
