@@ -601,7 +601,26 @@ dict for {root_name clock_pins} $clones_of_root {
     set buffer [odb::dbInst_create $block [$driver getMaster] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    # a group more than 90 um from the driver of that net gets a repeater halfway: in run 14 the clones of
+    # u_apb/u_uwb/clock_gate_4 sat 180 um from clkbuf_2_0_0_uwb_clk, their two buffers took 358 ps of slew at the end
+    # of that branch once routed, against 320 ps, and their registers the clock 105 ps after clk_uwb's earliest
+    set feed_net [[$driver findITerm A] getNet]
+    set feed_driver [$feed_net getFirstOutput]
+    if {$feed_driver ne "NULL"} {
+      lassign [[$feed_driver getInst] getLocation] fx fy
+      if {abs($fx - $x) + abs($fy - $y) > [ord::microns_to_dbu 90.0]} {
+        set repeater [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] ${name}_repeater]
+        set half [odb::dbNet_create $block ${name}_repeater_net]
+        $half setSigType CLOCK
+        [$repeater findITerm A] connect $feed_net
+        [$repeater findITerm Y] connect $half
+        $repeater setLocation [expr {($fx + $x) / 2}] [expr {($fy + $y) / 2}]
+        $repeater setPlacementStatus PLACED
+        puts "cts: $name is [expr {(abs($fx - $x) + abs($fy - $y)) / 1000.0}] um from [[$feed_driver getInst] getName], repeated halfway"
+        set feed_net $half
+      }
+    }
+    [$buffer findITerm A] connect $feed_net
     [$buffer findITerm Y] connect $net
     foreach iterm $group {
       $iterm connect $net
