@@ -213,14 +213,18 @@ decisions, so records wait there), the load condition of the sign of the
 winner's real part in the symbol picker (lag0's frames with a slow chip
 clock need offset and timing tracking to work), and the table access
 condition of the table request fields (tables stops clk_uwb between the
-take and the grant of a hop write, cuts it with rst_uwb_n, and lets a
-refused write change the held request before the write reaches the
-macro). That check fails on a copy in which every table request field loads
-in every cycle, but the draw's mutant 100 makes only tbl_we load so, and it
-survives. tbl_we is taken into the macro request at the first clk_uwb edge
-after the restart, before it reloads, so a refused read as the last access
-does not catch it either (tried on a hand-built copy, not committed). No
-test can reach the three others that remain. Bit 11 of the decision
+take and the grant of a hop write and cuts it with rst_uwb_n). On the RTL
+before commit 3cceef5, where a write refused during the reset changed the
+held request, that check failed on a copy in which every table request
+field loads in every cycle, but not on the draw's mutant 100, which makes
+only tbl_we load so: tbl_we is taken into the macro request at the first
+clk_uwb edge after the restart, before it reloads, and a refused read as
+the last access did not catch it either (tried on a hand-built copy, not
+committed). Since 3cceef5 nothing changes a crossing's held request while
+its request waits, so a field that reloads from it keeps its value, and
+mutant 100 survives the draw on the current RTL too (``signoff run --only
+bench,coverage,mutants`` at commit b7e3d88). No test can reach the three
+others that remain. Bit 11 of the decision
 metric is never set, because 64 taps of samples saturated at ±15 give at
 most 1,920. A stale write of a correlator macro lands on the word being
 read, and the right word overwrites it three cycles later, long before the

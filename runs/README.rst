@@ -153,3 +153,13 @@ and holds the figures that later sign-off runs are compared with.
      - 0
      - 26,773 (final: cells, taps and macros)
      - run13_release.rst
+   * - 14
+     - 3cceef5, 49841a5 (ECO, stopped), b7e3d88 (from the tree stage)
+     - detailed routing; ECO stage not ended
+     - +31.3 (ECO stage, extracted)
+     - 0
+     - -0.7 (ECO stage, extracted)
+     - 0
+     - 0
+     - -
+     - run14_release.rst

@@ -1,0 +1,178 @@
+Run 14: release 1.2 from a clean checkout
+=========================================
+
+Run 14 is ``make gds build/flow/views/pin_order.csv THREADS=8`` in a fresh
+clone of commit 3cceef5 with an empty build folder, on a machine whose
+earlier build folders were gone, followed in the same folder by an ECO
+attempt at commit 49841a5 and a second pass from the tree stage at commit
+b7e3d88. It has no sign-off run. Against run 13 it carries two RTL repairs.
+The figures below are from the flow's own reports unless a check or a
+sign-off run is named.
+
+RTL repairs
+-----------
+
+=====================================  ==============================================  ==============================================
+fault                                  before the mend                                 after
+=====================================  ==============================================  ==============================================
+a hop write refused during rst_uwb_n   tables, cut_request: HOP[246] reads 0x15, the   HOP[246] reads 0x3C; the cut write of
+lands after a clk_uwb stop             refused write's data, where 0x3C was written    HOP[247] lands whole (0x31)
+clean frames decided on a neighbouring ``make taps32``: synthesis reads a copy with     both read_slang and Verilator stop on that
+bin lost with CORR_TAPS = 32           CORR_TAPS = 32                                  copy with the correlator's message
+=====================================  ==============================================  ==============================================
+
+APB. The register file loaded the held request, which both crossings read,
+at every decode, refused accesses included. The tables run's new case stops
+clk_uwb half a period after the second clk_uwb edge that follows a hop
+write's setup phase, so the request toggle stands at the UWB synchronizer's
+output, and then asserts rst_uwb_n. A write of another entry during the
+reset is refused, and on the old RTL it replaced the held address and data.
+When clk_uwb started again the UWB half took the old toggle with the refused
+write's request before the reset reached it, and the timing engine wrote
+the macro. Each crossing now has its own held request, loaded only when that
+crossing starts one (commit 3cceef5): 23 flops for the NB crossing beside
+the 43 of the UWB crossing. On the bench built from commit 7ff2163's
+testbench, the RTL of 527a951 fails the tables run and the RTL of 3cceef5
+passes it; the other eleven runs pass on the new RTL.
+
+Correlator taps. With 32 taps the lag-0 sum spans half a symbol, and clean
+frames 2.5 kHz off a bin centre were decided on a neighbouring bin, a whole
+bin more offset than the demodulator tracks, and lost. The specification
+now allows CORR_TAPS = 64 only, nbrx_corr stops elaboration on any other
+value, and ``make taps32`` passes only if both tools stop on a 32-tap copy.
+The rate run fails on any frame that its detector model decides on a bin
+other than the frame's own; at 64 taps it keeps all 48 phases frames. The
+netlist at 64 taps gains nothing from the check.
+
+Synthesis to detailed routing
+-----------------------------
+
+Synthesis took 4 minutes and gives 100,479 cells. Floorplan to scan swap
+took 3 minutes, placement 22 (25,553 um2, 50%), the tree 8 (1,102 hold
+buffers), global routing 14 and detailed routing 59 with pin access (peak
+38.6 GB), with eight threads on an otherwise quiet machine.
+
+Global routing left no overflow (17.64% of the resources used, 835,682 um).
+Its repair took setup from -21.1 to +14.2 ps and hold from -3.0 to +9.8 ps
+with 91 buffers, 131 resized cells and 61 hold buffers. Detailed routing
+ended with no violation and 645,671 um of wire (run 13: 647,021 um).
+
+ECO stage
+---------
+
+The ECO stage of commit 3cceef5 read +32.1 ps of setup and +0.6 ps of hold
+on the extracted routed database, gave the hop and session SRAM clock
+buffers slower flavours (their SRAMs led clk_uwb's latest register by more
+than 77 ps) and found nothing to repair. On its final database the clock
+tree check failed::
+
+    FAIL clk_uwb func: skew 105.3 ps from u_te/g_chan[0].u_chan/link[5]$_DFFE_PP_/CLK to u_apb/u_uwb/rdata[6]$_SDFFE_PP0P_/CLK is above 80.0 ps (rcx parasitics)
+
+=======  ==========  ==========  ===========  =======
+clock    min (ps)    mean (ps)   max (ps)     skew
+=======  ==========  ==========  ===========  =======
+clk_nb   264.9       297.4       336.0        71.0
+clk_uwb  168.2       198.1       273.5        105.3
+=======  ==========  ==========  ===========  =======
+
+and four pins were over the library's 320 ps slew limit at the slow corner::
+
+    gate_feed_buf_78/A                    320.00  358.02  -38.02 (VIOLATED)
+    gate_feed_buf_77/A                    320.00  357.86  -37.86 (VIOLATED)
+    frame_data_37_port_buf/A              320.00  334.72  -14.72 (VIOLATED)
+    u_framer/_08829_/Y                    320.00  327.22   -7.22 (VIOLATED)
+
+The tree stage hangs each group of clock gate clones on a buffer fed from
+the net above the nearest leaf buffer's driver. The clones of
+u_apb/u_uwb/clock_gate_4 sit near x = 123 um, and the driver of their feed
+net, clkbuf_2_0_0_uwb_clk, at x = 302 um, so gate_feed_buf_77 and 78 hung at
+the end of a 180 um branch of an 18-load net, and the registers behind them
+took the clock 105 ps after clk_uwb's earliest sink. The first sign-off run
+on this database was stopped before its timing checks ended.
+
+ECO attempt (commit 49841a5). The ECO stage was given a repeater halfway to
+the far loads of such a clock net, on a clock net of its own, and the next
+larger drive for the driver of a data pin over 300 ps::
+
+    eco: clk_repeater_0 at 213.354 66.555 um drives 2 far loads of clknet_2_0_0_uwb_clk
+    eco: u_framer/_08829_ now INVx2_ASAP7_75t_R, driving frame_data[37]
+    eco: u_framer/_08828_ now INVx2_ASAP7_75t_R, driving frame_data[38]
+    [INFO RSZ-0046] Found 7 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 28 hold buffers.
+    eco: 31 cells added, resized or moved, 61 nets to route again
+
+Its repair read the repeater's new nets with no parasitics, and inserted 28
+hold buffers. Detailed routing of the 61 nets walked the whole design in
+each iteration on four threads (171, 65 and 64 violations after the first
+three, about 25 minutes each) and then stopped::
+
+    [ERROR DRT-1231] Pin u_corr/u_slice\[2\].u_update/wdata\[216\]$_DFF_P_/SE does not have access point
+
+The failure was not traced further. The ECO stage keeps both mends, so a
+routed database with such pins still gets them, but the cause is mended
+where it arises (commit b7e3d88): the tree stage gives a clone group more
+than 90 um from the driver of its feed net a repeater halfway, and the
+repair after global routing keeps 20% of slew margin instead of 10%. The
+flow runs again from the tree stage.
+
+Second pass from the tree stage
+-------------------------------
+
+``make gds build/flow/views/pin_order.csv THREADS=8`` at commit b7e3d88 in
+the same build folder ran again from the tree stage::
+
+    cts: gate_feed_buf_77 is 207.882 um from clkbuf_2_0_0_uwb_clk, repeated halfway
+    cts: gate_feed_buf_78 is 207.445 um from clkbuf_2_0_0_uwb_clk, repeated halfway
+    cts: gate_feed_buf_79 is 130.301 um from clkbuf_2_0_0_uwb_clk, repeated halfway
+
+Global routing left no overflow and its repair ended at +13.6 ps of setup
+and +10.0 ps of hold. Detailed routing ended with no violation. The clock
+tree check on the routed database (8_route.odb, own extraction) still
+fails::
+
+    FAIL clk_uwb func: skew 97.5 ps ... above 80.0 ps (rcx parasitics)
+
+=======  ==========  ==========  ===========  =======
+clock    min (ps)    mean (ps)   max (ps)     skew
+=======  ==========  ==========  ===========  =======
+clk_nb   264.4       296.8       336.0        71.6
+clk_uwb  164.5       196.1       261.9        97.5
+=======  ==========  ==========  ===========  =======
+
+The earliest clk_uwb sink is now u_te/u_sched/u_mem (before the ECO stage
+slows its buffer) and the latest is still u_apb/u_uwb/rdata[6], 11.6 ps
+earlier than in the first pass, so the long feed branch was not the whole
+cause of the late u_apb/u_uwb registers. The path from the clone to those
+registers has not been read yet.
+
+The ECO stage read::
+
+    worst slack max 31.30
+    worst slack min -0.73
+    frame_data_37_port_buf/A              320.00  332.39  -12.39 (VIOLATED)
+    eco: u_framer/_08829_ now INVx2_ASAP7_75t_R, driving frame_data[37]
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: 2 cells added, resized or moved, 4 nets to route again
+
+so the 20% slew margin of the global routing repair did not reach that
+net. The stage's detailed routing of the four nets was stopped unfinished,
+and no final database, picture or sign-off run of the second pass exists.
+
+Function checks on the new RTL
+------------------------------
+
+``signoff run signoff/nbrx.toml --only bench,coverage,mutants -j 4`` at
+commit b7e3d88 (RTL of 3cceef5, testbench of 7ff2163) beside the routing
+ended SIGNOFF PARTIAL with all three passed::
+
+    PASS  bench        18 of 18 items passed, 3302 s
+            note: the runs took 51 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 3316 s
+    PASS  mutants      2 of 2 items passed, 3952 s
+            note: survivor 100 (control): rtl/nbrx_apb_uwb.sv:117: u_apb.u_uwb.table_access stuck at 1 as the condition of 'if (table_access) begin', in the logic of u_apb.u_uwb.tbl_we
+
+Coverage is 99.65% of lines and 99.31% of branches, and mutants 28 of 30
+and 18 of 20 (survivors 16, 24, 99 and 100, the same as on the RTL of
+9c40233). On the synthesized netlist of 3cceef5 the four-state reset check
+passes both forms with proven loads in two rounds (34 minutes), and the
+four-state check and the OCC simulation on the RTL pass.

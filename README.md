@@ -10,7 +10,14 @@ where a timing engine turns it into a slot epoch and drives the radio's hop
 control. The block is one flat level, `nbrx`, in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C), with nine SRAM macros.
 
-Release 1.1 is the design on this branch: release 1.0 with its register
+Release 1.2 is the design on this branch: release 1.1 with two more RTL
+repairs, one held APB request per crossing and CORR_TAPS limited to 64
+(below). It is not signed off: its layout, run 14
+(runs/run14_release.rst), fails the clock tree check (clk_uwb skew 97.5 ps
+of 80 after a second pass from the tree stage), and no sign-off run on it
+has ended (Status).
+
+Release 1.1 is release 1.0 with its register
 clocks gated, the clock tree rebuilt around the gates, a port buffer as the
 only load of every input pin and at every output pin, and three RTL
 repairs. Its database is run 13's (runs/run13_release.rst). In a fresh
@@ -20,8 +27,9 @@ the ECO stage. Its first sign-off found two faults, which commit 7aaf2f7
 mends in the ECO and final stages, and the same command, run again in that
 build folder at 7aaf2f7, redid only those stages and the GDS. Run once more
 at commit 9da0f86 in that build folder, it found every stage up to date and
-ended **SIGNOFF PASS**. The figures below come from that sign-off run and
-its own checks unless another commit is named.
+ended **SIGNOFF PASS**. The figures below are release 1.1's and come from
+that sign-off run and its own checks unless another commit is named;
+`make signoff` at commit 9da0f86 rebuilds release 1.1.
 
 Release 1.0 is signed off; `make signoff` at commit e283070 rebuilds it
 (runs 09 and 10).
@@ -116,8 +124,26 @@ Three RTL faults are mended, each at its cause:
   each chip edge midway between two 4 MS/s samples, where the old detector
   walks the window late. On the old RTL 8 of the 24 half-sine frames come
   out wrong (13 errors, one frame with PHR 0x83 and one stuck in a long
-  frame after PHR 0x75), and at 32 taps (`make taps32`) 5 of 32; the new
-  RTL receives 48 of 48 and 32 of 32.
+  frame after PHR 0x75); the new RTL receives 48 of 48.
+
+Release 1.2 mends two more RTL faults at their causes:
+- A hop write refused during rst_uwb_n could land in the table. The
+  register file loaded the held request, which both crossings read, at
+  every decode, refused accesses included; a write cut by rst_uwb_n while
+  clk_uwb was stopped left its request toggle in the UWB synchronizer, and
+  when clk_uwb started the UWB half took it with the refused write's address
+  and data before the reset reached it. Each crossing now has its own held
+  request, loaded only when that crossing starts one (commit 3cceef5). The
+  tables run stops clk_uwb with such a toggle at the synchronizer's output:
+  on the old RTL the refused write's entry reads 0x15 where 0x3C was
+  written, and on the new RTL it reads 0x3C and the cut write lands whole.
+- With CORR_TAPS = 32, clean frames 2.5 kHz off a bin centre were decided on
+  a neighbouring bin, a whole bin more offset than the demodulator tracks,
+  and lost. The specification now allows CORR_TAPS = 64 only, and nbrx_corr
+  stops elaboration on any other value. `make taps32` passes only if both
+  read_slang and Verilator stop on a copy with CORR_TAPS = 32; on the old
+  RTL synthesis reads that copy and the target fails. The rate run fails on
+  any frame that its detector model decides on a bin other than its own.
 
 ## Status
 
@@ -126,80 +152,94 @@ at commit 9da0f86, in run 13's build folder, ended:
 
     SIGNOFF PASS nbrx: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-runs/signoff.csv holds the figures that it recorded. Of its own checks, the
-four-state reset check on the RTL, the two-state check on the synthesized
-netlist, the OCC simulations on the RTL and on the netlist, the scan shift
-simulation (16 chains), the clock tree check and the cell, outline,
-utilization and input pin check passed. The four-state check on the
-synthesized netlist failed (hop_chan[35:30] unknown 1.92 us after reset).
+runs/signoff.csv holds the figures that it recorded. Of its own checks the
+four-state check on the synthesized netlist failed there; commit 504a26c
+added proven loads to that check, and `make xcheck-netlist` at 504a26c
+passes both forms on run 13's netlist (doc/xcheck.rst, Proven loads).
 
-Since that commit the RTL, the constraints and the flow are unchanged, and
-three commits changed checks and the testbench:
-- 504a26c: the four-state netlist check traces an unknown output back to
-  the flops that loaded it, and forces a load whose D is proven to be one
-  value for every value of its unknown inputs (doc/xcheck.rst, Proven
-  loads). The hop_chan unknown is gate-level pessimism at bit 4 of channel
-  5's hop_index, whose D is (r OR NOT q) AND (q OR s) with r and s at 0 when
-  the channel starts. On run 13's synthesized netlist the check passes in two
-  rounds, and a copy with an undriven net in the D cone of hop_strobe[5] is
-  rejected (runs/run13_release.rst). `make xcheck-netlist` at 504a26c, in a
-  second clone holding run 13's synthesized netlist, passes both forms in
-  63 minutes.
-- 0f6d032: the rate run's phases frames show the demodulator's timing fault
-  on the old RTL (above).
-- 9c40233: the tables run cuts a hop write with rst_uwb_n while clk_uwb is
-  stopped after the UWB side took it, and a refused write changes the held
-  request. A hand-built copy in which every table request field loads in
-  every cycle fails this check, but mutant 100 of the sign-off draw, which
-  makes only tbl_we load so, still survives (see Open).
-- `signoff run --only bench,coverage,gatesim,mutants` at 9c40233: all four
-  pass (bench 18 of 18, runs 76 s in all; gatesim 24 of 24; mutants 28 of
-  30 and 18 of 20).
+Release 1.2 is not signed off. Since 527a951:
+- 3cceef5: the two RTL repairs (above). In a fresh clone with an empty
+  build folder on a new machine, `make gds build/flow/views/pin_order.csv
+  THREADS=8` built run 14 through the GDS in 1 h 55 min. On that netlist
+  and RTL the four-state reset checks on the RTL and on the synthesized
+  netlist (proven loads, two rounds, both forms) and the OCC simulation on
+  the RTL passed.
+- 7ff2163: the tables run's cut-request case and the new `make taps32`,
+  each seen to fail on the RTL of 527a951. `signoff run --only
+  bench,coverage,mutants` at b7e3d88 (same RTL and testbench) passes all
+  three: bench 18 of 18 (runs 51 s in all), coverage 99.65% of lines and
+  99.31% of branches, mutants 28 of 30 and 18 of 20 (survivors 16, 24, 99
+  and 100, as before).
+- ffe75fe: the specification's preamble detector section: a frame whose
+  last symbol is 0 to 7 can give a decision after it ends.
+- The first final database of run 14 failed the clock tree check (clk_uwb
+  skew 105.3 ps of 80) and had four pins over the 320 ps slew limit. The
+  sign-off run on it was stopped before its timing checks ended. An ECO stage
+  that mends both on the routed database (49841a5) failed in detailed
+  routing (DRT-1231). Commit b7e3d88 mends the cause in the tree stage and
+  the global routing repair, and run 14 was built again from the tree
+  stage (runs/run14_release.rst).
+- Second pass of run 14 (b7e3d88, from the tree stage, same build folder):
+  the tree stage repeated three clone groups (207.9, 207.4 and 130.3 um
+  from their feed net's driver), global routing left no overflow and its
+  repair ended at +13.6 ps of setup and +10.0 ps of hold, and detailed
+  routing ended with no violation. The clone buffers' slews are now within
+  the limit, but the clock tree check on the routed database still fails:
+  clk_uwb 164.5 to 261.9 ps, skew 97.5 ps of 80, latest at
+  u_apb/u_uwb/rdata[6], so the long branch was not the whole cause
+  (clk_nb 264.4 to 336.0 ps, skew 71.6 ps). The ECO stage read +31.3 ps of
+  setup and -0.7 ps of hold, still found frame_data[37]'s port buffer at
+  332 ps, sized its INVx1 up, added one hold buffer and began routing four
+  nets again; that stage was stopped unfinished, so the second pass has no
+  final database.
 
 Closed:
 - The release 1.1 targets: power 84.6 mW and clock network and
   registers 32.3 mW, 2,681 hold cells, no input pin loaded beyond its port
-  buffer, and every release 1.0 target (table above).
-- The three RTL repairs, each with a testbench phase that fails on the RTL
+  buffer, and every release 1.0 target (table above), in run 13.
+- The five RTL repairs, each with a testbench check that fails on the RTL
   before its mend.
 - The hand-off views of run 13 (`make views`): every view has the 502
   ports, in three corners and three modes, the views check passes and
   rejects all 13 damaged copies, and the pin order equals the committed one.
 
 Open:
-- Four mutants of the draw survive. Three no test can reach
-  (doc/verification.rst, Mutants). Mutant 100 (tbl_we of u_apb.u_uwb
-  loading in every cycle) survives since the timing engine repair and has
-  no test yet: a refused read as the last access before clk_uwb restarts
-  did not catch it, because tbl_we is taken at the first edge after the
-  restart.
-- Found by reading the RTL, not simulated: if clk_uwb stops after a table
-  request has crossed into the UWB side but before the UWB side acts on it,
-  and rst_uwb_n is then asserted, a write refused during the reset still
-  loads the held request, and when clk_uwb starts again the UWB side acts on
-  it for two edges before the reset reaches it. The refused write would then
-  land in the table, against the rule that an access during a reset has no
-  effect. A presetn pulse that falls entirely inside a clk_uwb stop never
-  reaches the UWB side, so the rule that a reset applied while a clock is
-  stopped takes effect when that clock starts holds only while the reset is
-  still low then. Neither case is in the testbench.
+- Release 1.2 is not signed off and has no hand-off views; every figure
+  of the table above is release 1.1's. Its layout fails the clock tree
+  check: the registers behind u_apb/u_uwb's clock gate clones take clk_uwb
+  about 60 ps after its mean, and the cause is not yet found.
+- The ECO stage's own mends of far clock loads and slow data nets (49841a5)
+  reroute nets, and their only run stopped in detailed routing with
+  DRT-1231 after 80 minutes. They run only where the stages before leave a
+  pin over 300 ps of slew.
+- Four mutants of the draw survive, three of which no test can
+  reach (doc/verification.rst, Mutants). Mutant 100 (tbl_we of u_apb.u_uwb
+  loading in every cycle) survives, also on the current RTL: since 3cceef5
+  nothing changes the held request while a table request waits, and no
+  test has been found that tells it apart.
+- A presetn or rst_uwb_n pulse that falls entirely inside a clk_uwb stop
+  never reaches the UWB side, so the rule that a reset applied while a
+  clock is stopped takes effect when that clock starts holds only while the
+  reset is still low then. This was found by reading the RTL and is not in
+  the testbench.
 - The bench's twelve runs take 68 s together in run 13's sign-off, over the
   40 s that design.json gives, so gatesim and mutants take longer.
-- clk_nb's skew is 76.0 ps of the 80 ps allowed. The tree stage sets the
-  SRAM lead before hold repair and scan stitching move the latest
+- clk_nb's skew is 76.0 ps of the 80 ps allowed in run 13. The tree stage
+  sets the SRAM lead before hold repair and scan stitching move the latest
   registers, and the ECO stage slows an SRAM clock buffer where the lead
-  then exceeds 77 ps (u_slice[2] in run 13).
+  then exceeds 77 ps.
 - The design is 2.2 times the planned 50,000 instances (run 01 gives the
-  reasons). CORR_TAPS stays at 64.
-- Release 1.1 was built from a clean checkout through the ECO stage at
-  commit 80010f2. Its ECO stage and final stage ran at 7aaf2f7 and its
-  sign-off at 9da0f86, in the same build folder, not from an empty one.
-- CI took 4,225 s (70 minutes) on the landing of 9da0f86, against an aim of
+  reasons).
+- Neither release was built from an empty folder in one run: release 1.1's
+  ECO and final stages ran at 7aaf2f7 and its sign-off at 9da0f86, and run
+  14 ran again from the tree stage at b7e3d88 in the folder that 3cceef5
+  filled.
+- CI took 3,636 s (61 minutes) on the landing of 527a951, against an aim of
   20 minutes.
 
 signoff/pending is empty. RTL freeze: the RTL was frozen at commit 0bab432;
 sign-off asked for one change in the timing engine (commit 0918a51), and
-release 1.1 carries the three repairs above. The design is flat, so there
+release 1.1 carries the three repairs above and release 1.2 two more. The design is flat, so there
 is no hierarchy to time flat.
 
 
@@ -221,8 +261,8 @@ sweep's damaged case, the flow through placement, the stage check
 (constraints that match nothing, unconstrained endpoints, supplies, legal
 placement) in every mode with its damaged-input test, the floorplan and scan
 check with its damaged-input test, and `signoff run --early` on the placed
-database. CI ran `.ci/run` on the landing of commit 9da0f86 in 4,225 s
-(70 minutes), on that of d539832 in 2,651 s (44 minutes), and on that of
+database. CI ran `.ci/run` on the landing of commit 527a951 in 3,636 s
+(61 minutes), on that of 9da0f86 in 4,225 s (70 minutes), on that of d539832 in 2,651 s (44 minutes), and on that of
 a1fa0d1 in 3,010 s (50 minutes).
 Earlier, in a clean clone of commit b86d567 with an empty `HOME` and an
 empty `build/`, it took 60 minutes (3,612 s) on this machine (15 cores)
@@ -237,7 +277,9 @@ In run 13, from an empty build folder with eight threads, synthesis took
 7 minutes, floorplan to scan swap 3, placement 28, the tree 11, global
 routing 21, detailed routing 106 (peak 38.9 GB of memory, so nothing else
 large may run beside it), extraction 3, the ECO stage 5 and the final stage
-with the GDS 2. Its sign-off command at commit 9da0f86 took 9,388 s (2 h
+with the GDS 2. Run 14, on an otherwise quiet machine, took 4 minutes for
+synthesis, 3 to the scan swap, 22 for placement, 8 for the tree, 14 for
+global routing and 59 for detailed routing (peak 38.6 GB). Run 13's sign-off command at commit 9da0f86 took 9,388 s (2 h
 36 min) beside other work on the machine, and its own checks about 40
 minutes; the bench's longer runs make gatesim and mutants slower than in
 run 10, whose command took 55 minutes. The four-state netlist check with
@@ -253,7 +295,7 @@ changes); `make views` writes the hand-off views (doc/integration.rst) and `make
 pin-order` renews the committed pin order;
 `make check-layout-bad`, `xcheck-bad`, `xcheck-netlist-bad`, `gating-bad`
 and the scan simulation's own damaged cases show the own checks failing on
-bad input; `make taps32` runs the rate run on a build with CORR_TAPS = 32; `make gating-activity` measures how often each enable group loads
+bad input; `make taps32` checks that a copy with CORR_TAPS = 32 stops synthesis and simulation; `make gating-activity` measures how often each enable group loads
 on the workload, and `make xcheck-sram-mask` proves the correlator's
 valid-bit masking on the netlist and the RTL; `make picture` draws the
 placed layout. `build/` holds every result and may be a link to a cache
