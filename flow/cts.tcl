@@ -601,14 +601,19 @@ dict for {root_name clock_pins} $clones_of_root {
     set buffer [odb::dbInst_create $block [$driver getMaster] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    # a group more than 90 um from the driver of that net gets a repeater halfway: in run 14 the clones of
-    # u_apb/u_uwb/clock_gate_4 sat 180 um from clkbuf_2_0_0_uwb_clk, their two buffers took 358 ps of slew at the end
-    # of that branch once routed, against 320 ps, and their registers the clock 105 ps after clk_uwb's earliest
+    # a group more than 90 um from the driver of that net is fed one level higher, through a repeater halfway, so
+    # that it keeps the depth of the free flops. in run 14 the clones of u_apb/u_uwb/clock_gate_4 sat 180 um from
+    # clkbuf_2_0_0_uwb_clk. hung straight on its net, their buffers took 358 ps of slew once routed (first pass), and
+    # with a repeater on that same net their registers were a stage deep and the clock's latest, 262 ps against
+    # the latest free flop's 239 ps (second pass)
     set feed_net [[$driver findITerm A] getNet]
     set feed_driver [$feed_net getFirstOutput]
     if {$feed_driver ne "NULL"} {
       lassign [[$feed_driver getInst] getLocation] fx fy
-      if {abs($fx - $x) + abs($fy - $y) > [ord::microns_to_dbu 90.0]} {
+      set upper_buffer [$feed_driver getInst]
+      if {abs($fx - $x) + abs($fy - $y) > [ord::microns_to_dbu 90.0] && [string match clkbuf* [$upper_buffer getName]]} {
+        set feed_net [[$upper_buffer findITerm A] getNet]
+        lassign [[[$feed_net getFirstOutput] getInst] getLocation] fx fy
         set repeater [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] ${name}_repeater]
         set half [odb::dbNet_create $block ${name}_repeater_net]
         $half setSigType CLOCK
@@ -616,7 +621,7 @@ dict for {root_name clock_pins} $clones_of_root {
         [$repeater findITerm Y] connect $half
         $repeater setLocation [expr {($fx + $x) / 2}] [expr {($fy + $y) / 2}]
         $repeater setPlacementStatus PLACED
-        puts "cts: $name is [expr {(abs($fx - $x) + abs($fy - $y)) / 1000.0}] um from [[$feed_driver getInst] getName], repeated halfway"
+        puts "cts: $name is far from [$upper_buffer getName], fed from [$feed_net getName] through a repeater [expr {(abs($fx - $x) + abs($fy - $y)) / 2000.0}] um from it"
         set feed_net $half
       }
     }

@@ -26,9 +26,9 @@ report_worst_slack -min
 report_tns
 
 # repair with wires as routed, then reroute what moved
-# with a slew margin of 10% run 14 still left an INVx1 driving frame_data[37]'s port buffer at 335 ps, against 320 ps,
-# once extracted
-repair_design -slew_margin 20 -cap_margin 10
+# the slew margin covers the estimate's error on long nets. run 14 read 251 ps here at frame_data[37]'s port buffer,
+# 81 um from the INVx1 that drives it, and 332 ps once extracted, against 320 ps
+repair_design -slew_margin 30 -cap_margin 10
 # the margin covers the near-critical endpoints that extraction still read up to 12 ps worse than this
 # estimate on run 04, and the wide nets that repair rebuilds without seeing their routed shape
 repair_timing -setup -setup_margin 10.0 -sequence "unbuffer,sizeup,swap,buffer"
