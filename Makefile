@@ -148,19 +148,24 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds GDS_ALLOW_EMPTY="fakeram.*"
 	test -f $@
 
-# the whole sign-off: every check of the signoff command on the final layout, then the project's own checks.
-# each runs even when one before it fails, and the target fails if any did
+# the whole sign-off: every check of the signoff command on the final layout, with the project's own checks beside it.
+# each own check runs even when one before it fails, and the target fails if any check did
 OWN_CHECKS := xcheck xcheck-netlist occ-sim occ-sim-netlist scan-sim check-clock-tree check-cells
 # --record renews runs/signoff.csv, the figures that later runs are held to
 SIGNOFF_FLAGS ?=
 
 # the pin order of the final layout is built first, because sign-off holds the committed one equal to it
 signoff: $(RESULTS)/6_final.gds $(VIEWS_DIR)/pin_order.csv
+	mkdir -p build/signoff
 	status=0; \
+	( own=0; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; own=1; }; \
+	  done; \
+	  exit $$own ) > build/signoff/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/nbrx.toml --out build/signoff/nbrx -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
+	wait $$checks || status=1; \
+	cat build/signoff/own_checks.log; \
 	exit $$status
 
 trial-cts: $(STAGES)/5_place.odb

@@ -251,12 +251,14 @@ the kit, so ``GDS_ALLOW_EMPTY`` lets them stay empty in the merge.
 Sign-off
 --------
 
-``make signoff`` builds the GDS if needed, runs ``signoff run
-signoff/nbrx.toml`` into ``build/signoff/nbrx``, and then every project check
-that the command does not make: the four-state reset check, the OCC
-simulation on the RTL and on the netlist, the scan shift simulation, the
-clock tree check and the cell, outline and utilization check. Each runs even
-after one before it fails, and the target fails if any did.
+``make signoff`` builds the GDS if needed and runs ``signoff run
+signoff/nbrx.toml`` into ``build/signoff/nbrx``. Beside it, one after
+another, run the project checks that the command does not make: the
+four-state reset check, the OCC simulation on the RTL and on the netlist, the
+scan shift simulation, the clock tree check and the cell, outline and
+utilization check. Their output is collected in
+``build/signoff/own_checks.log`` and printed when the command ends. Each runs
+even after one before it fails, and the target fails if any check did.
 
 Stage check
 -----------

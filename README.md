@@ -270,7 +270,7 @@ while a place-and-route run shared it, most of it synthesis and placement.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (the ECO
 stage included), builds the pin order of the final layout, runs `signoff run
-signoff/nbrx.toml` and then every own check (four-state reset check on the RTL and on the
+signoff/nbrx.toml` and, beside it, every own check (four-state reset check on the RTL and on the
 synthesized netlist, OCC simulation on the RTL and on the netlist, scan
 shift simulation, clock tree check, cell, outline, utilization and input pin check), and fails if any of them fails.
 In run 13, from an empty build folder with eight threads, synthesis took
