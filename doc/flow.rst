@@ -148,7 +148,13 @@ driver of the nearest leaf buffer's feed, fed from the net above that driver.
 A clone then stands at the depth of a leaf buffer, and the gated flops are
 clocked with the free ones. Hung straight on the leaf buffers' feeds, 38 Viterbi
 clones loaded one net with 176 fF, and a leaf buffer behind it took 372 ps
-(run 12's first trial).
+(run 12's first trial). A group more than 90 um from the driver of that net
+is fed one level higher, from the net above the driver, through a BUFx16f
+halfway. The repeater then takes the driver's level, and the group keeps
+the free flops' depth. In run 14 the clones of u_apb/u_uwb/clock_gate_4 stood
+near the register file, 180 um west of clk_uwb's level 2 buffers, and a
+repeater on the level 2 net put their flops one stage late, 28 ps after the
+latest free flop.
 
 The placement stage stitches the chains by location alone, so most links
 joined flops on two different leaf nets, and the skew between leaves made
@@ -192,9 +198,12 @@ Routing
 
 Signals route on M2 to M7 and the clock trees on M4 to M7, with a global
 routing adjustment of 0.25 on every layer. The global routing stage repairs
-design (10% margin), setup (margin 10 ps) and hold (margin 10 ps) on
+design (30% slew margin), setup (margin 10 ps) and hold (margin 10 ps) on
 parasitics estimated from the global routes, reroutes what moved and runs
-antenna repair.
+antenna repair. The slew margin is wide because the estimate reads long nets
+low. In run 14 the 81 um net from an INVx1 to frame_data[37]'s port buffer
+read 251 ps at global routing and 332 ps once extracted, against the 320 ps
+limit.
 
 At the slow corner the stage raises the M2 and M3 resistance by 30% over the
 platform's values. Detailed routing threads the sinks of wide nets (a

@@ -4,8 +4,9 @@ Run 14: release 1.2 from a clean checkout
 Run 14 is ``make gds build/flow/views/pin_order.csv THREADS=8`` in a fresh
 clone of commit 3cceef5 with an empty build folder, on a machine whose
 earlier build folders were gone, followed in the same folder by an ECO
-attempt at commit 49841a5 and a second pass from the tree stage at commit
-b7e3d88. It has no sign-off run. Against run 13 it carries two RTL repairs.
+attempt at commit 49841a5, a second pass from the tree stage at commit
+b7e3d88, and a third pass from the tree stage at commit 6b365ea with its
+sign-off run at commit 5311bef. Against run 13 it carries two RTL repairs.
 The figures below are from the flow's own reports unless a check or a
 sign-off run is named.
 
@@ -157,6 +158,71 @@ The ECO stage read::
 so the 20% slew margin of the global routing repair did not reach that
 net. The stage's detailed routing of the four nets was stopped unfinished,
 and no final database, picture or sign-off run of the second pass exists.
+
+The clock path to u_apb/u_uwb/rdata[6] on the routed second pass, at SS
+(hold check, ps)::
+
+    clkbuf_2_0_0_uwb_clk/Y (BUFx24)        17 loads  66.3 fF  slew  32.6   109.2
+    gate_feed_buf_77_repeater/A                                slew 173.3   166.5
+    gate_feed_buf_77_repeater/Y (BUFx12f)                                   196.3
+    gate_feed_buf_77/Y (BUFx12f)                                            245.5
+    u_apb/u_uwb/clock_gate_4_leaf0/GCLK (ICGx8DC)                          261.5
+    u_apb/u_uwb/rdata[6]$_SDFFE_PP0P_/CLK                                   261.9
+
+A free flop is clocked through clkbuf_0, a level 2 and a level 3 buffer and
+a leaf buffer. The clone group was fed from the level 2 net, where its own
+buffer stands at level 3 and the clone at leaf depth, but the repeater
+added for the long branch took a level of its own, so the clone stood one
+stage below the leaves, at the end of 57 ps of wire on a 17-load net. The
+rdata flops are pulled towards the register file in the west (x = 123 um)
+while clk_uwb's tree stands east of x = 250 um.
+
+Third pass from the tree stage
+------------------------------
+
+Commit 6b365ea feeds a far clone group one level higher: its repeater hangs
+on the net above its feed net's driver, in the place of that driver, so the
+group keeps the depth of the free flops. The repair after global routing
+keeps 30% of slew margin, because frame_data[37] read 251 ps at global
+routing and 332 ps once extracted. ``make gds THREADS=8`` in the same
+folder ran from the tree stage, on an otherwise quiet machine::
+
+    cts: gate_feed_buf_77 is far from clkbuf_2_0_0_uwb_clk, fed from clknet_0_uwb_clk through a repeater 104.027 um from it
+    cts: gate_feed_buf_78 is far from clkbuf_2_0_0_uwb_clk, fed from clknet_0_uwb_clk through a repeater 103.8085 um from it
+    cts: gate_feed_buf_79 is far from clkbuf_2_0_0_uwb_clk, fed from clknet_0_uwb_clk through a repeater 65.1015 um from it
+
+The tree stage took 8 minutes (1,210 hold buffers, +4.0 ps of setup and
++14.0 ps of hold). Global routing (13 minutes) left no overflow (17.71% of
+the resources used, 837,897 um). Its repair found 201 slew violations and
+mended them with 305 buffers on 152 nets and 88 resized cells, then took
+setup from -22.9 to +9.6 ps and hold from +2.0 to +10.4 ps with 31 hold
+buffers, at 53% utilization. Detailed routing took 54 minutes (peak
+39.2 GB) and ended with no violation and 648,113 um of wire. The ECO stage
+read +25.4 ps of setup and +0.1 ps of hold, found no pin over its slew
+threshold and no SRAM lead beyond the band, and changed nothing, so nothing
+was routed again. The GDS followed 80 minutes after the start.
+
+The clock tree check on the routed database (8_route.spef) passes:
+
+=======  ==========  ==========  ===========  =======
+clock    min (ps)    mean (ps)   max (ps)     skew
+=======  ==========  ==========  ===========  =======
+clk_nb   264.4       296.9       335.0        70.5
+clk_uwb  167.3       201.3       233.7        66.3
+=======  ==========  ==========  ===========  =======
+
+The latest clk_uwb sink is now the request synchronizer of u_apb/u_uwb and
+the earliest the clone that clocks u_apb/u_uwb/ack. The rdata flops no
+longer stand out.
+
+flow/hold_buffers.tcl counts 2,922 hold cells in the final database: 1,707
+on SRAM inputs, 571 on scan links and 644 others (run 13: 2,681, with
+1,578, 533 and 570), above the release 1.1 target of fewer than 2,815. In
+all three passes of run 14 the tree stage took the lead from six of the
+seven clk_nb SRAMs (for example ``u_corr/u_slice\[1\].u_sram/u_mem at
+287.6 ps against 302.2 ps ... without lead``) and put a delay cell on 1,681
+SRAM inputs, where run 13 kept every lead and needed 1,571. Why run 14
+loses the leads that run 13 kept has not been traced.
 
 Function checks on the new RTL
 ------------------------------
