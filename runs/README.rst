@@ -154,12 +154,12 @@ and holds the figures that later sign-off runs are compared with.
      - 26,773 (final: cells, taps and macros)
      - run13_release.rst
    * - 14
-     - 3cceef5, 49841a5 (ECO, stopped), b7e3d88 (from the tree stage)
-     - detailed routing; ECO stage not ended
-     - +31.3 (ECO stage, extracted)
+     - 3cceef5, 49841a5 (ECO, stopped), b7e3d88 and 6b365ea (from the tree stage), 5311bef (sign-off)
+     - GDS, SIGNOFF FAIL (drc, one V1.S.2 marker)
+     - +25.6 (sign-off)
      - 0
-     - -0.7 (ECO stage, extracted)
+     - +0.1 (sign-off, FF)
      - 0
-     - 0
-     - -
+     - 1 (V1.S.2)
+     - 26,850 (global routing)
      - run14_release.rst

@@ -242,3 +242,53 @@ and 18 of 20 (survivors 16, 24, 99 and 100, the same as on the RTL of
 9c40233). On the synthesized netlist of 3cceef5 the four-state reset check
 passes both forms with proven loads in two rounds (34 minutes), and the
 four-state check and the OCC simulation on the RTL pass.
+
+Sign-off of the third pass
+--------------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at commit 5311bef in the
+same build folder found every stage up to date by content, ran the command
+(3,889 s on twelve cores) and, beside it, the project's own checks. Every
+own check passed, and the command failed in one check::
+
+    PASS  slack        54 of 54 items passed, 1219 s
+    FAIL  drc          3 of 4 items passed, 3389 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (213.03, 151.91) in nbrx; stock blocks have none
+            note: the deck ran on 113 of the die's 561 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 3889 s
+    SIGNOFF FAIL nbrx (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, levels, faults, record
+
+The marker lies inside u_vit/clock_gate_6_leaf1, an ICGx8DC clone. The
+router's V1 at (213.021, 151.929) um, the access via of its CLK pin on
+gate_feed_buf_67_net, stands 23 nm corner to corner from one of the cell's
+own V1 cuts (213.049, 151.893). The cell's own layout has 19 V1 cuts, and
+the router does not know the deck's corner rule. Run 13's draw found none,
+and this draw covers a fifth of the die, so other clones or scan flops
+(SDFHx1 also has V1 cuts of its own) may carry the same fault where no
+window was drawn. Nothing has been repaired yet.
+
+=====================================  ==============  ==============
+figure (sign-off unless named)         run 13          run 14
+=====================================  ==============  ==============
+setup, worst of every mode, SS         +34.0 ps        +25.6 ps
+hold, worst of every mode, FF          +5.9 ps         +0.1 ps
+clk_nb skew (clock tree check)         76.0 ps         70.5 ps
+clk_uwb skew (clock tree check)        51.4 ps         66.3 ps
+port register skew, worst              35.3 ps         33.2 ps
+clock pin slew at TT                   42.3 ps         56.7 ps
+power, workload at SS                  84.6 mW         84.7 mW
+static IR drop, worst rail             1.42%           1.42%
+wire                                   647,021 um      648,113 um
+DRC markers judged                     0               1 (V1.S.2)
+hold cells (flow/hold_buffers.tcl)     2,681           2,922
+=====================================  ==============  ==============
+
+The clock tree check on the final database gives the same figures as on
+the routed one, because the ECO stage changed nothing. The power check's clock and sequential
+figures are 16.7 and 15.7 mW, 32.5 mW of the 84.7 mW. The record
+written by ``--record`` was not committed, so runs/signoff.csv keeps the
+figures of release 1.1's passing run.
+
+The hand-off views of the final database (``make -j2 views`` in the same
+folder) pass their check, 502 ports in every view, and the check rejects
+all 13 damaged copies.
