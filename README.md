@@ -12,10 +12,12 @@ control. The block is one flat level, `nbrx`, in ASAP7 at 1.0 GHz (SS, 0.63 V,
 
 Release 1.2 is the design on this branch: release 1.1 with two more RTL
 repairs, one held APB request per crossing and CORR_TAPS limited to 64
-(below). It is not signed off: its layout, run 14
-(runs/run14_release.rst), fails the clock tree check (clk_uwb skew 97.5 ps
-of 80 after a second pass from the tree stage), and no sign-off run on it
-has ended (Status).
+(below). It is not signed off. Its layout, run 14 (runs/run14_release.rst),
+passes every check of `make signoff` at commit 5311bef except the sign-off
+command's DRC, which finds one V1.S.2 marker in the windows it draws, and
+it has 2,922 hold cells against release 1.1's target of fewer than 2,815
+(Status). The release 1.2 column below comes from that sign-off run and its
+own checks.
 
 Release 1.1 is release 1.0 with its register
 clocks gated, the clock tree rebuilt around the gates, a port buffer as the
@@ -27,46 +29,46 @@ the ECO stage. Its first sign-off found two faults, which commit 7aaf2f7
 mends in the ECO and final stages, and the same command, run again in that
 build folder at 7aaf2f7, redid only those stages and the GDS. Run once more
 at commit 9da0f86 in that build folder, it found every stage up to date and
-ended **SIGNOFF PASS**. The figures below are release 1.1's and come from
-that sign-off run and its own checks unless another commit is named;
-`make signoff` at commit 9da0f86 rebuilds release 1.1.
+ended **SIGNOFF PASS**. The release 1.1 figures below come from that
+sign-off run and its own checks unless another commit is named; `make
+signoff` at commit 9da0f86 rebuilds release 1.1.
 
 Release 1.0 is signed off; `make signoff` at commit e283070 rebuilds it
 (runs 09 and 10).
 
-![routed layout, run 13, release 1.1](runs/img/run13_final.png)
+![routed layout, run 14, release 1.2](runs/img/run14_final.png)
 
 ## Targets and results
 
 Timing and power through the SRAMs rest on their typical-only Liberty and
 the configured macro power, so they are estimates.
 
-| target | limit | release 1.1, run 13 | release 1.0, run 09 | source |
-|---|---|---|---|---|
-| correlator update rate | at least 500 M/s | 500 M/s | 500 M/s | bench, workload run |
-| correlator samples dropped | 0 | 0 | 0 | bench, workload run |
-| decision to slot epoch | at most 14 clk_uwb cycles | 10 | 10 | bench, workload run |
-| size | about 50,000 placed instances | 103,493 standard cells placed, 9 macros (size check passes) | 116,920 cells synthesized, 117,472 placed, 20,167 registers | signoff size, placement |
-| setup and hold, every mode and corner | met | met (54 of 54 items): setup +34.0 ps at SS, hold +5.9 ps at FF | met, setup +19.9 ps, hold +3.6 ps at FF | signoff slack |
-| clk_nb insertion from the port, OCC included | 350 ps | 257.4 to 333.4 ps (mean 292.6) | 281.4 to 325.2 ps | scripts/check_clock_tree.tcl, extracted |
-| clk_uwb insertion from the port, OCC included | 350 ps | 163.6 to 215.0 ps (mean 194.9) | 169.3 to 210.1 ps | same |
-| skew over every sink, SRAMs and clones included | 80 ps | 76.0 ps (clk_nb), 51.4 ps (clk_uwb) | 43.8 ps, 40.8 ps | same |
-| port register skew, clock pin slew at TT | 50 ps, 60 ps | 35.3 ps (clk_nb, shift), 42.3 ps | 24.1 ps, 37.7 ps | signoff clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items) | met | signoff electrical |
-| clock-gating checks (OCC gates and the 223 inferred gates) | met in every mode | met (in the slack check) | met (OCC gates only) | signoff slack |
-| power, workload at 1 GHz, SS | at most 89 mW (release 1.1) | 84.6 mW (46.7 mW in the SRAMs); power check passes | 104.5 mW | signoff power |
-| SLVT share | at most 35% of cells | 19.1% | 20.0% | scripts/check_cells.tcl |
-| outline and utilization | 2:1, long side south, 53% | 322.92 x 161.46 um (frozen), 52.4% | same outline, 54.7% | scripts/check_cells.tcl |
-| signal routing | M1 to M7 | 647,021 um, no router violation | 656,854 um | flow, signoff routing |
-| static IR drop | 2% per rail | 1.32% (VDD), 1.42% (VSS) | 1.36%, 1.89% | signoff ir |
-| DRC and LVS | clean | clean (DRC 0 in the 113 windows drawn of 561); LVS passes | clean | signoff drc, lvs |
-| netlist against the RTL | proved | equiv passes (6 of 6); rtl passes (6 of 6) | proved | signoff equiv, rtl |
-| OCC simulation, routed netlist | programmed pulses, no runt | passes | passes | scripts/occ_sim_netlist.sh |
-| scan shift, routed netlist | every chain shifts | passes, 16 chains | passes | scripts/scan_sim.sh |
-| no control output unknown after reset | four-state simulation passes | passes on the RTL, and on the synthesized netlist with proven loads at commit 504a26c; two-state form passes | passes | scripts/xcheck.sh |
-| coverage | 90% of lines and branches | 99.65%, 99.31% | 99.6%, 99.3% | signoff coverage |
-| gate-level bench | every run on both netlists | 24 of 24 | 24 of 24 | signoff gatesim |
-| mutants | 85% (all), 70% (control) | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | signoff mutants |
+| target | limit | release 1.2, run 14 | release 1.1, run 13 | release 1.0, run 09 | source |
+|---|---|---|---|---|---|
+| correlator update rate | at least 500 M/s | 500 M/s | 500 M/s | 500 M/s | bench, workload run |
+| correlator samples dropped | 0 | 0 | 0 | 0 | bench, workload run |
+| decision to slot epoch | at most 14 clk_uwb cycles | 10 | 10 | 10 | bench, workload run |
+| size | about 50,000 placed instances | 104,146 standard cells placed, 9 macros (size check passes) | 103,493 standard cells placed, 9 macros (size check passes) | 116,920 cells synthesized, 117,472 placed, 20,167 registers | signoff size, placement |
+| setup and hold, every mode and corner | met | met (54 of 54 items): setup +25.6 ps at SS, hold +0.1 ps at FF | met (54 of 54 items): setup +34.0 ps at SS, hold +5.9 ps at FF | met, setup +19.9 ps, hold +3.6 ps at FF | signoff slack |
+| clk_nb insertion from the port, OCC included | 350 ps | 264.4 to 335.0 ps (mean 296.9) | 257.4 to 333.4 ps (mean 292.6) | 281.4 to 325.2 ps | scripts/check_clock_tree.tcl, extracted |
+| clk_uwb insertion from the port, OCC included | 350 ps | 167.3 to 233.7 ps (mean 201.3) | 163.6 to 215.0 ps (mean 194.9) | 169.3 to 210.1 ps | same |
+| skew over every sink, SRAMs and clones included | 80 ps | 70.5 ps (clk_nb), 66.3 ps (clk_uwb) | 76.0 ps (clk_nb), 51.4 ps (clk_uwb) | 43.8 ps, 40.8 ps | same |
+| port register skew, clock pin slew at TT | 50 ps, 60 ps | 33.2 ps (clk_nb, shift), 56.7 ps | 35.3 ps (clk_nb, shift), 42.3 ps | 24.1 ps, 37.7 ps | signoff clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items) | met (19 of 19 items) | met | signoff electrical |
+| clock-gating checks (OCC gates and the inferred gates, 224 in run 14) | met in every mode | met (in the slack check) | met (in the slack check) | met (OCC gates only) | signoff slack |
+| power, workload at 1 GHz, SS | at most 89 mW (release 1.1) | 84.7 mW (46.7 mW in the SRAMs); power check passes | 84.6 mW (46.7 mW in the SRAMs); power check passes | 104.5 mW | signoff power |
+| SLVT share | at most 35% of cells | 18.4% | 19.1% | 20.0% | scripts/check_cells.tcl |
+| outline and utilization | 2:1, long side south, 53% | 322.92 x 161.46 um (frozen), 52.5% | 322.92 x 161.46 um (frozen), 52.4% | same outline, 54.7% | scripts/check_cells.tcl |
+| signal routing | M1 to M7 | 648,113 um, no router violation | 647,021 um, no router violation | 656,854 um | flow, signoff routing |
+| static IR drop | 2% per rail | 1.42% (worst rail) | 1.32% (VDD), 1.42% (VSS) | 1.36%, 1.89% | signoff ir |
+| DRC and LVS | clean | **fails**: one V1.S.2 marker in the 113 windows drawn of 561; LVS passes | clean (DRC 0 in the 113 windows drawn of 561); LVS passes | clean | signoff drc, lvs |
+| netlist against the RTL | proved | equiv passes (6 of 6); rtl passes (6 of 6) | equiv passes (6 of 6); rtl passes (6 of 6) | proved | signoff equiv, rtl |
+| OCC simulation, routed netlist | programmed pulses, no runt | passes | passes | passes | scripts/occ_sim_netlist.sh |
+| scan shift, routed netlist | every chain shifts | passes, 16 chains | passes, 16 chains | passes | scripts/scan_sim.sh |
+| no control output unknown after reset | four-state simulation passes | passes on the RTL and on the synthesized netlist with proven loads, both forms | passes on the RTL, and on the synthesized netlist with proven loads at commit 504a26c; two-state form passes | passes | scripts/xcheck.sh |
+| coverage | 90% of lines and branches | 99.65%, 99.31% | 99.65%, 99.31% | 99.6%, 99.3% | signoff coverage |
+| gate-level bench | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | signoff gatesim |
+| mutants | 85% (all), 70% (control) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | signoff mutants |
 
 
 ## Release 1.1
@@ -160,58 +162,70 @@ passes both forms on run 13's netlist (doc/xcheck.rst, Proven loads).
 Release 1.2 is not signed off. Since 527a951:
 - 3cceef5: the two RTL repairs (above). In a fresh clone with an empty
   build folder on a new machine, `make gds build/flow/views/pin_order.csv
-  THREADS=8` built run 14 through the GDS in 1 h 55 min. On that netlist
-  and RTL the four-state reset checks on the RTL and on the synthesized
-  netlist (proven loads, two rounds, both forms) and the OCC simulation on
-  the RTL passed.
+  THREADS=8` built run 14 through the GDS in 1 h 55 min.
 - 7ff2163: the tables run's cut-request case and the new `make taps32`,
-  each seen to fail on the RTL of 527a951. `signoff run --only
-  bench,coverage,mutants` at b7e3d88 (same RTL and testbench) passes all
-  three: bench 18 of 18 (runs 51 s in all), coverage 99.65% of lines and
-  99.31% of branches, mutants 28 of 30 and 18 of 20 (survivors 16, 24, 99
-  and 100, as before).
+  each seen to fail on the RTL of 527a951.
 - ffe75fe: the specification's preamble detector section: a frame whose
   last symbol is 0 to 7 can give a decision after it ends.
-- The first final database of run 14 failed the clock tree check (clk_uwb
-  skew 105.3 ps of 80) and had four pins over the 320 ps slew limit. The
-  sign-off run on it was stopped before its timing checks ended. An ECO stage
-  that mends both on the routed database (49841a5) failed in detailed
-  routing (DRT-1231). Commit b7e3d88 mends the cause in the tree stage and
-  the global routing repair, and run 14 was built again from the tree
-  stage (runs/run14_release.rst).
-- Second pass of run 14 (b7e3d88, from the tree stage, same build folder):
-  the tree stage repeated three clone groups (207.9, 207.4 and 130.3 um
-  from their feed net's driver), global routing left no overflow and its
-  repair ended at +13.6 ps of setup and +10.0 ps of hold, and detailed
-  routing ended with no violation. The clone buffers' slews are now within
-  the limit, but the clock tree check on the routed database still fails:
-  clk_uwb 164.5 to 261.9 ps, skew 97.5 ps of 80, latest at
-  u_apb/u_uwb/rdata[6], so the long branch was not the whole cause
-  (clk_nb 264.4 to 336.0 ps, skew 71.6 ps). The ECO stage read +31.3 ps of
-  setup and -0.7 ps of hold, still found frame_data[37]'s port buffer at
-  332 ps, sized its INVx1 up, added one hold buffer and began routing four
-  nets again; that stage was stopped unfinished, so the second pass has no
-  final database.
+- Run 14's first final database failed the clock tree check (clk_uwb skew
+  105.3 ps of 80) and had four pins over the 320 ps slew limit. An ECO-stage
+  mend (49841a5) stopped in detailed routing with DRT-1231, and a tree-stage
+  mend (b7e3d88) left clk_uwb at 97.5 ps. The registers behind the clones of
+  u_apb/u_uwb/clock_gate_4 sit 180 um west of clk_uwb's tree, and their
+  repeater put them one stage below the free flops.
+- 6b365ea: such a clone group is now fed one level higher through its
+  repeater, and the global routing repair keeps a 30% slew margin. Run 14's
+  third pass, from the tree stage in the same folder, routed with no
+  violation, and its ECO stage found nothing to mend. The clock tree check
+  passes (clk_nb skew 70.5 ps, clk_uwb 66.3 ps).
+- 5311bef: `make signoff` runs the own checks beside the sign-off command.
+  `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at 5311bef in that folder
+  ran the command in 3,889 s. Every own check passed (four-state check on
+  the RTL and, with proven loads, on the synthesized netlist, OCC simulation
+  on the RTL and the netlist, scan shift simulation, clock tree check, cell
+  and input pin check), and the command ended:
+
+      FAIL  drc          3 of 4 items passed, 3389 s
+              fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (213.03, 151.91) in nbrx; stock blocks have none
+      SIGNOFF FAIL nbrx (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, levels, faults, record
+
+  Its record was not committed: runs/signoff.csv keeps release 1.1's. The
+  hand-off views of that database (`make views`) pass their check.
+- d99614e: the ECO stage's slew mends of 49841a5, which run 14's third pass
+  no longer needs, left the flow. They stay in flow/eco_slew.tcl, outside
+  the build and CI, and ran in the ECO stage at commit 49841a5. This
+  changes the ECO stage's input, so the next `make signoff` runs that stage
+  and the final stage again; `make signoff` at 5311bef rebuilds run 14's
+  database.
 
 Closed:
-- The release 1.1 targets: power 84.6 mW and clock network and
+- The release 1.1 targets in run 13: power 84.6 mW and clock network and
   registers 32.3 mW, 2,681 hold cells, no input pin loaded beyond its port
-  buffer, and every release 1.0 target (table above), in run 13.
-- The five RTL repairs, each with a testbench check that fails on the RTL
-  before its mend.
-- The hand-off views of run 13 (`make views`): every view has the 502
-  ports, in three corners and three modes, the views check passes and
+  buffer, and every release 1.0 target (table above).
+- The five RTL repairs of releases 1.1 and 1.2, each with a testbench check
+  that fails on the RTL before its mend.
+- Release 1.2's clock tree: skew and insertion within their limits in run
+  14, and no pin over the slew limit.
+- The bench's twelve runs took 31.5 s together in run 14's sign-off, within
+  the 40 s that design.json gives (51 to 68 s in earlier sign-off runs that
+  shared the machine with routing).
+- The hand-off views of runs 13 and 14 (`make views`): every view has the
+  502 ports, in three corners and three modes, the views check passes and
   rejects all 13 damaged copies, and the pin order equals the committed one.
 
 Open:
-- Release 1.2 is not signed off and has no hand-off views; every figure
-  of the table above is release 1.1's. Its layout fails the clock tree
-  check: the registers behind u_apb/u_uwb's clock gate clones take clk_uwb
-  about 60 ps after its mean, and the cause is not yet found.
-- The ECO stage's own mends of far clock loads and slow data nets (49841a5)
-  reroute nets, and their only run stopped in detailed routing with
-  DRT-1231 after 80 minutes. They run only where the stages before leave a
-  pin over 300 ps of slew.
+- Release 1.2 is not signed off. The sign-off command's DRC finds one
+  V1.S.2 marker in run 14: the router's access via on the CLK pin of
+  u_vit/clock_gate_6_leaf1 (ICGx8DC) stands 23 nm corner to corner from a
+  V1 cut inside that cell's own layout. The router does not know the deck's
+  corner rule, the draw covers 113 of 561 windows, and other cells with V1
+  cuts of their own (ICG clones, scan flops) may carry the same fault where
+  no window was drawn. No repair has been tried.
+- Run 14 has 2,922 hold cells (1,707 on SRAM inputs, 571 on scan links,
+  644 others) against release 1.1's target of fewer than 2,815. Its tree
+  stage took the lead from six of the seven clk_nb SRAMs in every pass, and
+  run 13 kept them all; why has not been traced.
+- Run 14's worst hold slack is +0.1 ps at FF, against +5.9 ps in run 13.
 - Four mutants of the draw survive, three of which no test can
   reach (doc/verification.rst, Mutants). Mutant 100 (tbl_we of u_apb.u_uwb
   loading in every cycle) survives, also on the current RTL: since 3cceef5
@@ -222,20 +236,14 @@ Open:
   clock is stopped takes effect when that clock starts holds only while the
   reset is still low then. This was found by reading the RTL and is not in
   the testbench.
-- The bench's twelve runs take 68 s together in run 13's sign-off, over the
-  40 s that design.json gives, so gatesim and mutants take longer.
-- clk_nb's skew is 76.0 ps of the 80 ps allowed in run 13. The tree stage
-  sets the SRAM lead before hold repair and scan stitching move the latest
-  registers, and the ECO stage slows an SRAM clock buffer where the lead
-  then exceeds 77 ps.
 - The design is 2.2 times the planned 50,000 instances (run 01 gives the
   reasons).
 - Neither release was built from an empty folder in one run: release 1.1's
   ECO and final stages ran at 7aaf2f7 and its sign-off at 9da0f86, and run
-  14 ran again from the tree stage at b7e3d88 in the folder that 3cceef5
-  filled.
-- CI took 3,636 s (61 minutes) on the landing of 527a951, against an aim of
-  20 minutes.
+  14 ran from the tree stage at b7e3d88 and 6b365ea in the folder that
+  3cceef5 filled.
+- CI took 2,331 s (39 minutes) on the landing of 1a7f8b5, against an aim
+  of 20 minutes.
 
 signoff/pending is empty. RTL freeze: the RTL was frozen at commit 0bab432;
 sign-off asked for one change in the timing engine (commit 0918a51), and
@@ -261,8 +269,8 @@ sweep's damaged case, the flow through placement, the stage check
 (constraints that match nothing, unconstrained endpoints, supplies, legal
 placement) in every mode with its damaged-input test, the floorplan and scan
 check with its damaged-input test, and `signoff run --early` on the placed
-database. CI ran `.ci/run` on the landing of commit 527a951 in 3,636 s
-(61 minutes), on that of 9da0f86 in 4,225 s (70 minutes), on that of d539832 in 2,651 s (44 minutes), and on that of
+database. CI ran `.ci/run` on the landing of commit 1a7f8b5 in 2,331 s
+(39 minutes), on that of 527a951 in 3,636 s (61 minutes), on that of 9da0f86 in 4,225 s (70 minutes), on that of d539832 in 2,651 s (44 minutes), and on that of
 a1fa0d1 in 3,010 s (50 minutes).
 Earlier, in a clean clone of commit b86d567 with an empty `HOME` and an
 empty `build/`, it took 60 minutes (3,612 s) on this machine (15 cores)
@@ -279,10 +287,12 @@ routing 21, detailed routing 106 (peak 38.9 GB of memory, so nothing else
 large may run beside it), extraction 3, the ECO stage 5 and the final stage
 with the GDS 2. Run 14, on an otherwise quiet machine, took 4 minutes for
 synthesis, 3 to the scan swap, 22 for placement, 8 for the tree, 14 for
-global routing and 59 for detailed routing (peak 38.6 GB). Run 13's sign-off command at commit 9da0f86 took 9,388 s (2 h
-36 min) beside other work on the machine, and its own checks about 40
-minutes; the bench's longer runs make gatesim and mutants slower than in
-run 10, whose command took 55 minutes. The four-state netlist check with
+global routing and 59 for detailed routing (peak 38.6 GB); its third pass
+took 80 minutes from the tree stage to the GDS. Run 14's sign-off command at
+commit 5311bef took 3,889 s (65 minutes) with twelve threads on an otherwise
+quiet machine, with the own checks beside it. Run 13's took 9,388 s (2 h 36
+min) beside other work on the machine, and its own checks about 40 minutes
+after it. The four-state netlist check with
 proven loads (commit 504a26c) takes about an hour on run 13's netlist. The ECO stage runs the
 detailed router only when its repair changed a net. `make
 signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv, which the command
