@@ -245,7 +245,9 @@ Open:
 - CI took 2,331 s (39 minutes) on the landing of 1a7f8b5, against an aim
   of 20 minutes.
 
-signoff/pending is empty. RTL freeze: the RTL was frozen at commit 0bab432;
+signoff/pending lists the two misses of run 14 (the DRC marker, and the
+hold cell count under the key hold_cells of flow/hold_buffers.tcl), so a
+sign-off run on it ends SIGNOFF OPEN at best. RTL freeze: the RTL was frozen at commit 0bab432;
 sign-off asked for one change in the timing engine (commit 0918a51), and
 release 1.1 carries the three repairs above and release 1.2 two more. The design is flat, so there
 is no hierarchy to time flat.
