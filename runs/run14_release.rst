@@ -265,7 +265,13 @@ own V1 cuts (213.049, 151.893). The cell's own layout has 19 V1 cuts, and
 the router does not know the deck's corner rule. Run 13's draw found none,
 and this draw covers a fifth of the die, so other clones or scan flops
 (SDFHx1 also has V1 cuts of its own) may carry the same fault where no
-window was drawn. Nothing has been repaired yet.
+window was drawn. A one-off scan of the final DEF for the same geometry
+(a routed V1 cut diagonal to a V1 cut of a cell's own layout, under 23 nm
+corner to corner, the end-cap condition left out) finds eight such pairs,
+each the CLK access via of a clock gate clone on its group buffer's net
+(gate_feed_buf_4, 6, 17, 19 twice, 46, 67 and 75), and none at any other
+cell. The scan was run by hand and is not part of the project. Nothing has
+been repaired yet.
 
 =====================================  ==============  ==============
 figure (sign-off unless named)         run 13          run 14

@@ -218,9 +218,10 @@ Open:
   V1.S.2 marker in run 14: the router's access via on the CLK pin of
   u_vit/clock_gate_6_leaf1 (ICGx8DC) stands 23 nm corner to corner from a
   V1 cut inside that cell's own layout. The router does not know the deck's
-  corner rule, the draw covers 113 of 561 windows, and other cells with V1
-  cuts of their own (ICG clones, scan flops) may carry the same fault where
-  no window was drawn. No repair has been tried.
+  corner rule, and the draw covers 113 of 561 windows. A one-off scan of
+  the final DEF for the same geometry finds eight such vias, all on the CLK
+  pins of clock gate clones (runs/run14_release.rst). No repair has been
+  tried.
 - Run 14 has 2,922 hold cells (1,707 on SRAM inputs, 571 on scan links,
   644 others) against release 1.1's target of fewer than 2,815. Its tree
   stage took the lead from six of the seven clk_nb SRAMs in every pass, and
