@@ -220,8 +220,8 @@ Open:
   V1 cut inside that cell's own layout. The router does not know the deck's
   corner rule, and the draw covers 113 of 561 windows. A one-off scan of
   the final DEF for the same geometry finds eight such vias, all on the CLK
-  pins of clock gate clones (runs/run14_release.rst). No repair has been
-  tried.
+  pins of clock gate clones (runs/run14_release.rst), and a second draw of
+  windows (`--only drc --seed 2`) finds two of them. No repair has landed.
 - Run 14 has 2,922 hold cells (1,707 on SRAM inputs, 571 on scan links,
   644 others) against release 1.1's target of fewer than 2,815. Its tree
   stage took the lead from six of the seven clk_nb SRAMs in every pass, and
