@@ -275,6 +275,15 @@ windows, ``signoff run signoff/nbrx.toml --only drc --seed 2``, found two
 V1.S.2 markers, at (241.59, 37.63) and (246.13, 135.91), which are the
 scan's pairs at gate_feed_buf_46 and 75. Nothing has been repaired yet.
 
+A trial by hand on a copy of the ECO stage's database, outside the flow,
+moved the eight clones one site east with every other cell locked (the
+placer kept four of them in place), destroyed the wires of their nets and
+routed again (22 minutes on twelve threads, 218 violations after the first
+pass, none at the end). The same scan then finds one pair left, at
+u_vit/clock_gate_6_leaf1, one of the clones that did not move. The next
+step is a scripted stage on the routed database that repeats scan, move and
+reroute until no pair is left.
+
 =====================================  ==============  ==============
 figure (sign-off unless named)         run 13          run 14
 =====================================  ==============  ==============
