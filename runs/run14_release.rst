@@ -270,12 +270,12 @@ window was drawn. A one-off scan of the final DEF for the same geometry
 corner to corner, the end-cap condition left out) finds eight such pairs,
 each the CLK access via of a clock gate clone on its group buffer's net
 (gate_feed_buf_4, 6, 17, 19 twice, 46, 67 and 75), and none at any other
-cell. The scan was run by hand and is not part of the project. A second draw of
+cell. The scan is a one-off script and is not part of the project. A second draw of
 windows, ``signoff run signoff/nbrx.toml --only drc --seed 2``, found two
 V1.S.2 markers, at (241.59, 37.63) and (246.13, 135.91), which are the
 scan's pairs at gate_feed_buf_46 and 75. Nothing has been repaired yet.
 
-A trial by hand on a copy of the ECO stage's database, outside the flow,
+A one-off trial on a copy of the ECO stage's database, outside the flow,
 moved the eight clones one site east with every other cell locked (the
 placer kept four of them in place), destroyed the wires of their nets and
 routed again (22 minutes on twelve threads, 218 violations after the first

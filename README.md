@@ -222,7 +222,7 @@ Open:
   the final DEF for the same geometry finds eight such vias, all on the CLK
   pins of clock gate clones (runs/run14_release.rst), and a second draw of
   windows (`--only drc --seed 2`) finds two of them. No repair has landed.
-  A trial by hand on a copy, moving those clones one site and routing their
+  A one-off trial on a copy, moving those clones one site and routing their
   nets again, left one of the eight.
 - Run 14 has 2,922 hold cells (1,707 on SRAM inputs, 571 on scan links,
   644 others) against release 1.1's target of fewer than 2,815. Its tree
