@@ -126,15 +126,18 @@ module nbrx_apb (
   end
 
   // held requests, one per crossing, each loaded only when its crossing
-  // starts a request: a refused or local access, or a request on the other
-  // crossing, leaves it as it is, since a request that a reset cut short may
-  // still be taken by its domain when that domain's clock starts
+  // starts a request: a refused or local access, a request on the other
+  // crossing or p_rst leaves it as it is, since a request that a reset cut
+  // short may still be taken by its domain when that domain's clock starts.
+  // The uwb request carries its own copy of the held low word for the same
+  // reason, because p_rst clears sched_low
   logic [5:0]  nb_hold_word;
   logic        nb_hold_write;
   logic [15:0] nb_hold_wdata;
   logic [9:0]  uwb_hold_word;
   logic        uwb_hold_write;
   logic [31:0] uwb_hold_wdata;
+  logic [31:0] uwb_hold_low;
   logic        nb_start;
   logic        uwb_start;
 
@@ -151,6 +154,7 @@ module nbrx_apb (
       uwb_hold_word <= word;
       uwb_hold_write <= pwrite;
       uwb_hold_wdata <= pwdata;
+      uwb_hold_low <= sched_low;
     end
   end
 
@@ -284,7 +288,7 @@ module nbrx_apb (
     .addr             (uwb_hold_word),
     .write            (uwb_hold_write),
     .wdata            (uwb_hold_wdata),
-    .low_word         (sched_low),
+    .low_word         (uwb_hold_low),
     .ack              (uwb_ack),
     .rdata            (uwb_rdata),
     .cfg_start        (cfg_start),

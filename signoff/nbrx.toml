@@ -85,8 +85,8 @@ reason = "each reset port reaches every domain only through that domain's two-st
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.nb_hold_word", "u_apb.nb_hold_wdata", "u_apb.nb_hold_write", "u_apb.uwb_hold_word", "u_apb.uwb_hold_wdata", "u_apb.uwb_hold_write", "u_apb.sched_low"]
-reason = "APB address, data and direction are held in the pclk domain, one set per crossing, and taken by the NB or UWB domain only after its synchronized request toggle changes"
+from = ["u_apb.nb_hold_word", "u_apb.nb_hold_wdata", "u_apb.nb_hold_write", "u_apb.uwb_hold_word", "u_apb.uwb_hold_wdata", "u_apb.uwb_hold_write", "u_apb.uwb_hold_low"]
+reason = "APB address, data and direction, and for the UWB crossing a copy of the held session low word, are held in the pclk domain, one set per crossing, loaded only at the pclk edge that toggles that crossing's request, and taken by the NB or UWB domain only after its synchronized request toggle changes"
 
 [[crossing]]
 scheme = "qualified"

@@ -22,7 +22,8 @@ UWB access is launched at the same edge and crosses as follows.
 clock edge             action
 =====================  =====================================================
 p_clk, end of setup    the crossing's held request (address, direction,
-                       data) loaded, req toggled, busy set
+                       data, and on the UWB crossing the held low word)
+                       loaded, req toggled, busy set
 domain, 1 and 2        req passes the domain's nbrx_sync
 domain, 3              access performed: register written, read word loaded
                        into rdata, ack set equal to req
@@ -33,9 +34,9 @@ p_clk, 4               access completes
 =====================  =====================================================
 
 Each crossing has its own held request (nb_hold_* and uwb_hold_*), loaded only
-at the edge that starts a request on that crossing. A refused access, an
-access to a pclk register and a request on the other crossing leave it as it
-is, so a request that a domain reset cuts short while the domain's clock is
+at the edge that starts a request on that crossing. It has no reset. A refused
+access, an access to a pclk register, a request on the other crossing and
+p_rst leave it as it is, so a request that a domain reset cuts short while the domain's clock is
 stopped, and that the domain takes when its clock starts before the reset
 reaches it, is performed with its own address and data. The held request is
 stable from two domain cycles before the domain sees the toggle until the
@@ -64,8 +65,11 @@ SCHED[i] read, either word  tbl_sched 1, tbl_we 0, the addressed half of
                             tbl_rdata returned
 ==========================  ================================================
 
-The held low word is a single register shared by all entries and cleared
-only by presetn.
+The held low word (sched_low) is a single register shared by all entries and
+cleared only by presetn. The UWB held request takes a copy of it
+(uwb_hold_low) when a request starts, and the UWB half writes that copy, so a
+high word write that presetn cuts short is written with the low word held
+when it was sent, or not at all.
 
 ==================================  ============
 access                              wait states
