@@ -685,9 +685,11 @@ foreach inst [$block getInsts] {
 puts "cts: leaf and group buffers by master: $resized"
 
 # sram lead within the skew band
-# an sram whose clock would arrive more than 60 ps before its clock's latest register at the slow corner loses its
-# lead. the 20 ps kept from the 80 ps band cover the difference between this estimate and extracted wires. the
-# functional mode's case analysis is set meanwhile, so that scan_clk's arrivals through the occs don't count
+# an sram whose clock would arrive more than 60 ps before its clock's latest register at the slow corner first
+# takes a slower buffer, up to 50 ps of pin slew at this corner, and loses its lead only when none of them brings
+# it into the band. losing the lead costs a whole stage and a delay cell on most of the sram's inputs. the 20 ps
+# kept from the 80 ps band cover the difference between this estimate and extracted wires. the functional mode's
+# case analysis is set meanwhile, so that scan_clk's arrivals through the occs don't count
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set latest [dict create]
 foreach clock {clk_nb clk_uwb} {
@@ -708,6 +710,22 @@ foreach entry $sram_buffers {
   set arrival [get_property $pin arrival_max_rise]
   set limit [expr {[dict get $latest $clock] - 60.0}]
   if {$arrival >= $limit} continue
+  set cell [get_cells [$buffer getName]]
+  set original [get_property $cell ref_name]
+  set trimmed ""
+  foreach master {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R} {
+    replace_cell $cell $master
+    if {[get_property $pin slew_max_rise] > 50.0} break
+    if {[get_property $pin arrival_max_rise] >= $limit} {
+      set trimmed $master
+      break
+    }
+  }
+  if {$trimmed ne ""} {
+    puts "cts: [$inst getName] at [format %.1f $arrival] ps against [format %.1f $limit] ps, lead kept through $trimmed at [format %.1f [get_property $pin arrival_max_rise]] ps"
+    continue
+  }
+  replace_cell $cell $original
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $leaf_feed
   incr lowered
