@@ -231,7 +231,16 @@ tables         Every written table entry is read back right after a hop
                not yet taken (entries written 0x16 and 0x3C, the cut write
                0x31, the refused one 0x15). After the restart the refused
                write's entry must read 0x3C, and the cut write's entry 0x16
-               or 0x31.
+               or 0x31. Last, an unused session entry is written with
+               0xEFBEADD7_3DBDD156 and read back, and its low word is written
+               again with 0xA091C443, which must complete with no wait state.
+               A write of 0xB97F94B8 to its high word follows, and clk_uwb is
+               stopped half a period after the first clk_uwb edge that
+               follows the setup phase. presetn is asserted 5 ns later, and
+               the access is dropped from the bus. clk_uwb restarts 50 ns after
+               the assertion, and presetn is released 30 ns after that. The
+               entry must then read its first value or 0xB97F94B8_A091C443,
+               and no other mix of the words.
 =============  ==============================================================
 
 Reset runs

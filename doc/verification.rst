@@ -64,6 +64,8 @@ tables              Session entries rewritten on live channels and table accesse
                     against refills. Every slot follows either the whole old or the
                     whole new entry. Forward jumps of uwb_time with all channels
                     catching up, and table accesses within their bound meanwhile.
+                    A session high word write cut by presetn while clk_uwb is
+                    stopped must land whole or not at all.
 ==================  ===================================================================
 
 The runs use CORR_TAPS = 64, the one value that the specification allows,

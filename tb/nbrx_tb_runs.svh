@@ -1280,6 +1280,7 @@
     uwb_jump();
     cut_write();
     cut_request();
+    cut_high_word();
   endtask
 
   // hop strobes of any channel, also while the monitors are suspended
@@ -1536,6 +1537,113 @@
                      first, rdata));
     $display("cut_request: hop write at entry %0d cut by rst_uwb_n with clk_uwb stopped from %0.1f to %0.1f ns, reads 0x%02h",
              first, stop, restart, rdata);
+  endtask
+
+  // a session high word write cut by presetn while clk_uwb is stopped, with its request still on its way to the uwb
+  // side. presetn clears the held low word, so the write must land with the low word held when it was sent, or not
+  // at all
+  task automatic cut_high_word();
+    int entry;
+    logic [11:0] addr;
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    longint setup_end;
+    bit pulse_done;
+    real stop;
+    real asserted;
+    real restart;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] rdword;
+    old_value = 64'hEFBEADD7_3DBDD156;
+    new_value = 64'hB97F94B8_A091C443;
+    entry = -1;
+    for (int i = 255; i >= 0 && entry < 0; i--)
+      if (!sched_ok[i])
+        entry = i;
+    if (entry < 0) begin
+      fail("cut_high_word: no unused session entry");
+      return;
+    end
+    addr = RegSched + 12'(8 * entry);
+
+    // every channel stopped, so that no refill delays the grant
+    armed = 1'b0;
+    for (int c = 0; c < 8; c++)
+      apb_write(RegChCtrl + 12'(4 * c), 32'(c));
+    apb_write(addr, old_value[31:0]);
+    apb_write(addr + 12'h4, old_value[63:32]);
+    apb_expect(addr, '1, old_value[31:0]);
+    apb_expect(addr + 12'h4, '1, old_value[63:32]);
+    apb_xfer(addr, 1'b1, new_value[31:0], rdata, err, cycles);
+    if (err || cycles != 1)
+      fail($sformatf("cut_high_word: low word write gave pslverr %0d after %0d access cycles, expected no wait state",
+                     err, cycles));
+    #200.0;
+
+    // the high word write by hand, its setup phase ending at a pclk edge clear of clk_uwb edges, and clk_uwb stopped
+    // half a period after the first clk_uwb edge that follows it
+    while (apb_lock)
+      @(negedge pclk);
+    apb_lock = 1'b1;
+    setup_end = pclk_abs + 2;
+    while (edge_distance(pclk_edge_time(setup_end), UwbPhase, UwbPeriod) < 0.25)
+      setup_end++;
+    #(pclk_edge_time(setup_end) - 0.5 * PclkPeriod - $realtime);
+    paddr = addr + 12'h4;
+    pwrite = 1'b1;
+    pwdata = new_value[63:32];
+    psel = 1'b1;
+    penable = 1'b0;
+    stop = uwb_edge_time(uwb_edge_after(pclk_edge_time(setup_end))) + 0.5 * UwbPeriod;
+    #(stop - $realtime);
+    uwb_stopped = 1'b1;
+    #(pclk_edge_time(setup_end) + 0.5 * PclkPeriod - $realtime);
+    penable = 1'b1;
+
+    // presetn 5 ns later, with the access dropped from the bus, and long enough to outlast the restart by its
+    // minimum length
+    #(stop + 5.0 - $realtime);
+    go_safe(4.0 * ResetMin);
+    if (pready === 1'b1)
+      fail("cut_high_word: the high word write completed with clk_uwb stopped");
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    pulse_done = 1'b0;
+    asserted = $realtime;
+    fork
+      begin
+        reset_pulse(1'b0, 1'b0, 1'b1, 4.0 * ResetMin);
+        pulse_done = 1'b1;
+      end
+    join_none
+    #50.0;
+    go_safe(0.0);
+    restart = $realtime;
+    uwb_stopped = 1'b0;
+    if (asserted + 4.0 * ResetMin - restart < ResetMin)
+      fail("cut_high_word: presetn held for less than its minimum length after clk_uwb restarted");
+    while (!pulse_done)
+      @(negedge pclk);
+    apb_lock = 1'b0;
+    #100.0;
+
+    // the cut write landed whole or not at all
+    apb_read(addr, rdword[31:0]);
+    apb_read(addr + 12'h4, rdword[63:32]);
+    if (rdword !== old_value && rdword !== new_value)
+      fail($sformatf("cut_high_word: SCHED[%0d] reads 0x%08h_%08h after its high word write was cut, expected 0x%08h_%08h or 0x%08h_%08h",
+                     entry, rdword[63:32], rdword[31:0], old_value[63:32], old_value[31:0], new_value[63:32], new_value[31:0]));
+    sched_write(entry, rdword, restart, $realtime);
+
+    // presetn cleared OCC_MASK and the held low word
+    sched_hold = '0;
+    if (reg_written[int'(RegOccMask[11:2])])
+      apb_write(RegOccMask, reg_shadow[int'(RegOccMask[11:2])]);
+    $display("cut_high_word: session high word write at entry %0d cut by presetn with clk_uwb stopped from %0.1f to %0.1f ns, reads 0x%08h_%08h",
+             entry, stop, restart, rdword[63:32], rdword[31:0]);
   endtask
 
   task automatic run_main();
