@@ -137,10 +137,13 @@ above the leaf buffer nearest to the pin, which leads the flops by about one
 buffer stage and saves part of the macros' 50 ps hold time on their inputs.
 Once the tree is timed (slow corner, placement parasitics, functional case
 analysis), an SRAM whose clock would arrive more than 60 ps before the latest
-register of its clock goes back to the leaf buffer's own feed. The 20 ps kept
-from the 80 ps skew band cover the gap between this estimate and extracted
-wires. In run 12 two correlator SRAMs (u_slice[2] and u_slice[3]) lost their
-lead so.
+register of its clock takes a slower buffer: BUFx12f in LVT, then in RVT,
+then BUFx8 and BUFx6f in RVT, up to 50 ps of slew at its clock pin at the
+slow corner. On run 14's tree stage these put the pin about 5, 14 and 26 ps
+later (BUFx12f LVT and RVT, BUFx6f RVT). An SRAM that none of them brings
+into the band goes back to the leaf buffer's own feed, which costs the whole
+lead and a delay cell on most of its inputs. The 20 ps kept from the 80 ps
+skew band cover the gap between this estimate and extracted wires.
 
 The clock gate clones are hung last. The clones of one clock are grouped, up
 to eight within 40 um, and each group gets a buffer of the same kind as the
@@ -215,8 +218,19 @@ where extraction read -28.3 ps, and -29.0 ps with the raised resistance. The
 10 ps setup margin covers the near-critical endpoints that extraction still
 read up to 12 ps worse than the estimate. The fast corner keeps the
 platform's values, so that the hold estimate is unchanged. The kit has no antenna diode cell, so that
-step only reports. Detailed routing runs up to 64 iterations and writes its
-violations to ``reports/stages/8_route_drc.rpt``.
+step only reports.
+
+The sign-off deck's V1.S.2 asks 23 nm corner to corner between V1 cuts with
+M2 end-caps, and the technology LEF gives the router only its 18 nm cut
+spacing. In run 14 the router reached the clock pins of eight ICGx8DC clones
+through vias 18 to 21 nm diagonal from the pins' own V1 cuts. Before
+detailed routing every V1 cut of a clock gate's pins therefore gets a V1
+obstruction 6 nm wider on every side. The router keeps 18 nm from it, so a
+diagonal neighbour stands at least 26 nm from the cut and an aligned one at
+least 24 nm. The pins keep their M2 shapes, through which the router reaches
+them. The obstructions stay through the ECO stage and the final stage removes
+them. Detailed routing runs up to 64 iterations and writes its violations to
+``reports/stages/8_route_drc.rpt``.
 
 The ECO stage repairs the routed database on its extracted parasitics.
 ``flow/extract.tcl`` first extracts them in a session of its own with
@@ -251,7 +265,7 @@ buffer on run 05's database in 48 minutes, at 41.8 GB. With nothing to route
 again the detailed router does not run. The stage reports slack before
 repair on the extracted parasitics, and the sign-off run reports it after.
 
-The final stage fills every
+The final stage removes the V1 obstructions, fills every
 gap with DECAP and FILLER cells of the three flavours, and writes the
 database, the DEF and the netlists with and without supplies. The GDS is
 merged by ORFS's ``do-gds`` from the DEF. The SRAM macros have no layout in

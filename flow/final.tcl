@@ -2,6 +2,15 @@ source $::env(PROJECT_DIR)/flow/common.tcl
 load_stage $stages_dir/8_eco.odb
 set block [ord::get_db_block]
 
+# the routing stage's v1 keep-outs go, since they are no part of the hand-off
+set keep_outs 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] ne "V1"} continue
+  odb::dbObstruction_destroy $obstruction
+  incr keep_outs
+}
+puts "final: $keep_outs v1 keep-outs removed"
+
 # fillers and decaps in every gap, on every vt the design uses
 set fillers {}
 foreach vt {R L SL} {
