@@ -114,7 +114,10 @@ module nbrx_te_chan (
         taken <= 8'd1;
       end else begin
         hop_index <= hop_index + 9'd1;
-        taken <= taken + 8'd1;
+        // stops at 255, the largest count, so that an entry rewritten in use meets its count however long it ran
+        if (taken != 8'd255) begin
+          taken <= taken + 8'd1;
+        end
       end
     end else if (!ctrl_we) begin
       if (sess_we) begin

@@ -22,7 +22,8 @@ prev, next         48+48  previous and next slot boundary
 next_after         48     next + L of the coming slot, ready for the boundary
 entry              8      session entry of the coming slot
 link, count        8+8    fields of the entry that was read last
-taken              8      position of the coming slot in its entry, from 1
+taken              8      position of the coming slot in its entry, from 1;
+                          stays at 255 once reached
 hop_index          9      hop index of the coming slot
 hop_up             6      hop number of the coming slot
 hop_chan           6      hop number of the current slot (output)
@@ -48,7 +49,9 @@ coming slot is set up.
 
 * If count is not 0 and taken is at least count, the coming slot is the first
   of entry link, with hop index 0 and taken 1.
-* Otherwise the entry stays, the hop index and taken advance by one.
+* Otherwise the entry stays, the hop index advances by one, and taken advances
+  by one up to 255. Since a count is at most 255, a count written at or below
+  the slots taken still ends the entry, however long it ran.
 
 The channel then requests a refill and takes no boundary until the refill is
 complete. After a forward jump of uwb_time, a channel takes the first boundary
