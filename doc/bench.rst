@@ -240,7 +240,17 @@ tables         Every written table entry is read back right after a hop
                the access is dropped from the bus. clk_uwb restarts 50 ns after
                the assertion, and presetn is released 30 ns after that. The
                entry must then read its first value or 0xB97F94B8_A091C443,
-               and no other mix of the words.
+               and no other mix of the words. Then eight channels are started
+               on entry 50 (1,034-cycle slots, hops 1 to 4 from HOP[19], link
+               50, count 0), channel c at B0 + 1,034c, so that they share
+               boundaries. In the middle of the slot that starts at
+               B0 + 261 L, when the channels have taken 255 to 262 slots of
+               it, entry 50 is written again with link 51 and count 6. Entry
+               51 has 1,500-cycle slots and hops 40 to 42 from HOP[108]. Every
+               hop strobe of every channel from its start is compared with
+               the list. Entry 50 must end with the slot that starts at
+               B0 + 263 L on every channel, and three slots of entry 51
+               must follow.
 =============  ==============================================================
 
 Reset runs
@@ -409,3 +419,4 @@ all twelve                      48.96        25.71
 The frames that the bench builds itself lengthen two runs beyond the table.
 lag0 with its drift frames simulates 424 us, and rate with its phases frames
 1,531 us, which takes about 22 s alone on the loaded machine.
+The cases added to the tables run since then lengthen it to 356 us.

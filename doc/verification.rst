@@ -65,7 +65,9 @@ tables              Session entries rewritten on live channels and table accesse
                     whole new entry. Forward jumps of uwb_time with all channels
                     catching up, and table accesses within their bound meanwhile.
                     A session high word write cut by presetn while clk_uwb is
-                    stopped must land whole or not at all.
+                    stopped must land whole or not at all. An entry with count 0
+                    run for more than 255 slots and rewritten with a lower count
+                    and a link must end at the first boundary after the refill.
 ==================  ===================================================================
 
 The runs use CORR_TAPS = 64, the one value that the specification allows,

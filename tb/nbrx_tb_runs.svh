@@ -1281,6 +1281,7 @@
     cut_write();
     cut_request();
     cut_high_word();
+    long_entry();
   endtask
 
   // hop strobes of any channel, also while the monitors are suspended
@@ -1644,6 +1645,139 @@
       apb_write(RegOccMask, reg_shadow[int'(RegOccMask[11:2])]);
     $display("cut_high_word: session high word write at entry %0d cut by presetn with clk_uwb stopped from %0.1f to %0.1f ns, reads 0x%08h_%08h",
              entry, stop, restart, rdword[63:32], rdword[31:0]);
+  endtask
+
+  // a session entry with count 0 run for more than 255 slots on every channel, then rewritten in use with a count
+  // below the slots taken and a link: each channel must follow the linked entry from the first boundary after its
+  // next refill, with the linked entry's hop numbers and slot length
+  localparam int LongEntry = 50;
+  localparam int LongLink  = 51;
+  localparam int LongL     = 1034;
+  localparam int LinkL     = 1500;
+  localparam int LongWrite = 261;
+
+  task automatic long_entry();
+    logic [47:0] whole;
+    real frac;
+    logic [47:0] b0;
+    logic [47:0] start;
+    logic [47:0] target;
+    logic [47:0] done_at;
+    logic [47:0] stop;
+    logic [47:0] want_t [8][$];
+    logic [5:0]  want_h [8][$];
+    int got [8];
+    bit bad [8];
+    bit writing;
+
+    // monitors off and every channel stopped
+    armed = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      mix[c] = 1'b0;
+      apb_write(RegChCtrl + 12'(4 * c), 32'(c));
+    end
+
+    // entry 50: slots of 1,034 cycles, hops 1 to 4 from HOP[19], link 50, count 0 (forever);
+    // entry 51: slots of 1,500 cycles, hops 40 to 42 from HOP[108], link 51, count 0
+    for (int i = 0; i < 4; i++)
+      apb_write(RegHop + 12'(4 * (19 + i)), 32'(1 + i));
+    for (int i = 0; i < 3; i++)
+      apb_write(RegHop + 12'(4 * (108 + i)), 32'(40 + i));
+    apb_write(RegSched + 12'(8 * LongEntry), 32'h1300_040A);
+    apb_write(RegSched + 12'(8 * LongEntry + 4), 32'h0000_3204);
+    apb_write(RegSched + 12'(8 * LongLink), 32'h6C00_05DC);
+    apb_write(RegSched + 12'(8 * LongLink + 4), 32'h0000_3303);
+
+    // channel c starts at B0 + c L on entry 50, so all share boundaries and channel c is c slots behind channel 0
+    uwb_at($realtime, whole, frac);
+    b0 = whole + 48'd4096;
+    for (int c = 0; c < 8; c++) begin
+      start = b0 + 48'(c * LongL);
+      apb_write(RegStartLo, start[31:0]);
+      apb_write(RegStartHi, {16'h0, start[47:32]});
+      apb_write(RegChCtrl + 12'(4 * c), 32'h100 | 32'(LongEntry));
+    end
+
+    // the slot that starts at B0 + k L is slot k - c + 1 of entry 50 on channel c, with hop 1 + (k - c) mod 4.
+    // The rewrite in the middle of the slot that starts at B0 + 261 L is read by the refill after B0 + 262 L, so
+    // entry 50 ends with the slot that starts at B0 + 263 L, and B0 + 264 L starts entry 51 on every channel
+    for (int c = 0; c < 8; c++) begin
+      for (int k = c; k <= LongWrite + 2; k++) begin
+        want_t[c].push_back(b0 + 48'(k * LongL));
+        want_h[c].push_back(6'(1 + (k - c) % 4));
+      end
+      for (int j = 0; j < 3; j++) begin
+        want_t[c].push_back(b0 + 48'((LongWrite + 3) * LongL + j * LinkL));
+        want_h[c].push_back(6'(40 + j));
+      end
+      got[c] = 0;
+      bad[c] = 1'b0;
+    end
+    target = b0 + 48'(LongWrite * LongL + LongL / 2);
+    stop = b0 + 48'((LongWrite + 3) * LongL + 2 * LinkL + LinkL / 2);
+    writing = 1'b1;
+    done_at = '0;
+
+    fork
+      // every hop strobe of every channel against the list
+      begin
+        logic [47:0] now;
+        @(negedge clk_uwb);
+        now = uwb0 + 48'(uwb_abs - uwb1_abs);
+        if (sdiff48(now, b0) >= 0)
+          fail($sformatf("long_entry: channels enabled only at uwb_time 0x%012h, after their first boundary", now));
+        while (sdiff48(now, stop) < 0) begin
+          for (int c = 0; c < 8; c++) begin
+            if (bad[c])
+              continue;
+            if (hop_strobe[c] === 1'b1) begin
+              if (got[c] >= want_t[c].size()) begin
+                fail($sformatf("long_entry: extra hop strobe on channel %0d at uwb_time 0x%012h", c, now));
+                bad[c] = 1'b1;
+              end else if (sdiff48(now, want_t[c][got[c]]) != hop_lag || hop_chan[6 * c +: 6] !== want_h[c][got[c]]) begin
+                fail($sformatf("long_entry: channel %0d strobed hop %0d at uwb_time 0x%012h, expected hop %0d at 0x%012h plus %0d (slot %0d of its list)",
+                               c, hop_chan[6 * c +: 6], now, want_h[c][got[c]], want_t[c][got[c]], hop_lag, got[c]));
+                bad[c] = 1'b1;
+              end else begin
+                got[c]++;
+              end
+            end else if (hop_strobe[c] !== 1'b0) begin
+              fail($sformatf("long_entry: hop_strobe[%0d] is unknown", c));
+              bad[c] = 1'b1;
+            end else if (got[c] < want_t[c].size() && sdiff48(now, want_t[c][got[c]]) > hop_lag) begin
+              fail($sformatf("long_entry: no hop strobe on channel %0d for boundary 0x%012h", c, want_t[c][got[c]]));
+              bad[c] = 1'b1;
+            end
+          end
+          @(negedge clk_uwb);
+          now = uwb0 + 48'(uwb_abs - uwb1_abs);
+        end
+      end
+      // the rewrite: the same entry with link 51 and count 6, in the middle of a slot, clear of every refill
+      begin
+        logic [47:0] now;
+        now = uwb0 + 48'(uwb_abs - uwb1_abs);
+        while (sdiff48(now, target) < 0) begin
+          @(negedge clk_uwb);
+          now = uwb0 + 48'(uwb_abs - uwb1_abs);
+        end
+        apb_write(RegSched + 12'(8 * LongEntry), 32'h1300_040A);
+        apb_write(RegSched + 12'(8 * LongEntry + 4), 32'h0006_3304);
+        @(negedge clk_uwb);
+        done_at = uwb0 + 48'(uwb_abs - uwb1_abs);
+        if (sdiff48(done_at, b0 + 48'((LongWrite + 1) * LongL)) >= -64)
+          fail($sformatf("long_entry: the rewrite completed at uwb_time 0x%012h, too close to the next boundary", done_at));
+      end
+    join
+
+    for (int c = 0; c < 8; c++) begin
+      if (!bad[c] && got[c] != want_t[c].size())
+        fail($sformatf("long_entry: channel %0d gave %0d of %0d hop strobes", c, got[c], want_t[c].size()));
+      apb_write(RegChCtrl + 12'(4 * c), 32'(c));
+    end
+    apb_expect(RegSched + 12'(8 * LongEntry + 4), '1, 32'h0006_3304);
+    $display("long_entry: entry %0d with count 0 from uwb_time 0x%012h, rewritten with count 6 and link %0d at 0x%012h to 0x%012h after %0d to %0d slots; linked entry expected from 0x%012h",
+             LongEntry, b0, LongLink, target, done_at, LongWrite - 7 + 1, LongWrite + 1, b0 + 48'((LongWrite + 3) * LongL));
   endtask
 
   task automatic run_main();
