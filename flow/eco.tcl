@@ -182,14 +182,15 @@ foreach net [$block getNets] {
 puts "eco: [dict size $changed_cells] cells added, resized or moved, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports_dir/8_eco_congestion.rpt
 
-# the timing data is dropped before detailed routing, which runs on four threads: with the extractor's
-# segments, the parasitics of both corners and the timing graph still loaded it reached 49 GB on eight
-# threads and 46.5 GB on four and was stopped (run 05). in a session of its own it found millions of
-# violations, most likely from the stored guides of the whole design
+# the timing data is dropped before detailed routing: with the extractor's segments, the parasitics of both
+# corners and the timing graph still loaded it reached 49 GB on eight threads and 46.5 GB on four and was
+# stopped (run 05). in a session of its own it found millions of violations, most likely from the stored
+# guides of the whole design. the router still walks the whole die in every pass, 23 minutes a pass on four
+# threads at 39.9 GB (run 16), so it runs on eight
 if {$rerouted > 0} {
   repair_antennas -iterations 5
   sta::clear_sta
-  set_thread_count 4
+  set_thread_count 8
   detailed_route -output_drc $reports_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
   check_antennas
 }
