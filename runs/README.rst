@@ -163,3 +163,23 @@ and holds the figures that later sign-off runs are compared with.
      - 1 (V1.S.2)
      - 26,850 (global routing)
      - run14_release.rst
+   * - 15
+     - 08dc395
+     - GDS; sign-off cut off by the end of the session, no verdict
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+     - run16_release.rst
+   * - 16
+     - fa29ec6, edd524a (from the tree stage, testbench only), 1f8d53a (ECO and final; sign-off)
+     - GDS; sign-off cut off by the end of the session, no verdict
+     - +24.2 (ECO stage, extracted)
+     - -
+     - -1.37 (ECO stage, before its repair)
+     - 0
+     - 0 (router)
+     - 25,539 (placement)
+     - run16_release.rst
