@@ -10,14 +10,21 @@ where a timing engine turns it into a slot epoch and drives the radio's hop
 control. The block is one flat level, `nbrx`, in ASAP7 at 1.0 GHz (SS, 0.63 V,
 100 C), with nine SRAM macros.
 
-Release 1.2 is the design on this branch: release 1.1 with two more RTL
-repairs, one held APB request per crossing and CORR_TAPS limited to 64
-(below). It is not signed off. Its layout, run 14 (runs/run14_release.rst),
-passes every check of `make signoff` at commit 5311bef except the sign-off
-command's DRC, which finds one V1.S.2 marker in the windows it draws, and
-it has 2,922 hold cells against release 1.1's target of fewer than 2,815
-(Status). The release 1.2 column below comes from that sign-off run and its
-own checks.
+Release 1.2 is the design on this branch: release 1.1 with four more RTL
+repairs (below): one held APB request per crossing and CORR_TAPS limited
+to 64 (commit 3cceef5), a UWB held request with its own copy of the held
+low word (cf5f91d), and a slot count that stops at 255 (fa29ec6). It is
+not signed off. Its layout is run 17 (runs/run17_release.rst), `make
+signoff THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone of commit
+1f8d53a with an empty build folder, the first layout that carries all four
+repairs and every flow change since run 14. It reached the GDS, but the session ended while its sign-off run was
+going, so it has no verdict (Status). `make signoff` at
+commit 1f8d53a rebuilds it; the later commits change no stage input. The
+last layout with a whole sign-off run is run 14, of commit 3cceef5, which
+carries neither cf5f91d nor fa29ec6: its `make signoff` at commit 5311bef
+ended SIGNOFF FAIL on one V1.S.2 marker, and it had 2,922 hold cells
+against fewer than 2,815. The table gives run 17's figures where they were
+read, and run 14's beside them.
 
 Release 1.1 is release 1.0 with its register
 clocks gated, the clock tree rebuilt around the gates, a port buffer as the
@@ -36,39 +43,39 @@ signoff` at commit 9da0f86 rebuilds release 1.1.
 Release 1.0 is signed off; `make signoff` at commit e283070 rebuilds it
 (runs 09 and 10).
 
-![routed layout, run 14, release 1.2](runs/img/run14_final.png)
+![routed layout, run 16, release 1.2 (run 17 routes the same)](runs/img/run16_final.png)
 
 ## Targets and results
 
 Timing and power through the SRAMs rest on their typical-only Liberty and
 the configured macro power, so they are estimates.
 
-| target | limit | release 1.2, run 14 | release 1.1, run 13 | release 1.0, run 09 | source |
-|---|---|---|---|---|---|
-| correlator update rate | at least 500 M/s | 500 M/s | 500 M/s | 500 M/s | bench, workload run |
-| correlator samples dropped | 0 | 0 | 0 | 0 | bench, workload run |
-| decision to slot epoch | at most 14 clk_uwb cycles | 10 | 10 | 10 | bench, workload run |
-| size | about 50,000 placed instances | 104,146 standard cells placed, 9 macros (size check passes) | 103,493 standard cells placed, 9 macros (size check passes) | 116,920 cells synthesized, 117,472 placed, 20,167 registers | signoff size, placement |
-| setup and hold, every mode and corner | met | met (54 of 54 items): setup +25.6 ps at SS, hold +0.1 ps at FF | met (54 of 54 items): setup +34.0 ps at SS, hold +5.9 ps at FF | met, setup +19.9 ps, hold +3.6 ps at FF | signoff slack |
-| clk_nb insertion from the port, OCC included | 350 ps | 264.4 to 335.0 ps (mean 296.9) | 257.4 to 333.4 ps (mean 292.6) | 281.4 to 325.2 ps | scripts/check_clock_tree.tcl, extracted |
-| clk_uwb insertion from the port, OCC included | 350 ps | 167.3 to 233.7 ps (mean 201.3) | 163.6 to 215.0 ps (mean 194.9) | 169.3 to 210.1 ps | same |
-| skew over every sink, SRAMs and clones included | 80 ps | 70.5 ps (clk_nb), 66.3 ps (clk_uwb) | 76.0 ps (clk_nb), 51.4 ps (clk_uwb) | 43.8 ps, 40.8 ps | same |
-| port register skew, clock pin slew at TT | 50 ps, 60 ps | 33.2 ps (clk_nb, shift), 56.7 ps | 35.3 ps (clk_nb, shift), 42.3 ps | 24.1 ps, 37.7 ps | signoff clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items) | met (19 of 19 items) | met | signoff electrical |
-| clock-gating checks (OCC gates and the inferred gates, 224 in run 14) | met in every mode | met (in the slack check) | met (in the slack check) | met (OCC gates only) | signoff slack |
-| power, workload at 1 GHz, SS | at most 89 mW (release 1.1) | 84.7 mW (46.7 mW in the SRAMs); power check passes | 84.6 mW (46.7 mW in the SRAMs); power check passes | 104.5 mW | signoff power |
-| SLVT share | at most 35% of cells | 18.4% | 19.1% | 20.0% | scripts/check_cells.tcl |
-| outline and utilization | 2:1, long side south, 53% | 322.92 x 161.46 um (frozen), 52.5% | 322.92 x 161.46 um (frozen), 52.4% | same outline, 54.7% | scripts/check_cells.tcl |
-| signal routing | M1 to M7 | 648,113 um, no router violation | 647,021 um, no router violation | 656,854 um | flow, signoff routing |
-| static IR drop | 2% per rail | 1.42% (worst rail) | 1.32% (VDD), 1.42% (VSS) | 1.36%, 1.89% | signoff ir |
-| DRC and LVS | clean | **fails**: one V1.S.2 marker in the 113 windows drawn of 561; LVS passes | clean (DRC 0 in the 113 windows drawn of 561); LVS passes | clean | signoff drc, lvs |
-| netlist against the RTL | proved | equiv passes (6 of 6); rtl passes (6 of 6) | equiv passes (6 of 6); rtl passes (6 of 6) | proved | signoff equiv, rtl |
-| OCC simulation, routed netlist | programmed pulses, no runt | passes | passes | passes | scripts/occ_sim_netlist.sh |
-| scan shift, routed netlist | every chain shifts | passes, 16 chains | passes, 16 chains | passes | scripts/scan_sim.sh |
-| no control output unknown after reset | four-state simulation passes | passes on the RTL and on the synthesized netlist with proven loads, both forms | passes on the RTL, and on the synthesized netlist with proven loads at commit 504a26c; two-state form passes | passes | scripts/xcheck.sh |
-| coverage | 90% of lines and branches | 99.65%, 99.31% | 99.65%, 99.31% | 99.6%, 99.3% | signoff coverage |
-| gate-level bench | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | signoff gatesim |
-| mutants | 85% (all), 70% (control) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | signoff mutants |
+| target | limit | release 1.2, run 17 | release 1.2 before cf5f91d and fa29ec6, run 14 | release 1.1, run 13 | release 1.0, run 09 | source |
+|---|---|---|---|---|---|---|
+| correlator update rate | at least 500 M/s | bench passes (18 of 18 items) at edd524a; figure not read | 500 M/s | 500 M/s | 500 M/s | bench, workload run |
+| correlator samples dropped | 0 | same | 0 | 0 | 0 | bench, workload run |
+| decision to slot epoch | at most 14 clk_uwb cycles | same | 10 | 10 | 10 | bench, workload run |
+| size | about 50,000 placed instances | 103,686 standard cells on the final database (check_cells), 9 macros; size check passes | 104,146 standard cells placed, 9 macros (size check passes) | 103,493 standard cells placed, 9 macros (size check passes) | 116,920 cells synthesized, 117,472 placed, 20,167 registers | signoff size, placement |
+| setup and hold, every mode and corner | met | not judged: sign-off not finished; ECO stage, extracted: setup +24.2 ps at SS, hold -1.37 ps at FF before its one hold buffer | met (54 of 54 items): setup +25.6 ps at SS, hold +0.1 ps at FF | met (54 of 54 items): setup +34.0 ps at SS, hold +5.9 ps at FF | met, setup +19.9 ps, hold +3.6 ps at FF | signoff slack |
+| clk_nb insertion from the port, OCC included | 350 ps | 251.8 to 324.9 ps (mean 288.5) | 264.4 to 335.0 ps (mean 296.9) | 257.4 to 333.4 ps (mean 292.6) | 281.4 to 325.2 ps | scripts/check_clock_tree.tcl, extracted |
+| clk_uwb insertion from the port, OCC included | 350 ps | 170.6 to 231.3 ps (mean 205.9) | 167.3 to 233.7 ps (mean 201.3) | 163.6 to 215.0 ps (mean 194.9) | 169.3 to 210.1 ps | same |
+| skew over every sink, SRAMs and clones included | 80 ps | 73.1 ps (clk_nb), 60.7 ps (clk_uwb) | 70.5 ps (clk_nb), 66.3 ps (clk_uwb) | 76.0 ps (clk_nb), 51.4 ps (clk_uwb) | 43.8 ps, 40.8 ps | same |
+| port register skew, clock pin slew at TT | 50 ps, 60 ps | not judged: sign-off not finished | 33.2 ps (clk_nb, shift), 56.7 ps | 35.3 ps (clk_nb, shift), 42.3 ps | 24.1 ps, 37.7 ps | signoff clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's | not judged: sign-off not finished | met (19 of 19 items) | met (19 of 19 items) | met | signoff electrical |
+| clock-gating checks (OCC gates and the inferred gates, 224 in run 14) | met in every mode | not judged: sign-off not finished | met (in the slack check) | met (in the slack check) | met (OCC gates only) | signoff slack |
+| power, workload at 1 GHz, SS | at most 89 mW (release 1.1) | not judged: sign-off not finished | 84.7 mW (46.7 mW in the SRAMs); power check passes | 84.6 mW (46.7 mW in the SRAMs); power check passes | 104.5 mW | signoff power |
+| SLVT share | at most 35% of cells | 18.1% | 18.4% | 19.1% | 20.0% | scripts/check_cells.tcl |
+| outline and utilization | 2:1, long side south, 53% | 322.92 x 161.46 um (frozen), 52.4% | 322.92 x 161.46 um (frozen), 52.5% | 322.92 x 161.46 um (frozen), 52.4% | same outline, 54.7% | scripts/check_cells.tcl |
+| signal routing | M1 to M7 | 643,123 um, no router violation | 648,113 um, no router violation | 647,021 um, no router violation | 656,854 um | flow, signoff routing |
+| static IR drop | 2% per rail | not judged: sign-off not finished | 1.42% (worst rail) | 1.32% (VDD), 1.42% (VSS) | 1.36%, 1.89% | signoff ir |
+| DRC and LVS | clean | not judged: sign-off not finished | **fails**: one V1.S.2 marker in the 113 windows drawn of 561; LVS passes | clean (DRC 0 in the 113 windows drawn of 561); LVS passes | clean | signoff drc, lvs |
+| netlist against the RTL | proved | equiv passes (6 of 6); rtl not judged: sign-off not finished | equiv passes (6 of 6); rtl passes (6 of 6) | equiv passes (6 of 6); rtl passes (6 of 6) | proved | signoff equiv, rtl |
+| OCC simulation, routed netlist | programmed pulses, no runt | not judged: make signoff's own checks not finished | passes | passes | passes | scripts/occ_sim_netlist.sh |
+| scan shift, routed netlist | every chain shifts | not judged: make signoff's own checks not finished | passes, 16 chains | passes, 16 chains | passes | scripts/scan_sim.sh |
+| no control output unknown after reset | four-state simulation passes | not judged: make signoff's own checks not finished | passes on the RTL and on the synthesized netlist with proven loads, both forms | passes on the RTL, and on the synthesized netlist with proven loads at commit 504a26c; two-state form passes | passes | scripts/xcheck.sh |
+| coverage | 90% of lines and branches | not judged: sign-off not finished | 99.65%, 99.31% | 99.65%, 99.31% | 99.6%, 99.3% | signoff coverage |
+| gate-level bench | every run on both netlists | not judged: sign-off not finished | 24 of 24 | 24 of 24 | 24 of 24 | signoff gatesim |
+| mutants | 85% (all), 70% (control) | not judged: sign-off not finished | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | signoff mutants |
 
 
 ## Release 1.1
@@ -128,7 +135,7 @@ Three RTL faults are mended, each at its cause:
   out wrong (13 errors, one frame with PHR 0x83 and one stuck in a long
   frame after PHR 0x75); the new RTL receives 48 of 48.
 
-Release 1.2 mends two more RTL faults at their causes:
+Release 1.2 mends four more RTL faults at their causes:
 - A hop write refused during rst_uwb_n could land in the table. The
   register file loaded the held request, which both crossings read, at
   every decode, refused accesses included; a write cut by rst_uwb_n while
@@ -146,6 +153,21 @@ Release 1.2 mends two more RTL faults at their causes:
   read_slang and Verilator stop on a copy with CORR_TAPS = 32; on the old
   RTL synthesis reads that copy and the target fails. The rate run fails on
   any frame that its detector model decides on a bin other than its own.
+- A session high word write cut short by presetn while clk_uwb was stopped
+  could land with a low word of 0. presetn cleared the held low word, which
+  the UWB half wrote directly, while the request waited in the stopped UWB
+  synchronizer. The UWB held request now carries its own copy of the low
+  word, loaded only when that crossing starts a request and left alone by
+  presetn (commit cf5f91d). The tables run cuts such a write: on the old
+  RTL the entry reads 0xb97f94b8_00000000, on the new one
+  0xb97f94b8_a091c443. Only one clk_uwb stop point was run.
+- In an entry with count 0 the count of slots taken wrapped after 255
+  slots, so an entry rewritten in use with a count at or below the slots
+  taken could run for up to 255 more slots. The count now stops at 255
+  (commit fa29ec6). The tables run starts eight channels on an endless
+  entry and rewrites it after 255 to 262 slots: on the old RTL channels 3
+  to 7 stay in the old entry (5 errors), on the new one every channel
+  starts the linked entry at the first boundary after its refill.
 
 ## Status
 
@@ -159,77 +181,70 @@ four-state check on the synthesized netlist failed there; commit 504a26c
 added proven loads to that check, and `make xcheck-netlist` at 504a26c
 passes both forms on run 13's netlist (doc/xcheck.rst, Proven loads).
 
-Release 1.2 is not signed off. Since 527a951:
-- 3cceef5: the two RTL repairs (above). In a fresh clone with an empty
-  build folder on a new machine, `make gds build/flow/views/pin_order.csv
-  THREADS=8` built run 14 through the GDS in 1 h 55 min.
-- 7ff2163: the tables run's cut-request case and the new `make taps32`,
-  each seen to fail on the RTL of 527a951.
-- ffe75fe: the specification's preamble detector section: a frame whose
-  last symbol is 0 to 7 can give a decision after it ends.
-- Run 14's first final database failed the clock tree check (clk_uwb skew
-  105.3 ps of 80) and had four pins over the 320 ps slew limit. An ECO-stage
-  mend (49841a5) stopped in detailed routing with DRT-1231, and a tree-stage
-  mend (b7e3d88) left clk_uwb at 97.5 ps. The registers behind the clones of
-  u_apb/u_uwb/clock_gate_4 sit 180 um west of clk_uwb's tree, and their
-  repeater put them one stage below the free flops.
-- 6b365ea: such a clone group is now fed one level higher through its
-  repeater, and the global routing repair keeps a 30% slew margin. Run 14's
-  third pass, from the tree stage in the same folder, routed with no
-  violation, and its ECO stage found nothing to mend. The clock tree check
-  passes (clk_nb skew 70.5 ps, clk_uwb 66.3 ps).
-- 5311bef: `make signoff` runs the own checks beside the sign-off command.
-  `make signoff THREADS=12 SIGNOFF_FLAGS=--record` at 5311bef in that folder
-  ran the command in 3,889 s. Every own check passed (four-state check on
-  the RTL and, with proven loads, on the synthesized netlist, OCC simulation
-  on the RTL and the netlist, scan shift simulation, clock tree check, cell
-  and input pin check), and the command ended:
+Release 1.2 is not signed off. Run 17 (runs/run17_release.rst) is `make
+signoff THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone of commit
+1f8d53a with an empty build folder; the clone was moved to commit 879ab4c,
+which changes no stage input, before the sign-off command started. It built
+every stage to the GDS in one run, in 4 h 30 min on this machine. The session ended while its sign-off command and own checks were running, so it has no verdict. Of the command's checks, rebuilt, lock, design, size, placement, structure, grid and equiv had passed, none had failed, and frozen and antenna were not applicable, when it ended.
+runs/signoff.csv keeps release 1.1's figures. Every figure that the stage
+logs print, the hold cell count and the picture of the final DEF equal run
+16's (runs/run16_release.rst), the same flow on the same thread count.
 
-      FAIL  drc          3 of 4 items passed, 3389 s
-              fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (213.03, 151.91) in nbrx; stock blocks have none
-      SIGNOFF FAIL nbrx (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, levels, faults, record
-
-  Its record was not committed: runs/signoff.csv keeps release 1.1's. The
-  hand-off views of that database (`make views`) pass their check.
+Changes since run 14, each in run 17:
+- cf5f91d and fa29ec6: the held low word and slot count repairs (above),
+  with the tables run's cut_high_word and long_entry cases (d7f6d48,
+  edd524a), each seen to fail on the RTL before its mend.
+- 9696573: an SRAM clock beyond the tree stage's skew band first takes a
+  slower buffer before it loses its lead. In run 17 every clk_nb SRAM keeps
+  its lead, two through a slower buffer, and 1,548 SRAM inputs take a delay
+  cell (run 14: 1,681).
+- 08dc395: before detailed routing, each V1 cut of a clock gate's pins gets
+  a V1 keep-out 6 nm wider on every side (7,902 in run 17), which the final
+  stage removes; this keeps the router's access vias away from the V1.S.2
+  corner rule that run 14 broke.
 - d99614e: the ECO stage's slew mends of 49841a5, which run 14's third pass
-  no longer needs, left the flow. They stay in flow/eco_slew.tcl, outside
-  the build and CI, and ran in the ECO stage at commit 49841a5. This
-  changes the ECO stage's input, so the next `make signoff` runs that stage
-  and the final stage again; `make signoff` at 5311bef rebuilds run 14's
-  database.
+  no longer needed, left the flow. They stay in flow/eco_slew.tcl, outside
+  the build and CI, and ran in the ECO stage at commit 49841a5.
+- 1f8d53a: the ECO stage's detailed router runs on eight threads.
 
 Closed:
 - The release 1.1 targets in run 13: power 84.6 mW and clock network and
   registers 32.3 mW, 2,681 hold cells, no input pin loaded beyond its port
   buffer, and every release 1.0 target (table above).
-- The five RTL repairs of releases 1.1 and 1.2, each with a testbench check
-  that fails on the RTL before its mend.
-- Release 1.2's clock tree: skew and insertion within their limits in run
-  14, and no pin over the slew limit.
-- The bench's twelve runs took 31.5 s together in run 14's sign-off, within
-  the 40 s that design.json gives (51 to 68 s in earlier sign-off runs that
-  shared the machine with routing).
+- The seven RTL repairs of releases 1.1 and 1.2, each with a testbench
+  check that fails on the RTL before its mend.
+- Release 1.2's clock tree in run 17: skew and insertion within their limits
+  (scripts/check_clock_tree.tcl on the final database, by hand).
+- Hold cells in run 17's final database: 2,707 (1,548 on SRAM inputs, 502
+  on scan links, 9 behind scan_in ports, 648 others) against fewer than
+  2,815. Run 15, with the same tree stage and the RTL before fa29ec6, had
+  2,967, so the margin is not settled by one run.
 - The hand-off views of runs 13 and 14 (`make views`): every view has the
   502 ports, in three corners and three modes, the views check passes and
   rejects all 13 damaged copies, and the pin order equals the committed one.
+  Run 17's views have not been built.
 
 Open:
-- Release 1.2 is not signed off. The sign-off command's DRC finds one
-  V1.S.2 marker in run 14: the router's access via on the CLK pin of
-  u_vit/clock_gate_6_leaf1 (ICGx8DC) stands 23 nm corner to corner from a
-  V1 cut inside that cell's own layout. The router does not know the deck's
-  corner rule, and the draw covers 113 of 561 windows. A one-off scan of
-  the final DEF for the same geometry finds eight such vias, all on the CLK
-  pins of clock gate clones (runs/run14_release.rst), and a second draw of
-  windows (`--only drc --seed 2`) finds two of them. No repair has landed.
-  A one-off trial on a copy, moving those clones one site and routing their
-  nets again, left one of the eight.
-- Run 14 has 2,922 hold cells (1,707 on SRAM inputs, 571 on scan links,
-  644 others) against release 1.1's target of fewer than 2,815. Its tree
-  stage took the lead from six of the seven clk_nb SRAMs in every pass, and
-  run 13 kept them all; why has not been traced.
-- Run 14's worst hold slack is +0.1 ps at FF, against +5.9 ps in run 13.
-- Four mutants of the draw survive, three of which no test can
+- Release 1.2 has no sign-off verdict (above). The next step is `make
+  signoff THREADS=12 SIGNOFF_FLAGS=--record` in run 17's build folder,
+  which finds every stage up to date, or from an empty folder if that is
+  gone. On this machine the build alone took 4 h 30 min, and run 14's
+  sign-off command took 65 minutes on a faster one.
+- V1.S.2 at clock gate clone access vias: the routing stage's keep-outs are
+  in run 17, but no sign-off DRC has judged a layout with them. The one-off
+  scan of runs 14 and 15 (not part of the project) found eight pairs on run
+  14's final DEF and none on run 15's; it was not run on run 17.
+- The ECO stage's detailed router walks the whole die in its first passes
+  even for two nets: in run 17 its four passes took 33, 34, 1 and 2
+  minutes on eight threads (peak 41.8 GB) to route one hold buffer.
+- The tables run's cut_high_word case runs one clk_uwb stop point, not the
+  whole range in which the held low word fault shows.
+- The bench's twelve runs took 53 s together at commit edd524a, beside
+  placement, against the 40 s that design.json gives; the tables run now
+  simulates 356 us. They took 31.5 s in run 14's sign-off on a quiet
+  machine, before the tables run grew; no quiet measurement since.
+- Four mutants of the draw survived on the RTL of 3cceef5 (no mutants
+  check has ended on later RTL), three of which no test can
   reach (doc/verification.rst, Mutants). Mutant 100 (tbl_we of u_apb.u_uwb
   loading in every cycle) survives, also on the current RTL: since 3cceef5
   nothing changes the held request while a table request waits, and no
@@ -241,19 +256,20 @@ Open:
   the testbench.
 - The design is 2.2 times the planned 50,000 instances (run 01 gives the
   reasons).
-- Neither release was built from an empty folder in one run: release 1.1's
-  ECO and final stages ran at 7aaf2f7 and its sign-off at 9da0f86, and run
-  14 ran from the tree stage at b7e3d88 and 6b365ea in the folder that
-  3cceef5 filled.
-- CI took 2,331 s (39 minutes) on the landing of 1a7f8b5, against an aim
-  of 20 minutes.
+- Release 1.1 was not built from an empty folder in one run: its ECO and
+  final stages ran at 7aaf2f7 and its sign-off at 9da0f86. Run 17 built
+  release 1.2 from an empty folder in one run up to the GDS.
+- CI took 2,617 s (44 minutes) on the last landing (commit 1f8d53a),
+  against an aim of 20 minutes.
 
-signoff/pending lists the two misses of run 14 (the DRC marker, and the
-hold cell count under the key hold_cells of flow/hold_buffers.tcl), so a
-sign-off run on it ends SIGNOFF OPEN at best. RTL freeze: the RTL was frozen at commit 0bab432;
+signoff/pending is empty. The command fails on a pending row under which
+nothing fails, so the V1.S.2 row left before run 17's sign-off command
+started, on the strength of the routing stage's keep-outs; it comes back,
+with run 17's markers, if drc fails there. The hold cell row left because
+run 17 meets that target. RTL freeze: the RTL was frozen at commit 0bab432;
 sign-off asked for one change in the timing engine (commit 0918a51), and
-release 1.1 carries the three repairs above and release 1.2 two more. The design is flat, so there
-is no hierarchy to time flat.
+release 1.1 carries the three repairs above and release 1.2 four more. The
+design is flat, so there is no hierarchy to time flat.
 
 
 ## Building and testing
@@ -293,7 +309,12 @@ large may run beside it), extraction 3, the ECO stage 5 and the final stage
 with the GDS 2. Run 14, on an otherwise quiet machine, took 4 minutes for
 synthesis, 3 to the scan swap, 22 for placement, 8 for the tree, 14 for
 global routing and 59 for detailed routing (peak 38.6 GB); its third pass
-took 80 minutes from the tree stage to the GDS. Run 14's sign-off command at
+took 80 minutes from the tree stage to the GDS. Run 17, from an empty
+folder with twelve threads on a slower machine, took 8 minutes for
+synthesis and the floorplan, 3 to the scan swap, 35 for placement, 16 for
+the tree, 24 for global routing, 87 for detailed routing (peak 40.2 GB), 1
+for extraction, 94 for the ECO stage (its router on eight threads, peak
+41.8 GB) and 2 for the final stage and the GDS: 4 h 30 min in all. Run 14's sign-off command at
 commit 5311bef took 3,889 s (65 minutes) with twelve threads on an otherwise
 quiet machine, with the own checks beside it. Run 13's took 9,388 s (2 h 36
 min) beside other work on the machine, and its own checks about 40 minutes
