@@ -12,8 +12,8 @@ flow's stage logs unless a check or the sign-off run is named.
 Synthesis to detailed routing
 -----------------------------
 
-Every figure that the stage logs print up to and including detailed
-routing equals run 16's (run16_release.rst): 644 clones on 118 group
+Each of these stage-log figures, compared with run 16's record
+(run16_release.rst), equals run 16's: 644 clones on 118 group
 buffers, the same two SRAM leads kept through slower buffers, 1,138 hold
 buffers at the tree stage (+0.77 ps of setup, +14.92 ps of hold), global
 routing with no overflow and 832,709 um, its repair ending at -0.45 ps of

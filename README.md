@@ -186,9 +186,10 @@ signoff THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone of commit
 1f8d53a with an empty build folder; the clone was moved to commit 879ab4c,
 which changes no stage input, before the sign-off command started. It built
 every stage to the GDS in one run, in 4 h 30 min on this machine. The session ended while its sign-off command and own checks were running, so it has no verdict. Of the command's checks, rebuilt, lock, design, size, placement, structure, grid and equiv had passed, none had failed, and frozen and antenna were not applicable, when it ended.
-runs/signoff.csv keeps release 1.1's figures. Every figure that the stage
-logs print, the hold cell count and the picture of the final DEF equal run
-16's (runs/run16_release.rst), the same flow on the same thread count.
+runs/signoff.csv keeps release 1.1's figures. The figures of run 16's record
+(runs/run16_release.rst) that were compared, from the tree stage to the
+ECO stage, the hold cell count and the picture of the final DEF equal run
+16's: the same flow on the same thread count.
 
 Changes since run 14, each in run 17:
 - cf5f91d and fa29ec6: the held low word and slot count repairs (above),
