@@ -185,10 +185,10 @@ and holds the figures that later sign-off runs are compared with.
      - run16_release.rst
    * - 17
      - 1f8d53a (every stage, from an empty build folder), 879ab4c (sign-off)
-     - GDS; sign-off cut off by the end of the session, no verdict
-     - +24.2 (ECO stage, extracted)
-     - -
-     - -1.37 (ECO stage, before its repair)
+     - GDS; sign-off cut off by the end of the session, no verdict (slack, lvs and 13 other checks passed)
+     - +24.3 (sign-off slack check)
+     - 0
+     - +2.7 (sign-off slack check, FF)
      - 0
      - 0 (router)
      - 25,539 (placement)

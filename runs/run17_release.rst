@@ -72,7 +72,7 @@ Sign-off
 ``make signoff`` went on to the pin order and started the sign-off command
 and, beside it, the own checks, 1 minute after the GDS. The session ended
 while both were running, so run 17 has no verdict. The command's log at
-the end held::
+the end held (notes left out)::
 
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      1 of 1 items passed, 0 s
@@ -84,6 +84,20 @@ the end held::
     PASS  structure    7 of 7 items passed, 174 s
     PASS  grid         7 of 7 items passed, 221 s
     PASS  equiv        6 of 6 items passed, 632 s
+    PASS  lvs          7 of 7 items passed, 1231 s
+    PASS  crossings    18 of 18 items passed, 2524 s
+    PASS  bench        18 of 18 items passed, 3572 s
+    PASS  electrical   19 of 19 items passed, 3790 s
+    PASS  parasitics   3 of 3 items passed, 3798 s
+    PASS  corners      14 of 14 items passed, 3821 s
+    PASS  slack        54 of 54 items passed, 3823 s
+
+The slack check's worst figures (timing/*/sta.tsv of the command's
+output) are +24.3 ps of setup at SS and +2.7 ps of hold at FF, the same
+in func, shift and capture; the bench's note says its runs took 106 s
+in all, against 40 s, on a machine shared with the other checks.
+
+Of the own checks beside it, the four-state checks on the RTL and on the synthesized netlist (proven loads, both forms), the OCC simulations on the RTL and the netlist and the scan shift simulation had passed; the clock tree and cell checks had not started there, and pass when run by hand on the final database (above).
 
 runs/signoff.csv was not renewed.
 

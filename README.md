@@ -52,27 +52,27 @@ the configured macro power, so they are estimates.
 
 | target | limit | release 1.2, run 17 | release 1.2 before cf5f91d and fa29ec6, run 14 | release 1.1, run 13 | release 1.0, run 09 | source |
 |---|---|---|---|---|---|---|
-| correlator update rate | at least 500 M/s | bench passes (18 of 18 items) at edd524a; figure not read | 500 M/s | 500 M/s | 500 M/s | bench, workload run |
+| correlator update rate | at least 500 M/s | bench passes (18 of 18 items); figure not read | 500 M/s | 500 M/s | 500 M/s | bench, workload run |
 | correlator samples dropped | 0 | same | 0 | 0 | 0 | bench, workload run |
 | decision to slot epoch | at most 14 clk_uwb cycles | same | 10 | 10 | 10 | bench, workload run |
 | size | about 50,000 placed instances | 103,686 standard cells on the final database (check_cells), 9 macros; size check passes | 104,146 standard cells placed, 9 macros (size check passes) | 103,493 standard cells placed, 9 macros (size check passes) | 116,920 cells synthesized, 117,472 placed, 20,167 registers | signoff size, placement |
-| setup and hold, every mode and corner | met | not judged: sign-off not finished; ECO stage, extracted: setup +24.2 ps at SS, hold -1.37 ps at FF before its one hold buffer | met (54 of 54 items): setup +25.6 ps at SS, hold +0.1 ps at FF | met (54 of 54 items): setup +34.0 ps at SS, hold +5.9 ps at FF | met, setup +19.9 ps, hold +3.6 ps at FF | signoff slack |
+| setup and hold, every mode and corner | met | met (54 of 54 items): setup +24.3 ps at SS, hold +2.7 ps at FF | met (54 of 54 items): setup +25.6 ps at SS, hold +0.1 ps at FF | met (54 of 54 items): setup +34.0 ps at SS, hold +5.9 ps at FF | met, setup +19.9 ps, hold +3.6 ps at FF | signoff slack |
 | clk_nb insertion from the port, OCC included | 350 ps | 251.8 to 324.9 ps (mean 288.5) | 264.4 to 335.0 ps (mean 296.9) | 257.4 to 333.4 ps (mean 292.6) | 281.4 to 325.2 ps | scripts/check_clock_tree.tcl, extracted |
 | clk_uwb insertion from the port, OCC included | 350 ps | 170.6 to 231.3 ps (mean 205.9) | 167.3 to 233.7 ps (mean 201.3) | 163.6 to 215.0 ps (mean 194.9) | 169.3 to 210.1 ps | same |
 | skew over every sink, SRAMs and clones included | 80 ps | 73.1 ps (clk_nb), 60.7 ps (clk_uwb) | 70.5 ps (clk_nb), 66.3 ps (clk_uwb) | 76.0 ps (clk_nb), 51.4 ps (clk_uwb) | 43.8 ps, 40.8 ps | same |
 | port register skew, clock pin slew at TT | 50 ps, 60 ps | not judged: sign-off not finished | 33.2 ps (clk_nb, shift), 56.7 ps | 35.3 ps (clk_nb, shift), 42.3 ps | 24.1 ps, 37.7 ps | signoff clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's | not judged: sign-off not finished | met (19 of 19 items) | met (19 of 19 items) | met | signoff electrical |
+| slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items) | met (19 of 19 items) | met (19 of 19 items) | met | signoff electrical |
 | clock-gating checks (OCC gates and the inferred gates, 224 in run 14) | met in every mode | not judged: sign-off not finished | met (in the slack check) | met (in the slack check) | met (OCC gates only) | signoff slack |
 | power, workload at 1 GHz, SS | at most 89 mW (release 1.1) | not judged: sign-off not finished | 84.7 mW (46.7 mW in the SRAMs); power check passes | 84.6 mW (46.7 mW in the SRAMs); power check passes | 104.5 mW | signoff power |
 | SLVT share | at most 35% of cells | 18.1% | 18.4% | 19.1% | 20.0% | scripts/check_cells.tcl |
 | outline and utilization | 2:1, long side south, 53% | 322.92 x 161.46 um (frozen), 52.4% | 322.92 x 161.46 um (frozen), 52.5% | 322.92 x 161.46 um (frozen), 52.4% | same outline, 54.7% | scripts/check_cells.tcl |
 | signal routing | M1 to M7 | 643,123 um, no router violation | 648,113 um, no router violation | 647,021 um, no router violation | 656,854 um | flow, signoff routing |
 | static IR drop | 2% per rail | not judged: sign-off not finished | 1.42% (worst rail) | 1.32% (VDD), 1.42% (VSS) | 1.36%, 1.89% | signoff ir |
-| DRC and LVS | clean | not judged: sign-off not finished | **fails**: one V1.S.2 marker in the 113 windows drawn of 561; LVS passes | clean (DRC 0 in the 113 windows drawn of 561); LVS passes | clean | signoff drc, lvs |
+| DRC and LVS | clean | DRC not judged: sign-off not finished; LVS passes (7 of 7 items) | **fails**: one V1.S.2 marker in the 113 windows drawn of 561; LVS passes | clean (DRC 0 in the 113 windows drawn of 561); LVS passes | clean | signoff drc, lvs |
 | netlist against the RTL | proved | equiv passes (6 of 6); rtl not judged: sign-off not finished | equiv passes (6 of 6); rtl passes (6 of 6) | equiv passes (6 of 6); rtl passes (6 of 6) | proved | signoff equiv, rtl |
-| OCC simulation, routed netlist | programmed pulses, no runt | not judged: make signoff's own checks not finished | passes | passes | passes | scripts/occ_sim_netlist.sh |
-| scan shift, routed netlist | every chain shifts | not judged: make signoff's own checks not finished | passes, 16 chains | passes, 16 chains | passes | scripts/scan_sim.sh |
-| no control output unknown after reset | four-state simulation passes | not judged: make signoff's own checks not finished | passes on the RTL and on the synthesized netlist with proven loads, both forms | passes on the RTL, and on the synthesized netlist with proven loads at commit 504a26c; two-state form passes | passes | scripts/xcheck.sh |
+| OCC simulation, routed netlist | programmed pulses, no runt | passes (own check of make signoff) | passes | passes | passes | scripts/occ_sim_netlist.sh |
+| scan shift, routed netlist | every chain shifts | passes (own check of make signoff) | passes, 16 chains | passes, 16 chains | passes | scripts/scan_sim.sh |
+| no control output unknown after reset | four-state simulation passes | passes on the RTL and on the synthesized netlist with proven loads, both forms | passes on the RTL and on the synthesized netlist with proven loads, both forms | passes on the RTL, and on the synthesized netlist with proven loads at commit 504a26c; two-state form passes | passes | scripts/xcheck.sh |
 | coverage | 90% of lines and branches | not judged: sign-off not finished | 99.65%, 99.31% | 99.65%, 99.31% | 99.6%, 99.3% | signoff coverage |
 | gate-level bench | every run on both netlists | not judged: sign-off not finished | 24 of 24 | 24 of 24 | 24 of 24 | signoff gatesim |
 | mutants | 85% (all), 70% (control) | not judged: sign-off not finished | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | signoff mutants |
@@ -185,7 +185,7 @@ Release 1.2 is not signed off. Run 17 (runs/run17_release.rst) is `make
 signoff THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone of commit
 1f8d53a with an empty build folder; the clone was moved to commit 879ab4c,
 which changes no stage input, before the sign-off command started. It built
-every stage to the GDS in one run, in 4 h 30 min on this machine. The session ended while its sign-off command and own checks were running, so it has no verdict. Of the command's checks, rebuilt, lock, design, size, placement, structure, grid and equiv had passed, none had failed, and frozen and antenna were not applicable, when it ended.
+every stage to the GDS in one run, in 4 h 30 min on this machine. The session ended while its sign-off command and own checks were running, so it has no verdict. Of the command's checks, rebuilt, lock, design, size, placement, structure, grid, equiv, lvs, crossings, bench, electrical, parasitics, corners and slack had passed, none had failed, and frozen and antenna were not applicable, when it ended. Of the own checks beside it, the four-state checks on the RTL and on the synthesized netlist (proven loads, both forms), the OCC simulations on the RTL and the netlist and the scan shift simulation had passed; the clock tree and cell checks had not started there, and pass when run by hand on the final database.
 runs/signoff.csv keeps release 1.1's figures. The figures of run 16's record
 (runs/run16_release.rst) that were compared, from the tree stage to the
 ECO stage, the hold cell count and the picture of the final DEF equal run
@@ -214,6 +214,9 @@ Closed:
   buffer, and every release 1.0 target (table above).
 - The seven RTL repairs of releases 1.1 and 1.2, each with a testbench
   check that fails on the RTL before its mend.
+- Release 1.2's timing in run 17: the sign-off slack check passed 54 of
+  54 items (setup +24.3 ps at SS, hold +2.7 ps at FF, every mode), and
+  lvs, crossings, equiv and electrical passed.
 - Release 1.2's clock tree in run 17: skew and insertion within their limits
   (scripts/check_clock_tree.tcl on the final database, by hand).
 - Hold cells in run 17's final database: 2,707 (1,548 on SRAM inputs, 502
@@ -240,10 +243,11 @@ Open:
   minutes on eight threads (peak 41.8 GB) to route one hold buffer.
 - The tables run's cut_high_word case runs one clk_uwb stop point, not the
   whole range in which the held low word fault shows.
-- The bench's twelve runs took 53 s together at commit edd524a, beside
+- The bench's twelve runs took 106 s together in run 17's sign-off (beside
+  the other checks, on a slower machine) and 53 s at commit edd524a beside
   placement, against the 40 s that design.json gives; the tables run now
-  simulates 356 us. They took 31.5 s in run 14's sign-off on a quiet
-  machine, before the tables run grew; no quiet measurement since.
+  simulates 356 us. They took 31.5 s in run 14's sign-off, before the
+  tables run grew; no measurement on a quiet machine since.
 - Four mutants of the draw survived on the RTL of 3cceef5 (no mutants
   check has ended on later RTL), three of which no test can
   reach (doc/verification.rst, Mutants). Mutant 100 (tbl_we of u_apb.u_uwb
