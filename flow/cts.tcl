@@ -493,6 +493,75 @@ foreach entry [lsort -integer -decreasing -index 0 $branch_buffers] {
   puts "cts: [$inst getName] moved from [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] to [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
 
+# registers spread wide on one tree net get siblings of its buffer
+# the builder's clusters can span more than 60 um, where placement pulls a few registers of one clock toward the
+# logic of another, and the clock pin slew limit at the typical corner (60 ps) binds at their far end. the sinks of
+# each tree net are split into groups within 60 um (width plus height); the group nearest the buffer stays on it,
+# and each other group gets a buffer of the same master, fed from the same net and placed at the group's centre, so
+# the sinks keep their depth
+set spread_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set out [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$out getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match *DF* $master] || [string match ICG* $master]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 2} continue
+  set groups [split_cluster $sinks [llength $sinks] [ord::microns_to_dbu 60.0]]
+  if {[llength $groups] < 2} continue
+  lassign [$inst getLocation] bx by
+  set centres {}
+  set nearest 0
+  set nearest_distance 1e12
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {int($sum_x / [llength $group])}]
+    set y [expr {int($sum_y / [llength $group])}]
+    lappend centres [list $x $y]
+    set distance [expr {abs($x - $bx) + abs($y - $by)}]
+    if {$distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+    incr index
+  }
+  set input [[$inst findITerm A] getNet]
+  set index 0
+  foreach group $groups centre $centres {
+    if {$index == $nearest} {
+      incr index
+      continue
+    }
+    set name [$inst getName]_far$index
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    $buffer setLocation {*}$centre
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$inst getName] gives [llength $group] of its [llength $sinks] registers to $name at [expr {[lindex $centre 0] / 1000.0}] [expr {[lindex $centre 1] / 1000.0}]"
+    incr spread_count
+    incr index
+  }
+}
+puts "cts: $spread_count buffers added beside tree buffers whose registers spread over more than 60 um"
+
 # each sram clock pin gets a buffer of its own beside its pin, so that the pin's load stays off the leaf nets. the
 # buffer is fed one level above the nearest leaf buffer, which leads the registers by about one stage and saves the
 # macros' inputs part of their 50 ps of hold. where that lead would take the sram out of the skew band, the buffer
