@@ -191,7 +191,33 @@ if {$rerouted > 0} {
   repair_antennas -iterations 5
   sta::clear_sta
   set_thread_count 8
-  detailed_route -output_drc $reports_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # the router can stop with DRT-1231 on a pin that the repair did not touch, whose net keeps its old wire: that
+  # wire goes too, and the router starts again, at most three times
+  set attempt 1
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt >= 3} {
+      error "eco: detailed routing failed on attempt $attempt: $message"
+    }
+    foreach {line pin_name} $pins {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for $pin_name"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: $pin_name had no access point, wire of [$net getName] removed"
+    }
+    incr attempt
+  }
   check_antennas
 }
 write_db $stages_dir/8_eco.odb
