@@ -193,3 +193,13 @@ and holds the figures that later sign-off runs are compared with.
      - 0 (router)
      - 25,539 (placement)
      - run17_release.rst
+   * - 18
+     - 18ba691 (synthesis to placement), 011ad19 (tree and routing), bf5a201 (ECO, final, sign-off)
+     - SIGNOFF PASS (clock pin slew at TT 41.5 ps)
+     - +22.8 (sign-off slack check)
+     - 0
+     - +2.0 (sign-off slack check, FF)
+     - 0
+     - 0 (router and DRC)
+     - 25,539 (placement)
+     - run18_release.rst

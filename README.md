@@ -14,17 +14,21 @@ Release 1.2 is the design on this branch: release 1.1 with four more RTL
 repairs (below): one held APB request per crossing and CORR_TAPS limited
 to 64 (commit 3cceef5), a UWB held request with its own copy of the held
 low word (cf5f91d), and a slot count that stops at 255 (fa29ec6). It is
-not signed off. Its layout is run 17 (runs/run17_release.rst), `make
-signoff THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone of commit
-1f8d53a with an empty build folder, the first layout that carries all four
-repairs and every flow change since run 14. It reached the GDS, but the session ended while its sign-off run was
-going, so it has no verdict (Status). `make signoff` at
-commit 1f8d53a rebuilds it; the later commits change no stage input. The
-last layout with a whole sign-off run is run 14, of commit 3cceef5, which
-carries neither cf5f91d nor fa29ec6: its `make signoff` at commit 5311bef
-ended SIGNOFF FAIL on one V1.S.2 marker, and it had 2,922 hold cells
-against fewer than 2,815. The table gives run 17's figures where they were
-read, and run 14's beside them.
+signed off: SIGNOFF PASS in run 18.
+Its layout is run 18 (runs/run18_release.rst), `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` at commit bf5a201. Its stages ran with that
+commit's inputs: the tree and routing stages at 011ad19 and synthesis to
+placement at 18ba691, whose inputs for those stages bf5a201 keeps. `make signoff` at commit bf5a201 rebuilds it; the later
+commits change no stage input. Against run 17, the layout of commit 1f8d53a
+that `make signoff` at 18ba691 also builds, it has two flow changes: the
+tree stage gives the registers of a tree net spread over more than 60 um a
+buffer of their own (commit 011ad19), and the ECO stage's router starts
+again when it finds a pin without access point (bf5a201). The sign-off of
+18ba691 from a clean checkout fails the clocks check (clock pin slew at TT
+66.84 ps on three pclk pins, against 60 ps) and the record check (the
+exceptions' coverage); that run was not repeated here. The table gives run
+18's figures, and run 14's, the last layout before cf5f91d and fa29ec6,
+beside them.
 
 Release 1.1 is release 1.0 with its register
 clocks gated, the clock tree rebuilt around the gates, a port buffer as the
@@ -43,39 +47,39 @@ signoff` at commit 9da0f86 rebuilds release 1.1.
 Release 1.0 is signed off; `make signoff` at commit e283070 rebuilds it
 (runs 09 and 10).
 
-![routed layout, run 16, release 1.2 (run 17 routes the same)](runs/img/run16_final.png)
+![routed layout, run 18, release 1.2](runs/img/run18_final.png)
 
 ## Targets and results
 
 Timing and power through the SRAMs rest on their typical-only Liberty and
 the configured macro power, so they are estimates.
 
-| target | limit | release 1.2, run 17 | release 1.2 before cf5f91d and fa29ec6, run 14 | release 1.1, run 13 | release 1.0, run 09 | source |
+| target | limit | release 1.2, run 18 | release 1.2 before cf5f91d and fa29ec6, run 14 | release 1.1, run 13 | release 1.0, run 09 | source |
 |---|---|---|---|---|---|---|
-| correlator update rate | at least 500 M/s | bench passes (18 of 18 items); figure not read | 500 M/s | 500 M/s | 500 M/s | bench, workload run |
-| correlator samples dropped | 0 | same | 0 | 0 | 0 | bench, workload run |
-| decision to slot epoch | at most 14 clk_uwb cycles | same | 10 | 10 | 10 | bench, workload run |
-| size | about 50,000 placed instances | 103,686 standard cells on the final database (check_cells), 9 macros; size check passes | 104,146 standard cells placed, 9 macros (size check passes) | 103,493 standard cells placed, 9 macros (size check passes) | 116,920 cells synthesized, 117,472 placed, 20,167 registers | signoff size, placement |
-| setup and hold, every mode and corner | met | met (54 of 54 items): setup +24.3 ps at SS, hold +2.7 ps at FF | met (54 of 54 items): setup +25.6 ps at SS, hold +0.1 ps at FF | met (54 of 54 items): setup +34.0 ps at SS, hold +5.9 ps at FF | met, setup +19.9 ps, hold +3.6 ps at FF | signoff slack |
-| clk_nb insertion from the port, OCC included | 350 ps | 251.8 to 324.9 ps (mean 288.5) | 264.4 to 335.0 ps (mean 296.9) | 257.4 to 333.4 ps (mean 292.6) | 281.4 to 325.2 ps | scripts/check_clock_tree.tcl, extracted |
-| clk_uwb insertion from the port, OCC included | 350 ps | 170.6 to 231.3 ps (mean 205.9) | 167.3 to 233.7 ps (mean 201.3) | 163.6 to 215.0 ps (mean 194.9) | 169.3 to 210.1 ps | same |
-| skew over every sink, SRAMs and clones included | 80 ps | 73.1 ps (clk_nb), 60.7 ps (clk_uwb) | 70.5 ps (clk_nb), 66.3 ps (clk_uwb) | 76.0 ps (clk_nb), 51.4 ps (clk_uwb) | 43.8 ps, 40.8 ps | same |
-| port register skew, clock pin slew at TT | 50 ps, 60 ps | not judged: sign-off not finished | 33.2 ps (clk_nb, shift), 56.7 ps | 35.3 ps (clk_nb, shift), 42.3 ps | 24.1 ps, 37.7 ps | signoff clocks |
+| correlator update rate | at least 500 M/s | 500 M/s | 500 M/s | 500 M/s | 500 M/s | bench, workload run |
+| correlator samples dropped | 0 | 0 | 0 | 0 | 0 | bench, workload run |
+| decision to slot epoch | at most 14 clk_uwb cycles | 10 | 10 | 10 | 10 | bench, workload run |
+| size | about 50,000 placed instances | 103,696 standard cells on the final database (check_cells), 9 macros; size check passes | 104,146 standard cells placed, 9 macros (size check passes) | 103,493 standard cells placed, 9 macros (size check passes) | 116,920 cells synthesized, 117,472 placed, 20,167 registers | signoff size, placement |
+| setup and hold, every mode and corner | met | met (54 of 54 items): setup +22.8 ps at SS, hold +2.0 ps at FF | met (54 of 54 items): setup +25.6 ps at SS, hold +0.1 ps at FF | met (54 of 54 items): setup +34.0 ps at SS, hold +5.9 ps at FF | met, setup +19.9 ps, hold +3.6 ps at FF | signoff slack |
+| clk_nb insertion from the port, OCC included | 350 ps | 251.8 to 326.5 ps (mean 289.7) | 264.4 to 335.0 ps (mean 296.9) | 257.4 to 333.4 ps (mean 292.6) | 281.4 to 325.2 ps | scripts/check_clock_tree.tcl, extracted |
+| clk_uwb insertion from the port, OCC included | 350 ps | 170.1 to 230.7 ps (mean 205.0) | 167.3 to 233.7 ps (mean 201.3) | 163.6 to 215.0 ps (mean 194.9) | 169.3 to 210.1 ps | same |
+| skew over every sink, SRAMs and clones included | 80 ps | 74.7 ps (clk_nb), 60.6 ps (clk_uwb) | 70.5 ps (clk_nb), 66.3 ps (clk_uwb) | 76.0 ps (clk_nb), 51.4 ps (clk_uwb) | 43.8 ps, 40.8 ps | same |
+| port register skew, clock pin slew at TT | 50 ps, 60 ps | 33.4 ps (clk_nb, shift), 41.5 ps | 33.2 ps (clk_nb, shift), 56.7 ps | 35.3 ps (clk_nb, shift), 42.3 ps | 24.1 ps, 37.7 ps | signoff clocks |
 | slew, capacitance, fanout | Liberty's and the SDC's | met (19 of 19 items) | met (19 of 19 items) | met (19 of 19 items) | met | signoff electrical |
-| clock-gating checks (OCC gates and the inferred gates, 224 in run 14) | met in every mode | not judged: sign-off not finished | met (in the slack check) | met (in the slack check) | met (OCC gates only) | signoff slack |
-| power, workload at 1 GHz, SS | at most 89 mW (release 1.1) | not judged: sign-off not finished | 84.7 mW (46.7 mW in the SRAMs); power check passes | 84.6 mW (46.7 mW in the SRAMs); power check passes | 104.5 mW | signoff power |
+| clock-gating checks (OCC gates and the inferred gates, 224 in run 14) | met in every mode | met (in the slack check) | met (in the slack check) | met (in the slack check) | met (OCC gates only) | signoff slack |
+| power, workload at 1 GHz, SS | at most 89 mW (release 1.1) | 84.5 mW (46.7 mW in the SRAMs); power check passes | 84.7 mW (46.7 mW in the SRAMs); power check passes | 84.6 mW (46.7 mW in the SRAMs); power check passes | 104.5 mW | signoff power |
 | SLVT share | at most 35% of cells | 18.1% | 18.4% | 19.1% | 20.0% | scripts/check_cells.tcl |
 | outline and utilization | 2:1, long side south, 53% | 322.92 x 161.46 um (frozen), 52.4% | 322.92 x 161.46 um (frozen), 52.5% | 322.92 x 161.46 um (frozen), 52.4% | same outline, 54.7% | scripts/check_cells.tcl |
-| signal routing | M1 to M7 | 643,123 um, no router violation | 648,113 um, no router violation | 647,021 um, no router violation | 656,854 um | flow, signoff routing |
-| static IR drop | 2% per rail | not judged: sign-off not finished | 1.42% (worst rail) | 1.32% (VDD), 1.42% (VSS) | 1.36%, 1.89% | signoff ir |
-| DRC and LVS | clean | DRC not judged: sign-off not finished; LVS passes (7 of 7 items) | **fails**: one V1.S.2 marker in the 113 windows drawn of 561; LVS passes | clean (DRC 0 in the 113 windows drawn of 561); LVS passes | clean | signoff drc, lvs |
-| netlist against the RTL | proved | equiv passes (6 of 6); rtl not judged: sign-off not finished | equiv passes (6 of 6); rtl passes (6 of 6) | equiv passes (6 of 6); rtl passes (6 of 6) | proved | signoff equiv, rtl |
-| OCC simulation, routed netlist | programmed pulses, no runt | passes (own check of make signoff) | passes | passes | passes | scripts/occ_sim_netlist.sh |
-| scan shift, routed netlist | every chain shifts | passes (own check of make signoff) | passes, 16 chains | passes, 16 chains | passes | scripts/scan_sim.sh |
+| signal routing | M1 to M7 | 643,529 um, no router violation; routing check passes | 648,113 um, no router violation | 647,021 um, no router violation | 656,854 um | flow, signoff routing |
+| static IR drop | 2% per rail | 1.65% (VDD), 1.42% (VSS) | 1.42% (worst rail) | 1.32% (VDD), 1.42% (VSS) | 1.36%, 1.89% | signoff ir |
+| DRC and LVS | clean | clean (DRC 0 in the 113 windows drawn of 561); LVS passes (7 of 7 items) | **fails**: one V1.S.2 marker in the 113 windows drawn of 561; LVS passes | clean (DRC 0 in the 113 windows drawn of 561); LVS passes | clean | signoff drc, lvs |
+| netlist against the RTL | proved | equiv passes (6 of 6); rtl passes (6 of 6) | equiv passes (6 of 6); rtl passes (6 of 6) | equiv passes (6 of 6); rtl passes (6 of 6) | proved | signoff equiv, rtl |
+| OCC simulation, routed netlist | programmed pulses, no runt | passes | passes | passes | passes | scripts/occ_sim_netlist.sh |
+| scan shift, routed netlist | every chain shifts | passes, 16 chains | passes, 16 chains | passes, 16 chains | passes | scripts/scan_sim.sh |
 | no control output unknown after reset | four-state simulation passes | passes on the RTL and on the synthesized netlist with proven loads, both forms | passes on the RTL and on the synthesized netlist with proven loads, both forms | passes on the RTL, and on the synthesized netlist with proven loads at commit 504a26c; two-state form passes | passes | scripts/xcheck.sh |
-| coverage | 90% of lines and branches | not judged: sign-off not finished | 99.65%, 99.31% | 99.65%, 99.31% | 99.6%, 99.3% | signoff coverage |
-| gate-level bench | every run on both netlists | not judged: sign-off not finished | 24 of 24 | 24 of 24 | 24 of 24 | signoff gatesim |
-| mutants | 85% (all), 70% (control) | not judged: sign-off not finished | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | signoff mutants |
+| coverage | 90% of lines and branches | 99.65%, 99.32% | 99.65%, 99.31% | 99.65%, 99.31% | 99.6%, 99.3% | signoff coverage |
+| gate-level bench | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | signoff gatesim |
+| mutants | 85% (all), 70% (control) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | signoff mutants |
 
 
 ## Release 1.1
@@ -181,32 +185,48 @@ four-state check on the synthesized netlist failed there; commit 504a26c
 added proven loads to that check, and `make xcheck-netlist` at 504a26c
 passes both forms on run 13's netlist (doc/xcheck.rst, Proven loads).
 
-Release 1.2 is not signed off. Run 17 (runs/run17_release.rst) is `make
-signoff THREADS=12 SIGNOFF_FLAGS=--record` in a fresh clone of commit
-1f8d53a with an empty build folder; the clone was moved to commit 879ab4c,
-which changes no stage input, before the sign-off command started. It built
-every stage to the GDS in one run, in 4 h 30 min on this machine. The session ended while its sign-off command and own checks were running, so it has no verdict. Of the command's checks, rebuilt, lock, design, size, placement, structure, grid, equiv, lvs, crossings, bench, electrical, parasitics, corners and slack had passed, none had failed, and frozen and antenna were not applicable, when it ended. Of the own checks beside it, the four-state checks on the RTL and on the synthesized netlist (proven loads, both forms), the OCC simulations on the RTL and the netlist and the scan shift simulation had passed; the clock tree and cell checks had not started there, and pass when run by hand on the final database.
-runs/signoff.csv keeps release 1.1's figures. The figures of run 16's record
-(runs/run16_release.rst) that were compared, from the tree stage to the
-ECO stage, the hold cell count and the picture of the final DEF equal run
-16's: the same flow on the same thread count.
+Release 1.2 is signed off. Run 18 (runs/run18_release.rst) is `make
+signoff THREADS=12 SIGNOFF_FLAGS=--record` at commit bf5a201; its stages
+from the clock tree to the GDS ran at that commit (the tree, global and
+detailed routing at 011ad19, whose stage inputs bf5a201 keeps), on
+synthesis to placement built at 18ba691 with the same inputs. The sign-off
+command ended:
 
-Changes since run 14, each in run 17:
+    SIGNOFF PASS nbrx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and every own check beside it passed (four-state checks on the RTL and on
+the synthesized netlist, both forms; OCC simulations on the RTL and the
+netlist; scan shift simulation; clock tree check; cell check). runs/signoff.csv
+holds the figures that it recorded: against release 1.1's record the
+endpoints under exceptions rose from 258,748 to 258,840 and the timed ones
+from 150,407 to 150,780, with the RTL changes since release 1.1 (3cceef5,
+cf5f91d, fa29ec6), which add held-request registers to the APB block; the
+constraints are those of release 1.1. Which endpoints were added was not
+listed.
+
+Changes since run 14, each in run 18:
 - cf5f91d and fa29ec6: the held low word and slot count repairs (above),
   with the tables run's cut_high_word and long_entry cases (d7f6d48,
   edd524a), each seen to fail on the RTL before its mend.
 - 9696573: an SRAM clock beyond the tree stage's skew band first takes a
-  slower buffer before it loses its lead. In run 17 every clk_nb SRAM keeps
-  its lead, two through a slower buffer, and 1,548 SRAM inputs take a delay
-  cell (run 14: 1,681).
+  slower buffer before it loses its lead. In run 18 every clk_nb SRAM keeps
+  its lead, two through a slower buffer, and 1,564 SRAM inputs take a delay
+  cell at the tree stage (run 14: 1,681).
 - 08dc395: before detailed routing, each V1 cut of a clock gate's pins gets
-  a V1 keep-out 6 nm wider on every side (7,902 in run 17), which the final
-  stage removes; this keeps the router's access vias away from the V1.S.2
-  corner rule that run 14 broke.
+  a V1 keep-out 6 nm wider on every side, which the final stage removes;
+  this keeps the router's access vias away from the V1.S.2 corner rule that
+  run 14 broke. Run 18's DRC is clean in the windows drawn.
 - d99614e: the ECO stage's slew mends of 49841a5, which run 14's third pass
   no longer needed, left the flow. They stay in flow/eco_slew.tcl, outside
   the build and CI, and ran in the ECO stage at commit 49841a5.
 - 1f8d53a: the ECO stage's detailed router runs on eight threads.
+- 011ad19: the tree stage splits the registers of a tree net that spread
+  over more than 60 um into groups, and gives each group away from the
+  buffer a buffer of the same master on the same feed net, so the group
+  keeps its depth. Run 18 got 7 such buffers on 5 nets.
+- bf5a201: when the ECO stage's router stops on a pin without access point
+  (DRT-1231), that pin's net loses its old wire and the router starts
+  again, at most three times. Run 18 needed one restart.
 
 Closed:
 - The release 1.1 targets in run 13: power 84.6 mW and clock network and
@@ -214,46 +234,42 @@ Closed:
   buffer, and every release 1.0 target (table above).
 - The seven RTL repairs of releases 1.1 and 1.2, each with a testbench
   check that fails on the RTL before its mend.
-- Release 1.2's timing in run 17: the sign-off slack check passed 54 of
-  54 items (setup +24.3 ps at SS, hold +2.7 ps at FF, every mode), and
-  lvs, crossings, equiv and electrical passed.
-- Release 1.2's clock tree in run 17: skew and insertion within their limits
-  (scripts/check_clock_tree.tcl on the final database, by hand).
-- Hold cells in run 17's final database: 2,707 (1,548 on SRAM inputs, 502
-  on scan links, 9 behind scan_in ports, 648 others) against fewer than
-  2,815. Run 15, with the same tree stage and the RTL before fa29ec6, had
-  2,967, so the margin is not settled by one run.
+- Release 1.2's timing in run 18: the sign-off slack check passed 54 of
+  54 items (setup +22.8 ps at SS, hold +2.0 ps at FF, every mode), and the
+  clocks check passed, clock pin slew at TT included (41.5 ps at most, at u_apb/pslverr, against 60 ps).
+- Release 1.2's clock tree in run 18: skew and insertion within their
+  limits (scripts/check_clock_tree.tcl on the final database, in make
+  signoff).
+- Hold cells in run 18's final database: 2,708 (1,568 on SRAM inputs, 493
+  on scan links, 7 behind scan_in ports, 640 others) against fewer than
+  2,815 (flow/hold_buffers.tcl, by hand). Run 15, with an earlier tree
+  stage and the RTL before fa29ec6, had 2,967, so the margin is not settled
+  by one run.
+- V1.S.2 at clock gate clone access vias: run 18's DRC, with the routing
+  stage's keep-outs, has no marker in the 113 windows drawn of 561.
 - The hand-off views of runs 13 and 14 (`make views`): every view has the
   502 ports, in three corners and three modes, the views check passes and
   rejects all 13 damaged copies, and the pin order equals the committed one.
-  Run 17's views have not been built.
+  Run 18's views have not been built.
 
 Open:
-- Release 1.2 has no sign-off verdict (above). The next step is `make
-  signoff THREADS=12 SIGNOFF_FLAGS=--record` in run 17's build folder,
-  which finds every stage up to date, or from an empty folder if that is
-  gone. On this machine the build alone took 4 h 30 min, and run 14's
-  sign-off command took 65 minutes on a faster one.
-- V1.S.2 at clock gate clone access vias: the routing stage's keep-outs are
-  in run 17, but no sign-off DRC has judged a layout with them. The one-off
-  scan of runs 14 and 15 (not part of the project) found eight pairs on run
-  14's final DEF and none on run 15's; it was not run on run 17.
+- Run 18 is signed off, but `make signoff` from an empty folder at
+  bf5a201 has not been run in one piece: its stages to placement were built
+  at 18ba691, whose inputs for them are the same.
 - The ECO stage's detailed router walks the whole die in its first passes
-  even for two nets: in run 17 its four passes took 33, 34, 1 and 2
-  minutes on eight threads (peak 41.8 GB) to route one hold buffer.
+  even for two nets: in run 18 the stage took 52 minutes, its second
+  attempt's four passes 29 minutes on eight threads (peak 42.0 GB), to
+  route one hold buffer.
 - The tables run's cut_high_word case runs one clk_uwb stop point, not the
   whole range in which the held low word fault shows.
-- The bench's twelve runs took 106 s together in run 17's sign-off (beside
-  the other checks, on a slower machine) and 53 s at commit edd524a beside
-  placement, against the 40 s that design.json gives; the tables run now
-  simulates 356 us. They took 31.5 s in run 14's sign-off, before the
-  tables run grew; no measurement on a quiet machine since.
-- Four mutants of the draw survived on the RTL of 3cceef5 (no mutants
-  check has ended on later RTL), three of which no test can
-  reach (doc/verification.rst, Mutants). Mutant 100 (tbl_we of u_apb.u_uwb
-  loading in every cycle) survives, also on the current RTL: since 3cceef5
-  nothing changes the held request while a table request waits, and no
-  test has been found that tells it apart.
+- The bench's twelve runs took 59 s together in run 18's sign-off (beside
+  the other checks), against the 40 s that design.json gives; the tables
+  run simulates 356 us. No measurement on a quiet machine.
+- Four mutants of the draw survive in run 18's sign-off (28 of 30 and 18
+  of 20 caught), three of which no test can reach (doc/verification.rst,
+  Mutants). Mutant 100 (tbl_we of u_apb.u_uwb loading in every cycle)
+  survives: since 3cceef5 nothing changes the held request while a table
+  request waits, and no test has been found that tells it apart.
 - A presetn or rst_uwb_n pulse that falls entirely inside a clk_uwb stop
   never reaches the UWB side, so the rule that a reset applied while a
   clock is stopped takes effect when that clock starts holds only while the
@@ -262,19 +278,17 @@ Open:
 - The design is 2.2 times the planned 50,000 instances (run 01 gives the
   reasons).
 - Release 1.1 was not built from an empty folder in one run: its ECO and
-  final stages ran at 7aaf2f7 and its sign-off at 9da0f86. Run 17 built
-  release 1.2 from an empty folder in one run up to the GDS.
-- CI took 2,617 s (44 minutes) on the last landing (commit 1f8d53a),
+  final stages ran at 7aaf2f7 and its sign-off at 9da0f86. Release 1.2's
+  run 18 built its stages from the clock tree on at bf5a201 and 011ad19,
+  on stages to placement built at 18ba691 with the same inputs.
+- CI took 4,846 s (81 minutes) on the last landing (commit 18ba691),
   against an aim of 20 minutes.
 
-signoff/pending is empty. The command fails on a pending row under which
-nothing fails, so the V1.S.2 row left before run 17's sign-off command
-started, on the strength of the routing stage's keep-outs; it comes back,
-with run 17's markers, if drc fails there. The hold cell row left because
-run 17 meets that target. RTL freeze: the RTL was frozen at commit 0bab432;
-sign-off asked for one change in the timing engine (commit 0918a51), and
-release 1.1 carries the three repairs above and release 1.2 four more. The
-design is flat, so there is no hierarchy to time flat.
+signoff/pending is empty: nothing fails in run 18's sign-off. RTL freeze:
+the RTL was frozen at commit 0bab432; sign-off asked for one change in the
+timing engine (commit 0918a51), and release 1.1 carries the three repairs
+above and release 1.2 four more. The design is flat, so there is no
+hierarchy to time flat.
 
 
 ## Building and testing
@@ -319,7 +333,12 @@ folder with twelve threads on a slower machine, took 8 minutes for
 synthesis and the floorplan, 3 to the scan swap, 35 for placement, 16 for
 the tree, 24 for global routing, 87 for detailed routing (peak 40.2 GB), 1
 for extraction, 94 for the ECO stage (its router on eight threads, peak
-41.8 GB) and 2 for the final stage and the GDS: 4 h 30 min in all. Run 14's sign-off command at
+41.8 GB) and 2 for the final stage and the GDS: 4 h 30 min in all.
+Run 18, on a faster machine with twelve threads, took 24 minutes from
+synthesis through placement, 7 for the tree, 11 for global routing, 39 for
+detailed routing, 1 for extraction, 52 for the ECO stage (with one router
+restart) and 1 for the final stage and the GDS; its sign-off command took
+5,225 s (87 minutes) with the own checks beside it. Run 14's sign-off command at
 commit 5311bef took 3,889 s (65 minutes) with twelve threads on an otherwise
 quiet machine, with the own checks beside it. Run 13's took 9,388 s (2 h 36
 min) beside other work on the machine, and its own checks about 40 minutes
