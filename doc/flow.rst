@@ -131,6 +131,15 @@ branch buffer with three loads or more is moved to the median of its loads,
 deepest level first, with any dummy load of its net, and legalized. The
 levels that join two branches keep the places that TritonCTS gave them.
 
+Registers can still spread wide on one tree net where placement pulls a few
+registers of one clock toward the logic of another, and the far ones then
+see more than the 60 ps of clock pin slew that sign-off allows at the
+typical corner. The register and clock gate sinks of each tree net are
+therefore split into groups within 60 um (width plus height). The group
+nearest the buffer stays on it, and every other group gets a buffer of the
+same master on the same input net, placed at the group's centre, so that
+its sinks keep their depth.
+
 Each SRAM then gets a BUFx12f of its own beside its clock pin, so that its
 pin load stays off the leaf nets. The buffer is fed from the net one level
 above the leaf buffer nearest to the pin, which leads the flops by about one
@@ -255,14 +264,18 @@ threshold keep their places and wires. Only new and resized cells move in
 legalization. Every net whose pins changed, or one of whose cells moved or
 changed outline, loses its wires and is routed
 again globally, followed by antenna repair. The timing data is then
-dropped and the detailed router runs on four threads. In run 05, with the
+dropped and the detailed router runs on eight threads. In run 05, with the
 extractor's segments, both corners' parasitics and the timing graph still
 loaded, it reached 49 GB on eight threads and 46.5 GB on four and was
 stopped, and in a session of its own it reported millions of violations,
 most likely because it read the stored guides of the whole design. The
 version of commit 7f50e39 routed the nets of five pin swaps and one hold
 buffer on run 05's database in 48 minutes, at 41.8 GB. With nothing to route
-again the detailed router does not run. The stage reports slack before
+again the detailed router does not run. When the
+router stops because a pin has no access point (DRT-1231), which can happen
+on a pin whose net the repair did not touch, the stage reads the pin's name
+from the router's log, removes the wires of that pin's net and starts the
+router again, at most three times before the stage fails. The stage reports slack before
 repair on the extracted parasitics, and the sign-off run reports it after.
 
 The final stage removes the V1 obstructions, fills every

@@ -186,10 +186,10 @@ added proven loads to that check, and `make xcheck-netlist` at 504a26c
 passes both forms on run 13's netlist (doc/xcheck.rst, Proven loads).
 
 Release 1.2 is signed off. Run 18 (runs/run18_release.rst) is `make
-signoff THREADS=12 SIGNOFF_FLAGS=--record` at commit bf5a201; its stages
-from the clock tree to the GDS ran at that commit (the tree, global and
-detailed routing at 011ad19, whose stage inputs bf5a201 keeps), on
-synthesis to placement built at 18ba691 with the same inputs. The sign-off
+signoff THREADS=12 SIGNOFF_FLAGS=--record` at commit bf5a201: its ECO
+and final stages, the GDS and the sign-off ran at that commit, the tree and
+routing stages at 011ad19 and synthesis to placement at 18ba691, whose
+inputs for those stages bf5a201 keeps. The sign-off
 command ended:
 
     SIGNOFF PASS nbrx: 29 passed; not applicable: frozen, antenna, levels, faults, record
